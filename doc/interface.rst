@@ -1,0 +1,328 @@
+Babbitt-MBE interface
+=====================
+
+These notes give what is seen at the ports and registers of ``babbitt_mbe``
+and of the instance ``mbe_instant``. Number formats and the pipeline are in
+the specification (doc/spec.rst).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 137.5 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - north
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - north
+     - APB reset, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - 0 in function, 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     - ``clk`` or ``pclk``
+     - north
+     - scan chains (chain 11 in ``pclk``)
+   * - ``fill_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - fill beat valid
+   * - ``fill_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - high whenever the core is out of reset
+   * - ``fill_pix``
+     - in
+     - 120
+     - ``clk``
+     - west
+     - one 2x2 quad, (even, even) in the low 30 bits, then (even, odd), (odd, even), (odd, odd)
+   * - ``fill_addr``
+     - in
+     - 8
+     - ``clk``
+     - west
+     - {quad row[3:0], quad column[3:0]}
+   * - ``fill_inst``
+     - in
+     - 2
+     - ``clk``
+     - west
+     - instance k that takes the beat
+   * - ``rt_vs``, ``rt_hs``, ``rt_de``
+     - in
+     - 1 each
+     - ``clk``
+     - west
+     - field start, line start, active pixel
+   * - ``px_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - one pulse for every ``rt_de``, 26 cycles later
+   * - ``px_data``
+     - out
+     - 30
+     - ``clk``
+     - east
+     - {Y, Cb, Cr}, holds the last pixel while ``px_valid`` is low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - north
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - north
+     - byte address, bits 1:0 must be zero
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32 each
+     - ``pclk``
+     - north
+     - write and read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - north
+     - ready, error
+
+Every output is driven by a register. ``px_data`` and ``px_valid`` are zero
+after ``rst_n``.
+
+Fill bus
+--------
+
+A beat is taken in every cycle with ``fill_valid`` and ``fill_ready`` high and
+written to instance ``fill_inst`` at word ``fill_addr`` of all four banks.
+``fill_ready`` is low while the core is in reset and high otherwise, so the
+bus never waits in normal operation. A beat outside the fill window is still
+written.
+
+The fill window of a field boundary is counted at the pins. With L the cycle
+of the old field's last ``rt_de`` and F the cycle of the new field's first
+``rt_de``, the window runs from cycle L + 11 to cycle F + 10. Every pixel of
+the old field reads the old tile, and every pixel of the new field reads the
+new one. In general a pixel whose ``rt_de`` was in cycle d sees exactly the
+fills accepted up to cycle d + 10. A fill and a sample on the same word at
+the same SRAM edge (fill in cycle d + 10) return the fill data.
+
+The minimum vertical blanking, from L to F, is 2,048 cycles. It holds a full
+reload of the four tiles (1,024 beats) with room for the coefficient load and
+the pipeline depth. ``rt_vs`` must come after L and at least 512 cycles before
+F.
+
+Pixel stream
+------------
+
+``px_valid`` is high in cycle d + 26 for each ``rt_de`` in cycle d, and
+``px_data`` carries that pixel. There is no ready. A pixel whose ``rt_de``
+came while the core was in reset is never produced, and a core reset drops
+the pixels in flight.
+
+APB
+---
+
+The slave answers with no wait state. ``apb_pready`` is low from the fall of
+``presetn`` until the second rising ``pclk`` edge after ``presetn`` rises, so
+no transfer is accepted while the slave is in reset, and an access in the
+first cycle after that completes normally. ``apb_pslverr`` is valid in the
+cycle with ``apb_psel``, ``apb_penable`` and ``apb_pready`` high. A refused
+write changes nothing.
+
+Register map
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D42_4501
+     - identification
+   * - 0x004
+     - CONTROL
+     - W
+     - 0
+     - bit 0 COMMIT (write 1), reads 0
+   * - 0x008
+     - STATUS
+     - RO, W1C
+     - see below
+     - bit 0 CORE_RESET, bit 1 COMMIT_PENDING, bit 2 COMMITTED, bits 7:4 MISS_FLAG (W1C)
+   * - 0x00C
+     - SNAP_COUNT
+     - RO
+     - 0
+     - status snapshots taken since ``presetn``
+   * - 0x010 to 0x01C
+     - MISS_COUNT0 to 3
+     - RO
+     - 0
+     - misses of instance k in the last complete field, saturating at 2^32 - 1
+   * - 0x020
+     - BACKGROUND
+     - RW shadow
+     - {64, 512, 512}
+     - bits 29:0, {Y, Cb, Cr}
+   * - 0x024
+     - CLIP
+     - RW shadow
+     - lo 4, hi 1019
+     - bits 9:0 lo, bits 25:16 hi
+   * - 0x030 to 0x03C
+     - INSTANT0 to 3
+     - RW shadow
+     - 0x0000, 0x4000, 0x8000, 0xC000
+     - bits 15:0 t_k, Q0.16
+   * - 0x040 to 0x04C
+     - WEIGHT0 to 3
+     - RW shadow
+     - 256 each
+     - bits 11:0 w_k, Q2.10
+   * - 0x050 to 0x05C
+     - ORIGIN0 to 3
+     - RW shadow
+     - 0
+     - bits 15:0 ox_k, bits 31:16 oy_k, signed
+   * - 0x080 to 0x0A0
+     - HPREV0 to 8
+     - RW shadow
+     - identity
+     - h00 to h22, Q16.16
+   * - 0x0C0 to 0x0E0
+     - HCUR0 to 8
+     - RW shadow
+     - identity
+     - h00 to h22, Q16.16
+
+Identity is 0x0001_0000 in elements 0, 4 and 8 and zero elsewhere. Unused
+bits of a register read as zero and ignore writes. After ``presetn`` STATUS
+reads CORE_RESET as the core's state, and the other bits zero.
+
+PSLVERR is raised for:
+
+* an address that is not in the map, or with bits 1:0 nonzero;
+* a write to ID, SNAP_COUNT or MISS_COUNT;
+* a write to a shadow register while COMMIT_PENDING is set;
+* a COMMIT while COMMIT_PENDING or CORE_RESET is set.
+
+Reads never fail at a mapped address. A write of 0 to CONTROL bit 0 is
+accepted and does nothing.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - fill and sample on one word, same SRAM edge
+     - the sample reads the fill data
+   * - fill in cycle d + 11 or later against a sample from cycle d
+     - the sample reads the old data
+   * - COMMIT completing near a field boundary
+     - the whole new set applies at that boundary or at the next one, never a mix
+   * - status read in the ``pclk`` cycle that a snapshot lands
+     - the read returns the old value; a snapshot between two reads shows as a change of SNAP_COUNT
+   * - W1C of a miss flag in the cycle that a snapshot sets it
+     - the flag stays set
+   * - APB access while ``presetn`` or its synchronizer is asserted
+     - not accepted (``apb_pready`` low)
+   * - COMMIT while ``rst_n`` is asserted or STATUS shows the core in reset
+     - PSLVERR
+   * - ``rst_n`` while a commit transfer is pending
+     - the commit stays pending and completes after the core reset
+   * - ``presetn`` while a commit transfer is pending
+     - the core takes the complete set or nothing; COMMITTED is cleared
+   * - either reset during a status transfer
+     - the ``pclk`` side takes the complete snapshot or nothing
+
+A COMMIT whose transfer completes before the boundary reaches stage 1 applies
+at that boundary. Because the crossing takes 3 to 4 ``pclk`` periods plus 2
+to 3 ``clk`` cycles, software that commits at least 1 us before ``rt_vs`` is
+sure of the boundary.
+
+Instance ports
+--------------
+
+All instance ports are on the north edge and, except ``clk``, ``rst_n``,
+``scan_en`` and ``test_mode``, registered inside the instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - clock and the top's synchronized core reset
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - 1, 1, 2, 2
+     - test
+   * - ``cf_load``, ``cf_idx``, ``cf_data``
+     - in
+     - 1, 4, 32
+     - coefficient load: h'[cf_idx] = cf_data, indices 0 to 8; loading index 8 restarts x and y
+   * - ``rs_vs``, ``rs_hs``, ``rs_de``
+     - in
+     - 1 each
+     - raster strobes, two stages behind the pins
+   * - ``fw_en``, ``fw_addr``, ``fw_pix``
+     - in
+     - 1, 8, 120
+     - fill write, two stages behind the pins
+   * - ``smp_valid``, ``smp_pix``, ``smp_miss``
+     - out
+     - 1, 30, 1
+     - sample, 19 cycles after ``rs_de``; ``smp_pix`` is zero on a miss
