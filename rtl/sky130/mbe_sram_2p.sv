@@ -1,0 +1,29 @@
+// sky130 256x32 1RW+1R SRAM, port 0 writes and port 1 reads.
+module mbe_sram_2p (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  // The macro latches its inputs at the rising edge and drives dout1 after
+  // the falling edge, so the next rising edge captures it. That is the same
+  // one-cycle read as the IHP macro gives.
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~write_enable),
+    .web0   (~write_enable),
+    .wmask0 (4'b1111),
+    .addr0  (write_address),
+    .din0   (write_data),
+    .dout0  (),
+    .clk1   (clk),
+    .csb1   (~read_enable),
+    .addr1  (read_address),
+    .dout1  (read_data)
+  );
+
+endmodule
