@@ -1,0 +1,126 @@
+Babbitt-MBE design review
+=========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. The table keeps each fault that held, its
+severity, the fix and the test or run that covers it. Rows R1 to R12 come
+from the first review of the plan. Rows S1 to S3 come from a second reading
+of the plan and were worked through again on the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``rt_vs`` a few cycles after the last ``rt_de`` switched the weights,
+       background, coefficients and origins under the field's last pixels,
+       and their misses went to the next field's status.
+     - serious
+     - The field boundary travels down the pipeline with the pixels. Each
+       setting and the status snapshot change when it passes their stage
+       (specification, Per-field state).
+     - bench run ``test=boundary``
+   * - R2
+     - A minimum blanking of 256 cycles held one of four tile reloads, so
+       three tiles were written while still being read.
+     - serious
+     - Minimum vertical blanking of 2,048 cycles and a fill window defined at
+       the pins (interface notes, Fill bus).
+     - bench run ``test=bypass`` (full reload at the minimum blanking)
+   * - R3
+     - Fills during active video had no stated order against samples, so
+       earlier pixels read newer data without a miss.
+     - serious
+     - One tile per instance and field, and a fixed fill-to-sample offset of
+       10 cycles at the pins with a registered bypass for the same word.
+     - bench run ``test=bypass``
+   * - R4
+     - An APB reset during a commit, or a core reset during a status
+       transfer, let the receiver take reset values or a mix.
+     - serious
+     - Transfer and holding registers have no reset. Only the request and
+       acknowledge flops are reset.
+     - bench runs ``test=resets``
+   * - R5
+     - With the core in reset APB accepted COMMIT, which never completed, and
+       after a core reset the engine ran on reset values.
+     - serious
+     - STATUS shows the core's reset, COMMIT is refused then, and the last
+       committed set is transferred again after the core reset.
+     - bench runs ``test=resets`` and ``test=apb``
+   * - R6
+     - Outlines from the low end of the area estimate put the instance at
+       56.7% and four instances no longer fit the top.
+     - serious
+     - Planning outlines from the upper end. The outlines are fixed at RTL
+       freeze from the measured scan-inserted area.
+     - floorplan check on the frozen floorplan
+   * - R7
+     - Weights of 0.3 each tinted grey towards magenta and clipped white to
+       a timing reference code.
+     - moderate
+     - Chroma weighted about 512, saturating sums and clip limits that reset
+       to 4 and 1019.
+     - bench run ``test=misses`` (weights summing to 0.8 and 1.2)
+   * - R8
+     - A sample at u = 31.0 needed column 32 and missed, so only 31 x 31 of
+       the tile showed at integer positions.
+     - moderate
+     - A neighbour column or row enters the miss test only when its fraction
+       is nonzero.
+     - bench run ``test=misses``
+   * - R9
+     - The Newton step as r0 (2 - m r0) needs two dependent multiplies, more
+       stages than the latency table held.
+     - moderate
+     - The step is 2 r0 - m r0^2 with r0^2 from the table, and the latency is
+       26 cycles at every RECIP_BITS.
+     - ``FIGURE latency_cycles`` of every bench run, stage counts at
+       RECIP_BITS 14, 16 and 20
+   * - R10
+     - A shared coefficient bus with no instance number let every copy load
+       every word, so all four held the last instant and nothing blurred.
+     - moderate
+     - Each copy has its own ``cf_load``.
+     - bench run ``test=misses`` (a different matrix and origin per instant)
+   * - R11
+     - Hold signed off at the fast corner only missed slow-corner hold at the
+       SRAM inputs.
+     - moderate
+     - Setup and hold at both corners, hold repaired with both loaded.
+     - ``signoff`` timing at both corners, both levels (after routing)
+   * - R12
+     - The 6.2 ns stage budget left out the 5% derate, so 6.0 ns stages
+       failed.
+     - moderate
+     - 5.9 ns of logic inside an instance and 5.7 ns across the boundary.
+     - placed timing at the slow corner, both levels
+   * - S1
+     - Subtracting the tile origin after the division moved integer
+       positions near a large origin (ox = 1600, H = 1.5 identity) off the
+       tile edge, so a column of valid pixels became background.
+     - serious
+     - The origin is folded into the coefficients in ``mbe_coef`` and the
+       position is rounded to 8 fraction bits before the miss check
+       (specification, Coefficients and Precision).
+     - bench run ``test=misses`` (large origin at integer positions)
+   * - S2
+     - After power-up without any COMMIT the core took the uninitialized
+       transfer register at the first field boundary.
+     - serious
+     - A ``pclk`` flag COMMITTED, cleared by ``presetn`` and set by an
+       accepted COMMIT, gates the transfer repeated after a core reset.
+     - bench run ``test=resets`` (power-up without a commit)
+   * - S3
+     - A commit cancelled by a core reset was applied anyway, and the set
+       before it was lost.
+     - serious
+     - An accepted commit is never cancelled. It stays pending through the
+       core reset and is taken after it. The transfer register is the last
+       committed set.
+     - bench run ``test=resets`` (core reset during a commit transfer)
