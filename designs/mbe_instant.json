@@ -1,0 +1,73 @@
+{
+  "top": "mbe_instant",
+  "files": [
+    "rtl/mbe_pkg.sv",
+    "rtl/mbe_map.sv",
+    "rtl/mbe_recip.sv",
+    "rtl/mbe_cache.sv",
+    "rtl/mbe_filt.sv",
+    "rtl/mbe_instant.sv",
+    "rtl/ihp/mbe_sram_2p.sv",
+    "rtl/ihp/mbe_cg.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "babbitt_mbe_tb",
+    "files": [
+      "rtl/mbe_sync.sv",
+      "rtl/mbe_rst_sync.sv",
+      "rtl/mbe_apb.sv",
+      "rtl/mbe_cfg_cdc.sv",
+      "rtl/mbe_stat_cdc.sv",
+      "rtl/mbe_coef.sv",
+      "rtl/mbe_fill.sv",
+      "rtl/mbe_acc.sv",
+      "rtl/babbitt_mbe.sv",
+      "tb/babbitt_mbe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_inst0",
+    "plusargs": [
+      "+test=workload",
+      "+test=bypass",
+      "+test=misses",
+      "+test=boundary",
+      "+test=resets +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mbe_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/mbe_instant.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

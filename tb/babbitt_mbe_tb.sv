@@ -1,0 +1,1867 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of babbitt_mbe, driven and judged by the model's cases.
+module babbitt_mbe_tb;
+
+  // FIGURES OF THE SPECIFICATION
+  localparam int LATENCY = 26;
+  localparam int RESET_PCLK_PERIODS = 10;
+  localparam int RESET_CLK_CYCLES = 28;
+  localparam real COMMIT_LEAD_NS = 1000.0;    // a commit this far ahead of rt_vs applies at that boundary
+  localparam int STATUS_SETTLE = 150;         // cycles from rt_vs by which the snapshot has reached pclk
+
+  // The snapshot is taken as the boundary passes stage 23. A core reset that falls this many cycles or more after
+  // rt_vs may find it taken, so the bench then accepts the snapshot or its loss.
+  localparam int SNAPSHOT_EARLIEST = 20;
+  localparam int READY_DELAY_MOST = 4;        // clk edges from rst_n release to fill_ready
+
+  // SIZES OF THE CASE FILES
+  localparam int MAX_FIELDS = 64;
+  localparam int MAX_EXPECTED = 32768;
+  localparam int MAX_FILLS = 16384;
+  localparam int MAX_IMAGES = 16;
+  localparam int MAX_SETS = 32;
+  localparam int SET_WORDS = 32;
+  localparam int NONE = 255;
+  localparam int RELOAD_RING = 2048;
+  localparam int PIXEL_QUEUE = 256;
+  localparam int APB_RING = 256;
+  localparam int STATES = 16;
+
+  // REGISTERS
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] SNAP_COUNT = 12'h00C;
+  localparam logic [11:0] MISS_COUNT = 12'h010;
+  localparam logic [11:0] BACKGROUND = 12'h020;
+  localparam logic [11:0] CLIP = 12'h024;
+  localparam logic [31:0] ID_VALUE = 32'h4D42_4501;
+
+  // PORTS
+  logic clk;
+  logic rst_n;
+  logic pclk;
+  logic presetn;
+  logic scan_en;
+  logic test_mode;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+  logic fill_valid;
+  logic fill_ready;
+  logic [119:0] fill_pix;
+  logic [7:0] fill_addr;
+  logic [1:0] fill_inst;
+  logic rt_vs;
+  logic rt_hs;
+  logic rt_de;
+  logic px_valid;
+  logic [29:0] px_data;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  babbitt_mbe dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_pix    (fill_pix),
+    .fill_addr   (fill_addr),
+    .fill_inst   (fill_inst),
+    .rt_vs       (rt_vs),
+    .rt_hs       (rt_hs),
+    .rt_de       (rt_de),
+    .px_valid    (px_valid),
+    .px_data     (px_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr)
+  );
+
+  // CASE FILES
+  logic [159:0] field_memory [0:MAX_FIELDS];
+  logic [31:0] candidate_memory [0:4*MAX_FIELDS-1];
+  logic [35:0] expected_memory [0:MAX_EXPECTED-1];
+  logic [55:0] fill_memory [0:MAX_FILLS-1];
+  logic [119:0] tile_memory [0:MAX_IMAGES*256-1];
+  logic [31:0] set_memory [0:MAX_SETS*SET_WORDS-1];
+  logic [31:0] header_memory [0:3];
+
+  string test;
+  int seed;
+  int field_count;
+  int fill_count;
+  int errors;
+  int reported;
+  int report_limit;
+  logic [29:0] all_missed;
+
+  function automatic int field_width(int f);
+    return int'(field_memory[f + 1][7:0]);
+  endfunction
+
+  function automatic int field_height(int f);
+    return int'(field_memory[f + 1][15:8]);
+  endfunction
+
+  function automatic int field_hblank(int f);
+    return int'(field_memory[f + 1][23:16]);
+  endfunction
+
+  function automatic int field_lead(int f);
+    return int'(field_memory[f + 1][31:24]);
+  endfunction
+
+  function automatic int field_vpre(int f);
+    return int'(field_memory[f + 1][47:32]);
+  endfunction
+
+  function automatic int field_tail(int f);
+    return int'(field_memory[f + 1][63:48]);
+  endfunction
+
+  function automatic int field_set(int f);
+    return int'(field_memory[f + 1][71:64]);
+  endfunction
+
+  function automatic int field_image(int f, int k);
+    return int'(field_memory[f + 1][72 + 8 * k +: 8]);
+  endfunction
+
+  function automatic int field_first_address(int f);
+    return int'(field_memory[f + 1][111:104]);
+  endfunction
+
+  function automatic longint field_start(int f);
+    return longint'(field_memory[f + 1][159:128]);
+  endfunction
+
+  function automatic longint field_end(int f);
+    return field_start(f) + field_vpre(f) + (field_height(f) - 1) * (field_width(f) + field_hblank(f)) + field_width(f) - 1;
+  endfunction
+
+  function automatic int slot_set(int f, int slot);
+    return candidate_memory[4 * f + slot] == 32'hFFFF_FFFF ? -1 : int'(candidate_memory[4 * f + slot][31:24]);
+  endfunction
+
+  function automatic int slot_base(int f, int slot);
+    return int'(candidate_memory[4 * f + slot][23:0]);
+  endfunction
+
+  // REPORTING
+  longint cycle;
+
+  task automatic fail(input string text);
+    errors++;
+    if (reported < report_limit) begin
+      $display("ERROR at %0.3f ns, clk cycle %0d: %s", $realtime, cycle, text);
+      reported++;
+    end
+  endtask
+
+  // CLOCKS
+  // Half periods are whole picoseconds, so that the edges fall where the bench computes them.
+  real clk_half;
+  real pclk_half;
+  localparam real PCLK_PHASE = 3.1;
+
+  initial begin
+    real period;
+    clk = 1'b0;
+    period = 7.2727;
+    if ($value$plusargs("period_ns=%f", period)) begin
+    end
+    clk_half = $floor(period * 500.0 + 0.5) / 1000.0;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    pclk_half = 10.0;
+    #(PCLK_PHASE);
+    forever #(pclk_half) pclk = ~pclk;
+  end
+
+  // Resets change only where both clocks are at least 0.4 ns from an edge, so that the cycle of every reset edge
+  // is known.
+  task automatic to_quiet_time();
+    real clk_phase;
+    real pclk_phase;
+    for (int step = 0; step < 400; step++) begin
+      clk_phase = $realtime - $floor($realtime / clk_half + 1.0e-9) * clk_half;
+      pclk_phase = ($realtime - PCLK_PHASE) - $floor(($realtime - PCLK_PHASE) / pclk_half + 1.0e-9) * pclk_half;
+      if (clk_phase > 0.4 && clk_phase < clk_half - 0.4 && pclk_phase > 0.4 && pclk_phase < pclk_half - 0.4)
+        return;
+      #0.25;
+    end
+    fail("bench: no quiet time between the clock edges");
+  endtask
+
+  // RANDOM NUMBERS
+  // The bench keeps its own generator, so that a run repeats whatever seed the simulator takes.
+  logic [31:0] random_state;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  // SET TRACKING
+  // The core applies at its next field boundary either the settled set or one still on its way, which is certain to
+  // arrive from coming_sure on, or may have been lost to presetn.
+  int settled_set;
+  int coming_set;
+  bit coming_certain;
+  real coming_sure;
+  int transfer_set;
+  bit committed_flag;
+  bit commit_pending;
+  int core_resets;
+  int apb_resets;
+  int commit_resets;
+  longint apb_reset_cycle;
+
+  // PIXEL QUEUE
+  longint queue_cycle [0:PIXEL_QUEUE-1];
+  int queue_field [0:PIXEL_QUEUE-1];
+  int queue_index [0:PIXEL_QUEUE-1];
+  bit queue_missed [0:PIXEL_QUEUE-1];
+  int queue_head;
+  int queue_tail;
+
+  // FIELD STATE
+  int field_alive [0:MAX_FIELDS];
+  longint field_vs_cycle [0:MAX_FIELDS];
+  real field_vs_time [0:MAX_FIELDS];
+  bit field_accepted [0:MAX_FIELDS];
+  int field_checked [0:MAX_FIELDS];
+  longint field_first_out [0:MAX_FIELDS];
+  longint field_last_out [0:MAX_FIELDS];
+  int field_outputs [0:MAX_FIELDS];
+  int boundaries;
+  int last_boundary_field;
+
+  // STATUS INTERVAL
+  // Misses since the last snapshot, for each candidate set of the interval's field, or of pixels after a core reset.
+  int interval_field;
+  int interval_missed;
+  int interval_counts [0:3][0:3];
+  bit marker_pending;
+  longint marker_cycle;
+  longint marker_boundary;
+
+  typedef struct {
+    int kind;                  // 0 snapshot, 1 presetn, 2 W1C
+    longint boundary;          // clk cycle of the snapshot's rt_vs
+    bit maybe;                 // a reset may have lost the snapshot
+    int options;
+    logic [127:0] counts [0:3];
+    logic [3:0] mask;
+  } status_event_t;
+
+  status_event_t status_events[$];
+
+  // RASTER AND FILL STATE
+  longint start_cycle;
+  bit raster_on;
+  bit raster_done;
+  int raster_field;
+  longint next_vs;
+  longint first_de;
+  int stop_field;
+  bit core_missing;
+  bit ready_seen;
+  int ready_delay;
+  longint ready_cycle;
+  longint release_cycle;
+  logic [29:0] last_pixel;
+  int latency_min;
+  int latency_max;
+  int pixels_checked;
+  bit fills_played;
+  int fill_next;
+  int reload_instance [0:RELOAD_RING-1];
+  int reload_address [0:RELOAD_RING-1];
+  int reload_image [0:RELOAD_RING-1];
+  int reload_head;
+  int reload_tail;
+  longint reload_start;
+  int reload_field;
+  int loaded_image [0:3];
+  longint taken_cycle [0:7];
+  int taken_instance [0:7];
+  int taken_address [0:7];
+  int taken_image [0:7];
+  int taken_count;
+  bit beat_on;
+  bit beat_from_file;
+  int beat_instance;
+  int beat_address;
+  int beat_image;
+
+  // PIXEL CHECKS
+  task automatic queue_pixel(int f, int index, bit missed);
+    if (queue_tail - queue_head >= PIXEL_QUEUE) begin
+      fail("bench: pixel queue overflow");
+      return;
+    end
+    queue_cycle[queue_tail % PIXEL_QUEUE] = cycle;
+    queue_field[queue_tail % PIXEL_QUEUE] = f;
+    queue_index[queue_tail % PIXEL_QUEUE] = index;
+    queue_missed[queue_tail % PIXEL_QUEUE] = missed;
+    queue_tail++;
+  endtask
+
+  task automatic check_pixel(int f, int index, bit missed, logic [29:0] actual);
+    int alive;
+    int kept;
+    logic [35:0] entry;
+    pixels_checked++;
+    if (missed) begin
+      if (actual !== all_missed)
+        fail($sformatf("field %0d pixel %0d after a core reset: expected %h (background, every sample missed), got %h",
+                       f, index, all_missed, actual));
+      if (interval_field < 0)
+        interval_missed++;
+      return;
+    end
+    alive = field_alive[f];
+    kept = 0;
+    for (int slot = 0; slot < 4; slot++)
+      if (alive[slot] && expected_memory[slot_base(f, slot) + index][29:0] === actual)
+        kept |= 1 << slot;
+    if (kept == 0) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (alive[slot]) begin
+          entry = expected_memory[slot_base(f, slot) + index];
+          fail($sformatf("field %0d pixel (%0d, %0d): expected %h under set %0d (missed %b), got %h",
+                         f, index % field_width(f), index / field_width(f), entry[29:0], slot_set(f, slot),
+                         entry[35:32], actual));
+          break;
+        end
+      end
+      kept = alive;
+    end
+    field_alive[f] = kept;
+    field_checked[f]++;
+    if (interval_field == f)
+      for (int slot = 0; slot < 4; slot++)
+        if (alive[slot]) begin
+          entry = expected_memory[slot_base(f, slot) + index];
+          for (int k = 0; k < 4; k++)
+            interval_counts[slot][k] += int'(entry[32 + k]);
+        end
+  endtask
+
+  // A field's pixels tell which of its allowed sets the core applied.
+  task automatic resolve_field(int f);
+    int only;
+    if (f < 0 || f >= field_count || !field_accepted[f] || field_checked[f] == 0)
+      return;
+    only = -1;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (field_alive[f][slot]) begin
+        if (only < 0)
+          only = slot_set(f, slot);
+        else if (only != slot_set(f, slot))
+          return;
+      end
+    end
+    if (coming_set >= 0 && only == coming_set) begin
+      settled_set = only;
+      coming_set = -1;
+    end else if (coming_set >= 0 && !coming_certain && field_vs_time[f] >= coming_sure) begin
+      coming_set = -1;
+    end
+  endtask
+
+  task automatic take_boundary(int f);
+    real at;
+    int allowed [0:1];
+    int allowed_count;
+    int alive;
+    bit found;
+    at = $realtime + clk_half;
+    resolve_field(last_boundary_field);
+    allowed_count = 1;
+    allowed[0] = settled_set;
+    allowed[1] = settled_set;
+    if (coming_set >= 0) begin
+      if (coming_certain && at >= coming_sure) begin
+        allowed[0] = coming_set;
+        settled_set = coming_set;
+        coming_set = -1;
+      end else begin
+        allowed[1] = coming_set;
+        allowed_count = 2;
+      end
+    end
+    boundaries++;
+    last_boundary_field = f;
+    core_missing = 1'b0;
+    if (marker_pending)
+      fail("bench: two field boundaries within one snapshot");
+    marker_pending = 1'b1;
+    marker_cycle = cycle + LATENCY + 1;
+    marker_boundary = cycle;
+    if (f >= field_count)
+      return;
+    field_accepted[f] = 1'b1;
+    field_vs_cycle[f] = cycle;
+    field_vs_time[f] = at;
+    alive = 0;
+    for (int n = 0; n < allowed_count; n++) begin
+      found = 1'b0;
+      for (int slot = 0; slot < 4; slot++)
+        if (slot_set(f, slot) == allowed[n]) begin
+          alive |= 1 << slot;
+          found = 1'b1;
+        end
+      if (!found)
+        fail($sformatf("bench: field %0d may show set %0d, which has no expected pixels", f, allowed[n]));
+    end
+    field_alive[f] = alive;
+  endtask
+
+  task automatic finish_snapshot(bit maybe);
+    status_event_t item;
+    item.kind = 0;
+    item.boundary = marker_boundary;
+    item.maybe = maybe || apb_reset_cycle >= marker_boundary;
+    item.options = 0;
+    item.mask = 4'h0;
+    for (int n = 0; n < 4; n++)
+      item.counts[n] = '0;
+    if (interval_field < 0) begin
+      item.counts[0] = {4{32'(interval_missed)}};
+      item.options = 1;
+    end else begin
+      for (int slot = 0; slot < 4; slot++)
+        if (field_alive[interval_field][slot]) begin
+          item.counts[item.options] = {32'(interval_counts[slot][3]), 32'(interval_counts[slot][2]),
+                                       32'(interval_counts[slot][1]), 32'(interval_counts[slot][0])};
+          item.options++;
+        end
+    end
+    status_events.push_back(item);
+    marker_pending = 1'b0;
+    interval_field = last_boundary_field < field_count ? last_boundary_field : -1;
+    interval_missed = 0;
+    for (int slot = 0; slot < 4; slot++)
+      for (int k = 0; k < 4; k++)
+        interval_counts[slot][k] = 0;
+  endtask
+
+  task automatic observe();
+    int latency;
+    int f;
+    if (!rst_n) begin
+      if (fill_ready !== 1'b0)
+        fail("fill_ready is high while rst_n is asserted");
+      if (px_valid !== 1'b0 || px_data !== 30'd0)
+        fail($sformatf("px_valid %b px_data %h while rst_n is asserted", px_valid, px_data));
+      last_pixel = 30'd0;
+      ready_seen = 1'b0;
+      ready_delay = 0;
+      return;
+    end
+    if (!ready_seen) begin
+      ready_delay++;
+      if (fill_ready === 1'b1) begin
+        ready_seen = 1'b1;
+        ready_cycle = cycle;
+      end
+      else if (ready_delay > READY_DELAY_MOST)
+        fail($sformatf("fill_ready still low %0d cycles after rst_n rose", ready_delay));
+    end else if (fill_ready !== 1'b1) begin
+      fail("fill_ready fell while the core is out of reset");
+    end
+    if (px_valid === 1'b1) begin
+      if (queue_head == queue_tail) begin
+        fail($sformatf("px_valid with no rt_de waiting, px_data %h", px_data));
+      end else begin
+        latency = int'(cycle - queue_cycle[queue_head % PIXEL_QUEUE]);
+        f = queue_field[queue_head % PIXEL_QUEUE];
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency != LATENCY)
+          fail($sformatf("pixel of the rt_de in cycle %0d came %0d cycles later (rst_n last rose in cycle %0d, fill_ready in cycle %0d)",
+                         queue_cycle[queue_head % PIXEL_QUEUE], latency, release_cycle, ready_cycle));
+        check_pixel(f, queue_index[queue_head % PIXEL_QUEUE], queue_missed[queue_head % PIXEL_QUEUE], px_data);
+        if (field_outputs[f] == 0)
+          field_first_out[f] = cycle;
+        field_last_out[f] = cycle;
+        field_outputs[f]++;
+        queue_head++;
+      end
+      last_pixel = px_data;
+    end else begin
+      if (px_valid !== 1'b0)
+        fail("px_valid is unknown");
+      if (px_data !== last_pixel)
+        fail($sformatf("px_data changed from %h to %h while px_valid is low", last_pixel, px_data));
+      if (queue_head != queue_tail && cycle > queue_cycle[queue_head % PIXEL_QUEUE] + LATENCY + 3) begin
+        fail($sformatf("no pixel for the rt_de in cycle %0d", queue_cycle[queue_head % PIXEL_QUEUE]));
+        queue_head++;
+      end
+    end
+    if (marker_pending && cycle >= marker_cycle)
+      finish_snapshot(1'b0);
+  endtask
+
+  // RASTER
+  task automatic drive_raster();
+    longint relative;
+    longint offset;
+    int f;
+    int line;
+    int column;
+    int period;
+    bit accepting;
+    rt_vs = 1'b0;
+    rt_hs = 1'b0;
+    rt_de = 1'b0;
+    if (!raster_on || raster_done)
+      return;
+    relative = cycle - start_cycle;
+    accepting = fill_ready === 1'b1;
+    if (relative == next_vs) begin
+      rt_vs = 1'b1;
+      next_vs = -1;
+      first_de = -1;
+      // After the last field one more rt_vs closes its status snapshot.
+      if (raster_field + 1 >= field_count || stop_field >= 0 && raster_field + 1 > stop_field) begin
+        raster_field = field_count;
+        raster_done = 1'b1;
+      end else begin
+        raster_field++;
+        if (field_start(raster_field) != relative)
+          fail($sformatf("bench: field %0d starts in cycle %0d, the model has %0d", raster_field, relative,
+                         field_start(raster_field)));
+        first_de = relative + field_vpre(raster_field);
+      end
+      if (accepting)
+        take_boundary(raster_field);
+      return;
+    end
+    f = raster_field;
+    if (f < 0 || f >= field_count || first_de < 0)
+      return;
+    period = field_width(f) + field_hblank(f);
+    offset = relative + field_lead(f) - first_de;
+    if (offset >= 0 && offset % period == 0 && offset / period < field_height(f))
+      rt_hs = 1'b1;
+    offset = relative - first_de;
+    if (offset < 0)
+      return;
+    line = int'(offset / period);
+    column = int'(offset % period);
+    if (line < field_height(f) && column < field_width(f)) begin
+      rt_de = 1'b1;
+      if (accepting)
+        queue_pixel(f, line * field_width(f) + column, core_missing);
+      if (line == field_height(f) - 1 && column == field_width(f) - 1) begin
+        next_vs = relative + field_tail(f);
+        plan_reload(f + 1, cycle + 11);
+      end
+    end
+  endtask
+
+  // FILLS
+  // Beats are played at fixed cycles from the fill file, or, in the runs with resets, each tile whose image changes
+  // is reloaded from the first cycle of the fill window and waits while the core is in reset.
+  task automatic plan_reload(int f, longint start);
+    if (fills_played || f >= field_count)
+      return;
+    for (int k = 0; k < 4; k++) begin
+      if (field_image(f, k) != loaded_image[k]) begin
+        for (int step = 0; step < 256; step++) begin
+          reload_instance[reload_tail % RELOAD_RING] = k;
+          reload_address[reload_tail % RELOAD_RING] = (field_first_address(f) + step) % 256;
+          reload_image[reload_tail % RELOAD_RING] = field_image(f, k);
+          reload_tail++;
+        end
+        loaded_image[k] = field_image(f, k);
+      end
+    end
+    reload_start = start;
+    reload_field = f;
+  endtask
+
+  task automatic drive_fill();
+    logic [55:0] beat;
+    bit accepting;
+    accepting = fill_ready === 1'b1;
+    if (!(beat_on && !beat_from_file && !accepting)) begin
+      beat_on = 1'b0;
+      if (fills_played) begin
+        if (raster_on && fill_next < fill_count) begin
+          beat = fill_memory[fill_next];
+          if (longint'(beat[31:0]) + start_cycle == cycle) begin
+            beat_on = 1'b1;
+            beat_from_file = 1'b1;
+            beat_instance = int'(beat[39:32]);
+            beat_address = int'(beat[47:40]);
+            beat_image = int'(beat[55:48]);
+            fill_next++;
+            if (!accepting)
+              fail($sformatf("fill beat of cycle %0d not taken, fill_ready is low", beat[31:0]));
+          end else if (longint'(beat[31:0]) + start_cycle < cycle) begin
+            fail("bench: a fill beat missed its cycle");
+            fill_next++;
+          end
+        end
+      end else if (reload_head != reload_tail && cycle >= reload_start) begin
+        beat_on = 1'b1;
+        beat_from_file = 1'b0;
+        beat_instance = reload_instance[reload_head % RELOAD_RING];
+        beat_address = reload_address[reload_head % RELOAD_RING];
+        beat_image = reload_image[reload_head % RELOAD_RING];
+      end
+    end
+    fill_valid = beat_on;
+    fill_inst = 2'(beat_instance);
+    fill_addr = 8'(beat_address);
+    fill_pix = beat_on ? tile_memory[beat_image * 256 + beat_address] : {4{30'(next_random())}};
+    if (beat_on && accepting) begin
+      taken_cycle[taken_count % 8] = cycle;
+      taken_instance[taken_count % 8] = beat_instance;
+      taken_address[taken_count % 8] = beat_address;
+      taken_image[taken_count % 8] = beat_image;
+      taken_count++;
+      if (!beat_from_file) begin
+        reload_head++;
+        beat_on = 1'b0;
+      end
+    end
+    if (!fills_played && reload_field >= 0 && reload_field == raster_field && first_de >= 0
+        && cycle - start_cycle == first_de + 10 && reload_head != reload_tail)
+      fail($sformatf("bench: the reload for field %0d did not end in its fill window", reload_field));
+  endtask
+
+  always @(negedge clk) begin
+    cycle++;
+    observe();
+    drive_raster();
+    drive_fill();
+  end
+
+  // RESET EDGES
+  // A core reset drops the pixels in flight and may drop the beats in the fill pipeline, which are sent again. It
+  // clears the miss counters and the working set, and loses the status snapshot unless the boundary had reached it.
+  task automatic core_reset_fell();
+    int first;
+    core_resets++;
+    resolve_field(last_boundary_field);
+    queue_head = queue_tail;
+    if (marker_pending) begin
+      if (cycle - marker_boundary >= SNAPSHOT_EARLIEST)
+        finish_snapshot(1'b1);
+      else
+        marker_pending = 1'b0;
+    end else if (status_events.size() > 0 && status_events[$].kind == 0
+                 && cycle - status_events[$].boundary < STATUS_SETTLE) begin
+      status_events[$].maybe = 1'b1;
+    end
+    interval_field = -1;
+    interval_missed = 0;
+    core_missing = 1'b1;
+    settled_set = 0;
+    if (!fills_played) begin
+      first = taken_count > 8 ? taken_count - 8 : 0;
+      for (int n = first; n < taken_count; n++)
+        if (taken_cycle[n % 8] >= cycle - 6) begin
+          reload_head--;
+          reload_instance[reload_head % RELOAD_RING] = taken_instance[n % 8];
+          reload_address[reload_head % RELOAD_RING] = taken_address[n % 8];
+          reload_image[reload_head % RELOAD_RING] = taken_image[n % 8];
+        end
+    end
+  endtask
+
+  task automatic core_reset_rose();
+    release_cycle = cycle;
+    if (committed_flag || commit_pending) begin
+      coming_set = transfer_set;
+      coming_certain = 1'b1;
+      coming_sure = $realtime + COMMIT_LEAD_NS;
+    end else begin
+      coming_set = -1;
+    end
+  endtask
+
+  task automatic apb_reset_fell();
+    status_event_t item;
+    apb_resets++;
+    apb_reset_cycle = cycle;
+    committed_flag = 1'b0;
+    if (commit_pending) begin
+      coming_certain = 1'b0;
+      if (coming_sure < $realtime + COMMIT_LEAD_NS)
+        coming_sure = $realtime + COMMIT_LEAD_NS;
+      commit_pending = 1'b0;
+    end
+    item.kind = 1;
+    item.boundary = cycle;
+    item.maybe = 1'b0;
+    item.options = 0;
+    item.mask = 4'h0;
+    for (int n = 0; n < 4; n++)
+      item.counts[n] = '0;
+    status_events.push_back(item);
+    if (status_events.size() > 1 && status_events[status_events.size() - 2].kind == 0
+        && cycle - status_events[status_events.size() - 2].boundary < STATUS_SETTLE) begin
+      item = status_events[status_events.size() - 2];
+      item.maybe = 1'b1;
+      status_events.push_back(item);
+    end
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    to_quiet_time();
+    rst_n = 1'b0;
+    core_reset_fell();
+    repeat (cycles) @(posedge clk);
+    to_quiet_time();
+    rst_n = 1'b1;
+    core_reset_rose();
+  endtask
+
+  task automatic pulse_apb_reset(int periods);
+    to_quiet_time();
+    presetn = 1'b0;
+    apb_reset_fell();
+    repeat (periods) @(posedge pclk);
+    to_quiet_time();
+    presetn = 1'b1;
+  endtask
+
+  // Both resets fall together and each rises after its minimum length.
+  task automatic pulse_both_resets();
+    to_quiet_time();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    core_reset_fell();
+    apb_reset_fell();
+    fork
+      begin
+        #(RESET_PCLK_PERIODS * 2.0 * pclk_half);
+        presetn = 1'b1;
+      end
+      begin
+        #(RESET_CLK_CYCLES * 2.0 * clk_half);
+        rst_n = 1'b1;
+        core_reset_rose();
+      end
+    join
+  endtask
+
+  // APB MASTER
+  // Requests are served back to back. Signals change at the falling pclk edge. A transfer whose access phase shows
+  // pready high at a falling edge completes at the next rising edge, when prdata and pslverr are taken.
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_request_t;
+
+  apb_request_t apb_requests[$];
+  int apb_issued;
+  int apb_completed;
+  logic [31:0] apb_read_data [0:APB_RING-1];
+  bit apb_error [0:APB_RING-1];
+  real apb_done_time [0:APB_RING-1];
+  int apb_state;
+  int apb_wait;
+  int apb_edges_since_release;
+
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn)
+      apb_edges_since_release <= 0;
+    else if (apb_edges_since_release < 3)
+      apb_edges_since_release <= apb_edges_since_release + 1;
+  end
+
+  task automatic apb_complete();
+    apb_read_data[apb_completed % APB_RING] = apb_prdata;
+    apb_error[apb_completed % APB_RING] = apb_pslverr;
+    apb_done_time[apb_completed % APB_RING] = $realtime + pclk_half;
+    apb_completed++;
+    apb_state = 4;
+  endtask
+
+  always @(negedge pclk) begin
+    apb_request_t request;
+    if (!presetn || apb_edges_since_release < 2) begin
+      if (apb_pready !== 1'b0)
+        fail("apb_pready is high while the APB slave is in reset");
+    end else if (apb_pready !== 1'b1) begin
+      fail("apb_pready is low outside reset, although the slave has no wait state");
+    end
+    case (apb_state)
+      1: begin
+        apb_penable = 1'b1;
+        apb_state = 2;
+        apb_wait = 0;
+        if (apb_pready === 1'b1)
+          apb_complete();
+      end
+      2: begin
+        if (apb_pready === 1'b1) begin
+          apb_complete();
+        end else begin
+          apb_wait++;
+          if (apb_wait > 400)
+            fail("an APB transfer never completed");
+        end
+      end
+      default: begin
+        if (apb_requests.size() > 0) begin
+          request = apb_requests.pop_front();
+          apb_psel = 1'b1;
+          apb_penable = 1'b0;
+          apb_pwrite = request.write;
+          apb_paddr = request.address;
+          apb_pwdata = request.write ? request.data : next_random();
+          apb_state = 1;
+        end else begin
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          apb_pwrite = 1'b0;
+          apb_state = 0;
+        end
+      end
+    endcase
+  end
+
+  function automatic int apb_post(bit write, logic [11:0] address, logic [31:0] data);
+    apb_request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    apb_requests.push_back(request);
+    apb_issued++;
+    return apb_issued - 1;
+  endfunction
+
+  task automatic apb_result(int ticket, output logic [31:0] data, output bit error, output real done);
+    wait (apb_completed > ticket);
+    data = apb_read_data[ticket % APB_RING];
+    error = apb_error[ticket % APB_RING];
+    done = apb_done_time[ticket % APB_RING];
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, output bit error);
+    real done;
+    apb_result(apb_post(1'b0, address, 32'd0), data, error, done);
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    real done;
+    apb_result(apb_post(1'b1, address, data), unused, error, done);
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    bit error;
+    apb_read(address, data, error);
+    if (error)
+      fail($sformatf("read of %s (%h) gave PSLVERR", what, address));
+    else if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s (%h) reads %h, expected %h", what, address, data & mask, expected & mask));
+  endtask
+
+  task automatic expect_write(logic [11:0] address, logic [31:0] data, bit refused, string what);
+    bit error;
+    apb_write(address, data, error);
+    if (error !== refused)
+      fail($sformatf("write of %h to %s (%h): PSLVERR %b, expected %b", data, what, address, error, refused));
+  endtask
+
+  function automatic logic [11:0] set_address(int word);
+    if (word == 0)
+      return BACKGROUND;
+    if (word == 1)
+      return CLIP;
+    if (word < 14)
+      return 12'h030 + 12'(16 * ((word - 2) / 4) + 4 * ((word - 2) % 4));
+    if (word < 23)
+      return 12'h080 + 12'(4 * (word - 14));
+    return 12'h0C0 + 12'(4 * (word - 23));
+  endfunction
+
+  function automatic logic [31:0] set_mask(int word);
+    if (word == 0)
+      return 32'h3FFF_FFFF;
+    if (word == 1)
+      return 32'h03FF_03FF;
+    if (word < 6)
+      return 32'h0000_FFFF;
+    if (word < 10)
+      return 32'h0000_0FFF;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  // SETS AND COMMITS
+  task automatic program_set(int id);
+    int first;
+    first = apb_issued;
+    for (int word = 0; word < SET_WORDS; word++)
+      void'(apb_post(1'b1, set_address(word), set_memory[id * SET_WORDS + word]));
+    for (int word = 0; word < SET_WORDS; word++) begin
+      wait (apb_completed > first + word);
+      if (apb_error[(first + word) % APB_RING])
+        fail($sformatf("shadow write to %h refused while loading set %0d", set_address(word), id));
+    end
+  endtask
+
+  task automatic note_commit(int id, real done);
+    transfer_set = id;
+    committed_flag = 1'b1;
+    commit_pending = 1'b1;
+    coming_set = id;
+    coming_certain = 1'b1;
+    coming_sure = done + COMMIT_LEAD_NS;
+    commit_resets = core_resets;
+  endtask
+
+  task automatic commit(int id, output bit refused, output real done);
+    logic [31:0] unused;
+    apb_result(apb_post(1'b1, CONTROL, 32'd1), unused, refused, done);
+    if (!refused)
+      note_commit(id, done);
+  endtask
+
+  // A read of COMMIT_PENDING clear shows that the core holds the set, so it applies at any later boundary.
+  task automatic wait_commit_done();
+    logic [31:0] data;
+    bit error;
+    real done;
+    for (int n = 0; n < 100; n++) begin
+      apb_result(apb_post(1'b0, STATUS, 32'd0), data, error, done);
+      if (!data[1] && !data[0]) begin
+        // The read shows the state before its falling edge, half a period ahead of its completion.
+        if (commit_pending && commit_resets == core_resets && done - pclk_half < coming_sure)
+          coming_sure = done - pclk_half;
+        commit_pending = 1'b0;
+        return;
+      end
+    end
+    fail("COMMIT_PENDING or CORE_RESET never cleared");
+  endtask
+
+  task automatic commit_set(int id);
+    bit refused;
+    real done;
+    program_set(id);
+    commit(id, refused, done);
+    if (refused)
+      fail($sformatf("COMMIT of set %0d refused", id));
+    wait_commit_done();
+  endtask
+
+  // STATUS MODEL
+  // The pclk-side states that may be seen: a snapshot that a reset may have lost forks the list.
+  logic [31:0] state_snaps [0:STATES-1];
+  logic [127:0] state_counts [0:STATES-1];
+  logic [3:0] state_flags [0:STATES-1];
+  int state_count;
+  int status_reads;
+
+  function automatic logic [3:0] nonzero(logic [127:0] counts);
+    return {counts[127:96] != 0, counts[95:64] != 0, counts[63:32] != 0, counts[31:0] != 0};
+  endfunction
+
+  logic [31:0] next_snaps [0:STATES-1];
+  logic [127:0] next_counts [0:STATES-1];
+  logic [3:0] next_flags [0:STATES-1];
+  int next_count;
+
+  task automatic add_state(logic [31:0] snaps, logic [127:0] counts, logic [3:0] flags);
+    for (int n = 0; n < next_count; n++)
+      if (next_snaps[n] == snaps && next_counts[n] == counts && next_flags[n] == flags)
+        return;
+    if (next_count == STATES) begin
+      fail("bench: too many possible status states");
+      return;
+    end
+    next_snaps[next_count] = snaps;
+    next_counts[next_count] = counts;
+    next_flags[next_count] = flags;
+    next_count++;
+  endtask
+
+  task automatic apply_status_events();
+    status_event_t item;
+    while (status_events.size() > 0) begin
+      item = status_events.pop_front();
+      next_count = 0;
+      for (int n = 0; n < state_count; n++) begin
+        case (item.kind)
+          0: begin
+            if (item.maybe)
+              add_state(state_snaps[n], state_counts[n], state_flags[n]);
+            for (int option = 0; option < item.options; option++)
+              add_state(state_snaps[n] + 1, item.counts[option], state_flags[n] | nonzero(item.counts[option]));
+          end
+          1: add_state(32'd0, 128'd0, 4'd0);
+          default: add_state(state_snaps[n], state_counts[n], state_flags[n] & ~item.mask);
+        endcase
+      end
+      state_count = next_count;
+      for (int n = 0; n < next_count; n++) begin
+        state_snaps[n] = next_snaps[n];
+        state_counts[n] = next_counts[n];
+        state_flags[n] = next_flags[n];
+      end
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] status, output logic [31:0] snaps, output logic [127:0] counts);
+    int first;
+    logic [31:0] data;
+    first = apb_issued;
+    void'(apb_post(1'b0, STATUS, 32'd0));
+    void'(apb_post(1'b0, SNAP_COUNT, 32'd0));
+    for (int k = 0; k < 4; k++)
+      void'(apb_post(1'b0, MISS_COUNT + 12'(4 * k), 32'd0));
+    for (int n = 0; n < 6; n++) begin
+      wait (apb_completed > first + n);
+      if (apb_error[(first + n) % APB_RING])
+        fail("a status read gave PSLVERR");
+      data = apb_read_data[(first + n) % APB_RING];
+      if (n == 0)
+        status = data;
+      else if (n == 1)
+        snaps = data;
+      else
+        counts[32 * (n - 2) +: 32] = data;
+    end
+  endtask
+
+  task automatic adopt_status(logic [31:0] status, logic [31:0] snaps, logic [127:0] counts);
+    state_count = 1;
+    state_snaps[0] = snaps;
+    state_counts[0] = counts;
+    state_flags[0] = status[7:4];
+  endtask
+
+  // Status is read where no snapshot can land: from STATUS_SETTLE cycles after rt_vs to well before the next one.
+  task automatic check_status();
+    logic [31:0] status;
+    logic [31:0] snaps;
+    logic [127:0] counts;
+    bit matched;
+    read_status(status, snaps, counts);
+    apply_status_events();
+    status_reads++;
+    matched = 1'b0;
+    for (int n = 0; n < state_count; n++)
+      if (state_snaps[n] === snaps && state_counts[n] === counts && state_flags[n] === status[7:4])
+        matched = 1'b1;
+    if (!matched)
+      fail($sformatf("status: SNAP_COUNT %0d MISS_COUNT %0d %0d %0d %0d flags %b; expected SNAP_COUNT %0d MISS_COUNT %0d %0d %0d %0d flags %b%s",
+                     snaps, counts[31:0], counts[63:32], counts[95:64], counts[127:96], status[7:4], state_snaps[0],
+                     state_counts[0][31:0], state_counts[0][63:32], state_counts[0][95:64], state_counts[0][127:96],
+                     state_flags[0], state_count > 1 ? $sformatf(", or one of %0d other states", state_count - 1) : ""));
+    if (status[0] !== 1'b0 || status[1] !== 1'b0 || status[2] !== committed_flag || status[3] !== 1'b0
+        || status[31:8] !== 24'd0)
+      fail($sformatf("STATUS reads %h; expected CORE_RESET 0, COMMIT_PENDING 0, COMMITTED %b", status, committed_flag));
+    adopt_status(status, snaps, counts);
+  endtask
+
+  task automatic clear_flags(logic [3:0] mask);
+    status_event_t item;
+    expect_write(STATUS, {24'd0, mask, 4'hF}, 1'b0, "STATUS");
+    item.kind = 2;
+    item.boundary = cycle;
+    item.maybe = 1'b0;
+    item.options = 0;
+    item.mask = mask;
+    for (int n = 0; n < 4; n++)
+      item.counts[n] = '0;
+    status_events.push_back(item);
+  endtask
+
+  // SEQUENCES
+  task automatic wait_cycle(longint absolute);
+    wait (cycle >= absolute);
+  endtask
+
+  task automatic wait_field(int f, longint after);
+    wait (raster_field >= f);
+    wait_cycle(start_cycle + field_start(f) + after);
+  endtask
+
+  task automatic start_raster();
+    @(negedge clk);
+    start_cycle = cycle + 1;
+    next_vs = 0;
+    plan_reload(0, start_cycle + 1);
+    raster_on = 1'b1;
+  endtask
+
+  task automatic stop_raster();
+    stop_field = raster_field;
+    wait (raster_done);
+    wait_cycle(cycle + STATUS_SETTLE);
+    check_status();
+  endtask
+
+  // The status of the current field is read in its quiet part, after the snapshot of the one before has landed.
+  task automatic quiet_status();
+    int f;
+    longint relative;
+    f = raster_field;
+    relative = cycle - start_cycle - field_start(f);
+    if (relative < STATUS_SETTLE)
+      wait_field(f, STATUS_SETTLE);
+    else if (f + 1 < field_count && relative > field_start(f + 1) - field_start(f) - 200)
+      wait_field(f + 1, STATUS_SETTLE);
+    check_status();
+  endtask
+
+  // A set on its way is resolved by the pixels of the fields after it.
+  task automatic settle_sets();
+    int f;
+    for (int n = 0; n < 4 && coming_set >= 0; n++) begin
+      f = raster_field + 1;
+      if (f >= field_count)
+        break;
+      wait_field(f, field_end(f) - field_start(f) + LATENCY + 4);
+      resolve_field(f);
+    end
+    if (coming_set >= 0)
+      fail($sformatf("set %0d never showed at a field boundary", coming_set));
+  endtask
+
+  task automatic power_up();
+    logic [31:0] data;
+    bit error;
+    real done;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    apb_reset_fell();
+    core_reset_fell();
+    repeat (RESET_PCLK_PERIODS + 2) @(posedge pclk);
+    to_quiet_time();
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    core_reset_rose();
+    // The first access waits while presetn rises, so its access phase is the first cycle with pready high.
+    apb_result(apb_post(1'b0, ID, 32'd0), data, error, done);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("first access after presetn: ID reads %h, PSLVERR %b", data, error));
+    wait (ready_seen);
+    apply_status_events();
+    adopt_status(32'd0, 32'd0, 128'd0);
+  endtask
+
+  // Fields of a fixed schedule. The status of each field is read after the next rt_vs, and the next field's set is
+  // committed early enough to apply at its boundary.
+  task automatic run_schedule();
+    power_up();
+    if (field_set(0) != NONE)
+      commit_set(field_set(0));
+    start_raster();
+    for (int f = 0; f < field_count; f++) begin
+      wait_field(f, STATUS_SETTLE);
+      check_status();
+      if (f + 1 < field_count && field_set(f + 1) != NONE)
+        commit_set(field_set(f + 1));
+    end
+    stop_raster();
+  endtask
+
+  // REGISTER TESTS
+  task automatic check_reset_values();
+    logic [31:0] instants [0:3];
+    instants[0] = 32'h0000;
+    instants[1] = 32'h4000;
+    instants[2] = 32'h8000;
+    instants[3] = 32'hC000;
+    expect_read(ID, ID_VALUE, '1, "ID");
+    expect_read(CONTROL, 32'd0, '1, "CONTROL");
+    expect_read(STATUS, 32'd0, '1, "STATUS");
+    expect_read(SNAP_COUNT, 32'd0, '1, "SNAP_COUNT");
+    for (int k = 0; k < 4; k++)
+      expect_read(MISS_COUNT + 12'(4 * k), 32'd0, '1, "MISS_COUNT");
+    expect_read(BACKGROUND, {2'b00, 10'd64, 10'd512, 10'd512}, '1, "BACKGROUND");
+    expect_read(CLIP, {6'd0, 10'd1019, 6'd0, 10'd4}, '1, "CLIP");
+    for (int k = 0; k < 4; k++) begin
+      expect_read(set_address(2 + k), instants[k], '1, "INSTANT");
+      expect_read(set_address(6 + k), 32'd256, '1, "WEIGHT");
+      expect_read(set_address(10 + k), 32'd0, '1, "ORIGIN");
+    end
+    for (int e = 0; e < 9; e++) begin
+      expect_read(set_address(14 + e), e % 4 == 0 ? 32'h0001_0000 : 32'd0, '1, "HPREV");
+      expect_read(set_address(23 + e), e % 4 == 0 ? 32'h0001_0000 : 32'd0, '1, "HCUR");
+    end
+  endtask
+
+  task automatic check_register_access();
+    logic [11:0] unmapped [0:10];
+    logic [11:0] unaligned [0:3];
+    logic [31:0] pattern;
+    logic [31:0] data;
+    bit error;
+    for (int word = 0; word < SET_WORDS; word++) begin
+      pattern = 32'hA5C3_5A3C ^ (32'h0101_0101 * word);
+      expect_write(set_address(word), 32'hFFFF_FFFF, 1'b0, "a shadow register");
+      expect_read(set_address(word), set_mask(word), '1, "a shadow register of all ones");
+      expect_write(set_address(word), 32'd0, 1'b0, "a shadow register");
+      expect_read(set_address(word), 32'd0, '1, "a shadow register of zeros");
+      expect_write(set_address(word), pattern, 1'b0, "a shadow register");
+      expect_read(set_address(word), pattern & set_mask(word), '1, "a shadow register");
+    end
+    expect_write(ID, 32'h1234_5678, 1'b1, "ID");
+    expect_read(ID, ID_VALUE, '1, "ID after a refused write");
+    expect_write(SNAP_COUNT, 32'h55, 1'b1, "SNAP_COUNT");
+    expect_read(SNAP_COUNT, 32'd0, '1, "SNAP_COUNT after a refused write");
+    for (int k = 0; k < 4; k++) begin
+      expect_write(MISS_COUNT + 12'(4 * k), 32'h77, 1'b1, "MISS_COUNT");
+      expect_read(MISS_COUNT + 12'(4 * k), 32'd0, '1, "MISS_COUNT after a refused write");
+    end
+    expect_write(CONTROL, 32'd0, 1'b0, "CONTROL");
+    expect_read(CONTROL, 32'd0, '1, "CONTROL");
+    expect_write(STATUS, 32'hFFFF_FFFF, 1'b0, "STATUS");
+    expect_read(STATUS, 32'd0, '1, "STATUS after writing ones");
+    unmapped[0] = 12'h028;
+    unmapped[1] = 12'h02C;
+    unmapped[2] = 12'h060;
+    unmapped[3] = 12'h07C;
+    unmapped[4] = 12'h0A4;
+    unmapped[5] = 12'h0BC;
+    unmapped[6] = 12'h0E4;
+    unmapped[7] = 12'h0FC;
+    unmapped[8] = 12'h100;
+    unmapped[9] = 12'h800;
+    unmapped[10] = 12'hFFC;
+    for (int n = 0; n < 11; n++) begin
+      apb_read(unmapped[n], data, error);
+      if (!error)
+        fail($sformatf("read of unmapped address %h gave no PSLVERR", unmapped[n]));
+      expect_write(unmapped[n], 32'hDEAD_BEEF, 1'b1, "an unmapped address");
+    end
+    unaligned[0] = 12'h001;
+    unaligned[1] = 12'h022;
+    unaligned[2] = 12'h0C3;
+    unaligned[3] = 12'h00A;
+    pattern = 32'hA5C3_5A3C ^ 32'h0101_0101;
+    for (int n = 0; n < 4; n++) begin
+      apb_read(unaligned[n], data, error);
+      if (!error)
+        fail($sformatf("read of unaligned address %h gave no PSLVERR", unaligned[n]));
+      expect_write(unaligned[n], 32'hFFFF_FFFF, 1'b1, "an unaligned address");
+    end
+    expect_read(CLIP, pattern & set_mask(1), '1, "CLIP after a refused unaligned write");
+    expect_read(set_address(23), (32'hA5C3_5A3C ^ 32'h1717_1717), '1, "HCUR0 after a refused unaligned write");
+  endtask
+
+  // Writes that meet a pending commit are refused and change nothing.
+  task automatic check_commit_refusals(int id);
+    int commit_ticket;
+    int shadow_ticket;
+    int again_ticket;
+    logic [31:0] data;
+    bit error;
+    real done;
+    program_set(id);
+    commit_ticket = apb_post(1'b1, CONTROL, 32'd1);
+    shadow_ticket = apb_post(1'b1, set_address(14), 32'h1234_5678);
+    again_ticket = apb_post(1'b1, CONTROL, 32'd1);
+    apb_result(commit_ticket, data, error, done);
+    if (error)
+      fail("COMMIT refused with nothing pending");
+    else
+      note_commit(id, done);
+    apb_result(shadow_ticket, data, error, done);
+    if (!error)
+      fail("a shadow write was taken while COMMIT_PENDING is set");
+    apb_result(again_ticket, data, error, done);
+    if (!error)
+      fail("a COMMIT was taken while COMMIT_PENDING is set");
+    expect_read(set_address(14), set_memory[id * SET_WORDS + 14], '1, "HPREV0 after a refused write");
+    wait_commit_done();
+    expect_read(STATUS, 32'h4, '1, "STATUS after a commit");
+  endtask
+
+  // Commits swept across a field boundary apply at that boundary or at the next, never in part.
+  task automatic commit_near_boundary(int id, int lead);
+    bit refused;
+    real done;
+    int f;
+    f = raster_field;
+    program_set(id);
+    wait_cycle(start_cycle + field_start(f + 1) - lead);
+    @(negedge pclk);
+    commit(id, refused, done);
+    if (refused)
+      fail($sformatf("COMMIT %0d cycles ahead of rt_vs refused", lead));
+    wait_commit_done();
+  endtask
+
+  // A COMMIT while the core is in reset is refused, and after the reset the last committed set returns.
+  task automatic commit_in_core_reset(int id);
+    logic [31:0] data;
+    bit error;
+    bit refused;
+    real done;
+    int f;
+    f = raster_field;
+    wait_field(f, STATUS_SETTLE + 100);
+    fork
+      pulse_core_reset(300);
+      begin
+        wait (!rst_n);
+        commit(id, refused, done);
+        if (!refused)
+          fail("COMMIT taken in the first cycles of a core reset");
+        program_set(id);
+        apb_read(STATUS, data, error);
+        if (data[0] !== 1'b1 || data[2] !== 1'b1)
+          fail($sformatf("STATUS reads %h during a core reset; expected CORE_RESET and COMMITTED", data));
+        commit(id, refused, done);
+        if (!refused)
+          fail("COMMIT taken while STATUS shows the core in reset");
+      end
+    join
+    wait_commit_done();
+    settle_sets();
+    quiet_status();
+    commit_set(id);
+  endtask
+
+  // W1C of the miss flags around the cycle where a snapshot lands. A read that shows the new SNAP_COUNT before the
+  // write means the write clears the new flags; a read that shows the old one after the write means the flags are
+  // set again.
+  int race_before;
+  int race_after;
+  int race_between;
+
+  task automatic clear_flags_near_snapshot(int delay);
+    logic [31:0] snap_before;
+    logic [31:0] snap_after;
+    logic [31:0] status;
+    logic [31:0] snaps;
+    logic [127:0] counts;
+    logic [3:0] set_flags;
+    logic [31:0] old_snaps;
+    int first;
+    int f;
+    f = raster_field + 1;
+    old_snaps = state_snaps[0];
+    wait (field_accepted[f] || raster_field > f);
+    wait_cycle(field_vs_cycle[f] + delay);
+    first = apb_issued;
+    void'(apb_post(1'b0, SNAP_COUNT, 32'd0));
+    void'(apb_post(1'b1, STATUS, 32'h0000_00F0));
+    void'(apb_post(1'b0, SNAP_COUNT, 32'd0));
+    wait (apb_completed > first + 2);
+    snap_before = apb_read_data[first % APB_RING];
+    snap_after = apb_read_data[(first + 2) % APB_RING];
+    if (apb_error[(first + 1) % APB_RING])
+      fail("W1C of STATUS gave PSLVERR");
+    wait_field(f, STATUS_SETTLE);
+    read_status(status, snaps, counts);
+    apply_status_events();
+    set_flags = nonzero(state_counts[0]);
+    if (state_count != 1 || snaps !== old_snaps + 1 || counts !== state_counts[0])
+      fail($sformatf("status after W1C near a snapshot: SNAP_COUNT %0d, expected %0d", snaps, old_snaps + 1));
+    if (snap_before === old_snaps + 1) begin
+      race_before++;
+      if (status[7:4] !== 4'd0)
+        fail($sformatf("miss flags %b after W1C that followed the snapshot", status[7:4]));
+    end else if (snap_after === old_snaps) begin
+      race_after++;
+      if (status[7:4] !== set_flags)
+        fail($sformatf("miss flags %b after a snapshot that followed W1C, expected %b", status[7:4], set_flags));
+    end else begin
+      race_between++;
+      if (status[7:4] !== 4'd0 && status[7:4] !== set_flags)
+        fail($sformatf("miss flags %b after W1C in the cycles of a snapshot", status[7:4]));
+    end
+    status_reads++;
+    adopt_status(status, snaps, counts);
+  endtask
+
+  task automatic test_apb();
+    int a;
+    int b;
+    int id;
+    a = slot_set(0, 1);
+    b = slot_set(0, 2);
+    power_up();
+    check_reset_values();
+    check_register_access();
+    check_commit_refusals(a);
+    start_raster();
+    wait_field(0, STATUS_SETTLE);
+    check_status();
+    id = b;
+    for (int lead = 200; lead >= -40; lead -= 16) begin
+      commit_near_boundary(id, lead);
+      id = id == a ? b : a;
+      settle_sets();
+      quiet_status();
+    end
+    commit_in_core_reset(id);
+    settle_sets();
+    quiet_status();
+    clear_flags(4'b0101);
+    quiet_status();
+    race_before = 0;
+    race_after = 0;
+    race_between = 0;
+    for (int delay = 0; delay <= 72; delay += 6) begin
+      clear_flags_near_snapshot(delay);
+      wait_field(raster_field, STATUS_SETTLE + 50);
+    end
+    $display("W1C near a snapshot: %0d before it, %0d after it, %0d in its cycles", race_before, race_after,
+             race_between);
+    stop_raster();
+  endtask
+
+  // RESET TESTS
+  // Each seed takes every sixth entry of the sweeps of reset timing across the transfers, and one reset of each kind
+  // at a random point of the traffic.
+  localparam int SEEDS = 6;
+
+  string episode_name [1:7] = '{"rst_n in a commit transfer", "presetn in a commit transfer",
+                                 "rst_n in a status transfer", "presetn in a status transfer",
+                                 "rst_n in traffic", "presetn in a burst", "both resets"};
+  int episode_kind [0:127];
+  int episode_offset [0:127];
+  int episode_count;
+
+  task automatic add_episode(int kind, int offset);
+    episode_kind[episode_count] = kind;
+    episode_offset[episode_count] = offset;
+    episode_count++;
+  endtask
+
+  task automatic plan_episodes();
+    int all_kind [0:127];
+    int all_offset [0:127];
+    int all_count;
+    all_count = 0;
+    for (int offset = 0; offset <= 28; offset += 2) begin
+      all_kind[all_count] = 1;
+      all_offset[all_count] = offset;
+      all_count++;
+    end
+    for (int offset = 0; offset <= 11; offset++) begin
+      all_kind[all_count] = 2;
+      all_offset[all_count] = offset;
+      all_count++;
+    end
+    for (int offset = 16; offset <= 58; offset += 3) begin
+      all_kind[all_count] = 3;
+      all_offset[all_count] = offset;
+      all_count++;
+    end
+    for (int offset = 16; offset <= 76; offset += 4) begin
+      all_kind[all_count] = 4;
+      all_offset[all_count] = offset;
+      all_count++;
+    end
+    episode_count = 0;
+    for (int n = 0; n < all_count; n++)
+      if (n % SEEDS == (seed - 1) % SEEDS)
+        add_episode(all_kind[n], all_offset[n]);
+    add_episode(5, 0);
+    add_episode(6, 0);
+    add_episode(7, 0);
+    for (int n = episode_count - 1; n > 0; n--) begin
+      int other = random_below(n + 1);
+      int kind = episode_kind[n];
+      int offset = episode_offset[n];
+      episode_kind[n] = episode_kind[other];
+      episode_offset[n] = episode_offset[other];
+      episode_kind[other] = kind;
+      episode_offset[other] = offset;
+    end
+  endtask
+
+  function automatic int other_set(int exclude);
+    int id;
+    for (int n = 0; n < 3; n++) begin
+      id = slot_set(0, 1 + (random_below(3) + n) % 3);
+      if (id != exclude && id >= 0)
+        return id;
+    end
+    return slot_set(0, 1);
+  endfunction
+
+  // The first access after presetn waits while it rises: STATUS shows nothing but the core's reset state, and the
+  // shadow registers are back at their reset values unless a write held through the reset has landed since.
+  task automatic first_access_after_presetn(bit shadow_reset);
+    logic [31:0] data;
+    bit error;
+    apb_read(STATUS, data, error);
+    if (error || data[31:1] !== 31'd0)
+      fail($sformatf("first STATUS read after presetn: %h, PSLVERR %b", data, error));
+    if (shadow_reset)
+      expect_read(BACKGROUND, {2'b00, 10'd64, 10'd512, 10'd512}, '1, "BACKGROUND after presetn");
+  endtask
+
+  task automatic wait_core_out_of_reset();
+    logic [31:0] data;
+    bit error;
+    for (int n = 0; n < 100; n++) begin
+      apb_read(STATUS, data, error);
+      if (!data[0] && !data[1]) begin
+        commit_pending = 1'b0;
+        return;
+      end
+    end
+    fail("STATUS never showed the core out of reset");
+  endtask
+
+  task automatic reset_in_commit(bit core, int offset);
+    bit refused;
+    real done;
+    int id;
+    id = other_set(settled_set);
+    wait_field(raster_field, STATUS_SETTLE + 100);
+    program_set(id);
+    @(negedge pclk);
+    commit(id, refused, done);
+    if (refused)
+      fail("COMMIT refused before a reset");
+    if (core) begin
+      #(done + offset * 2.0 * clk_half - $realtime);
+      pulse_core_reset(RESET_CLK_CYCLES);
+      wait_core_out_of_reset();
+    end else begin
+      #(done + offset * 2.0 * pclk_half - $realtime);
+      pulse_apb_reset(RESET_PCLK_PERIODS);
+      first_access_after_presetn(1'b1);
+    end
+  endtask
+
+  task automatic reset_in_snapshot(bit core, int offset);
+    int f;
+    f = raster_field + 1;
+    wait (field_accepted[f] || raster_field > f);
+    wait_cycle(field_vs_cycle[f] + offset);
+    if (core) begin
+      pulse_core_reset(RESET_CLK_CYCLES);
+      wait_core_out_of_reset();
+    end else begin
+      pulse_apb_reset(RESET_PCLK_PERIODS);
+      first_access_after_presetn(1'b1);
+    end
+  endtask
+
+  // A core reset at a random point, with a COMMIT and a STATUS read while it lasts.
+  task automatic core_reset_anywhere();
+    logic [31:0] data;
+    bit error;
+    bit refused;
+    real done;
+    int f;
+    int length;
+    f = raster_field + 1;
+    length = RESET_CLK_CYCLES + random_below(20);
+    wait (raster_field >= f);
+    if (random_below(2) == 0)
+      wait_cycle(start_cycle + field_start(f) + field_vpre(f) + random_below(50) - length);
+    else
+      wait_cycle(start_cycle + field_end(f) + 11 + random_below(300));
+    fork
+      pulse_core_reset(length);
+      begin
+        wait (!rst_n);
+        repeat (2) @(negedge pclk);
+        commit(slot_set(0, 1), refused, done);
+        if (!refused)
+          fail("COMMIT taken while the core is in reset");
+        apb_read(STATUS, data, error);
+        if (data[0] !== 1'b1)
+          fail($sformatf("STATUS reads %h during a core reset", data));
+      end
+    join
+    wait_core_out_of_reset();
+  endtask
+
+  // presetn at a random point of a burst of shadow writes, one of which then waits through the reset.
+  task automatic apb_reset_anywhere();
+    int id;
+    id = other_set(settled_set);
+    wait_field(raster_field, STATUS_SETTLE + 100);
+    fork
+      program_set(id);
+      begin
+        #(random_below(1200) * 1.0);
+        pulse_apb_reset(RESET_PCLK_PERIODS + random_below(5));
+      end
+    join
+    wait (apb_requests.size() == 0 && apb_completed == apb_issued);
+    first_access_after_presetn(1'b0);
+  endtask
+
+  // Both resets together at their minimum length, from a commit transfer, a snapshot or active video.
+  task automatic both_resets_anywhere();
+    bit refused;
+    real done;
+    int choice;
+    int f;
+    int id;
+    choice = random_below(3);
+    if (choice == 0) begin
+      wait_field(raster_field, STATUS_SETTLE + 100);
+      id = other_set(settled_set);
+      program_set(id);
+      commit(id, refused, done);
+      #(random_below(300) * 1.0);
+    end else if (choice == 1) begin
+      f = raster_field + 1;
+      wait (field_accepted[f] || raster_field > f);
+      wait_cycle(field_vs_cycle[f] + 12 + random_below(60));
+    end else begin
+      f = raster_field + 1;
+      wait (raster_field >= f);
+      wait_cycle(start_cycle + field_start(f) + field_vpre(f) + random_below(60));
+    end
+    pulse_both_resets();
+    first_access_after_presetn(1'b1);
+    wait_core_out_of_reset();
+  endtask
+
+  task automatic test_resets();
+    power_up();
+    plan_episodes();
+    start_raster();
+    // After power-up without a COMMIT the engine runs on the reset values.
+    wait_field(0, STATUS_SETTLE);
+    check_status();
+    wait_field(1, STATUS_SETTLE);
+    check_status();
+    commit_set(slot_set(0, 1));
+    settle_sets();
+    quiet_status();
+    for (int n = 0; n < episode_count; n++) begin
+      $display("episode %0d at clk cycle %0d, field %0d: %s, offset %0d", n, cycle, raster_field,
+               episode_name[episode_kind[n]], episode_offset[n]);
+      case (episode_kind[n])
+        1: reset_in_commit(1'b1, episode_offset[n]);
+        2: reset_in_commit(1'b0, episode_offset[n]);
+        3: reset_in_snapshot(1'b1, episode_offset[n]);
+        4: reset_in_snapshot(1'b0, episode_offset[n]);
+        5: core_reset_anywhere();
+        6: apb_reset_anywhere();
+        default: both_resets_anywhere();
+      endcase
+      settle_sets();
+      quiet_status();
+    end
+    stop_raster();
+  endtask
+
+  // RUN
+  initial begin
+    string run;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    fill_valid = 1'b0;
+    fill_pix = '0;
+    fill_addr = '0;
+    fill_inst = '0;
+    rt_vs = 1'b0;
+    rt_hs = 1'b0;
+    rt_de = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    errors = 0;
+    reported = 0;
+    report_limit = 40;
+    cycle = 0;
+    start_cycle = 0;
+    raster_on = 1'b0;
+    raster_done = 1'b0;
+    raster_field = -1;
+    next_vs = -1;
+    first_de = -1;
+    stop_field = -1;
+    queue_head = 0;
+    queue_tail = 0;
+    boundaries = 0;
+    last_boundary_field = -1;
+    interval_field = -1;
+    interval_missed = 0;
+    marker_pending = 1'b0;
+    marker_cycle = 0;
+    marker_boundary = 0;
+    settled_set = 0;
+    coming_set = -1;
+    coming_certain = 1'b0;
+    coming_sure = 0.0;
+    transfer_set = -1;
+    committed_flag = 1'b0;
+    commit_pending = 1'b0;
+    core_resets = 0;
+    apb_resets = 0;
+    commit_resets = 0;
+    apb_reset_cycle = -1;
+    core_missing = 1'b1;
+    ready_seen = 1'b0;
+    ready_delay = 0;
+    ready_cycle = 0;
+    release_cycle = 0;
+    last_pixel = '0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    pixels_checked = 0;
+    fill_next = 0;
+    reload_head = RELOAD_RING;
+    reload_tail = RELOAD_RING;
+    reload_start = 0;
+    reload_field = -1;
+    taken_count = 0;
+    beat_on = 1'b0;
+    beat_from_file = 1'b0;
+    beat_instance = 0;
+    beat_address = 0;
+    beat_image = 0;
+    apb_issued = 0;
+    apb_completed = 0;
+    apb_state = 0;
+    apb_wait = 0;
+    state_count = 1;
+    state_snaps[0] = '0;
+    state_counts[0] = '0;
+    state_flags[0] = '0;
+    status_reads = 0;
+    episode_count = 0;
+    for (int k = 0; k < 4; k++)
+      loaded_image[k] = -1;
+    for (int f = 0; f <= MAX_FIELDS; f++) begin
+      field_alive[f] = 0;
+      field_accepted[f] = 1'b0;
+      field_checked[f] = 0;
+      field_outputs[f] = 0;
+      field_vs_cycle[f] = 0;
+      field_vs_time[f] = 0.0;
+      field_first_out[f] = 0;
+      field_last_out[f] = 0;
+    end
+    for (int slot = 0; slot < 4; slot++)
+      for (int k = 0; k < 4; k++)
+        interval_counts[slot][k] = 0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("report=%d", report_limit))
+      report_limit = 40;
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'd7919);
+
+    $readmemh("tests/cases/header.hex", header_memory);
+    $readmemh("tests/cases/tiles.hex", tile_memory);
+    $readmemh("tests/cases/sets.hex", set_memory);
+    run = test;
+    $readmemh({"tests/cases/", run, "_fields.hex"}, field_memory);
+    $readmemh({"tests/cases/", run, "_candidates.hex"}, candidate_memory);
+    $readmemh({"tests/cases/", run, "_expected.hex"}, expected_memory);
+    field_count = int'(field_memory[0][31:0]);
+    fill_count = int'(field_memory[0][63:32]);
+    fills_played = fill_count > 0;
+    if (fills_played)
+      $readmemh({"tests/cases/", run, "_fills.hex"}, fill_memory);
+    if (header_memory[0] !== 32'(mbe_pkg::RECIP_BITS))
+      fail($sformatf("the cases were generated for RECIP_BITS %0d, the package has %0d: run tests/cases/generate.py",
+                     header_memory[0], mbe_pkg::RECIP_BITS));
+    all_missed = header_memory[1][29:0];
+    if (field_count <= 0 || field_count > MAX_FIELDS)
+      fail($sformatf("no fields read for test %s", test));
+
+    if (errors == 0)
+      case (test)
+        "workload", "bypass", "misses", "boundary": run_schedule();
+        "apb": test_apb();
+        "resets": test_resets();
+        default: fail($sformatf("unknown test %s", test));
+      endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    real limit;
+    if (!$value$plusargs("limit_us=%f", limit))
+      limit = 1500.0;
+    #(limit * 1000.0);
+    $display("ERROR the run did not end within %0.0f us", limit);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  task automatic finish_run();
+    int fields_seen;
+    real worst;
+    real rate;
+    wait_cycle(cycle + LATENCY + 4);
+    if (queue_head != queue_tail)
+      fail($sformatf("%0d pixels never came out", queue_tail - queue_head));
+    if (pixels_checked == 0)
+      fail("no pixel was checked");
+    fields_seen = 0;
+    for (int f = 0; f < field_count; f++)
+      if (field_outputs[f] > 0)
+        fields_seen++;
+    if (test == "workload") begin
+      // Throughput over each field's active video, where rt_de is high in every cycle.
+      worst = 1.0e9;
+      for (int f = 0; f < field_count; f++)
+        if (field_outputs[f] > 0 && field_hblank(f) == 0) begin
+          rate = 1000.0 * field_outputs[f] / real'(field_last_out[f] - field_first_out[f] + 1);
+          if (rate < worst)
+            worst = rate;
+        end
+      $display("FIGURE pixels_per_kcycle %0.1f", worst);
+    end
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("run %s seed %0d: %0d pixels checked in %0d fields, %0d boundaries, %0d status reads, %0d core and %0d APB resets",
+             test, seed, pixels_checked, fields_seen, boundaries, status_reads, core_resets, apb_resets);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+endmodule

@@ -1,0 +1,25 @@
+# Bench cases
+
+Every file here except this generator is written by `python3 tests/cases/generate.py`, which takes the
+arithmetic and the pin-level rules from the model in model/. Run it again after a change to the model or to
+RECIP_BITS in the shared package (now 16). The bench checks that the files match RECIP_BITS.
+
+| run | fields | pixels | fill beats | last rt_de cycle |
+|---|---|---|---|---|
+| workload | 6 | 6144 | 7854 | 18426 |
+| bypass | 4 | 512 | 2126 | 8700 |
+| misses | 8 | 4100 | 7168 | 20575 |
+| boundary | 6 | 1152 | 6144 | 13506 |
+| apb | 40 | 2560 | bench | 84920 |
+| resets | 48 | 3072 | bench | 101904 |
+
+Samples of each kind under the first set listed for every field, which is the reset set in the apb and resets runs (instances counted separately):
+
+| run | far | hit | hit at a tile edge | u<0 | u=31+ | u>31 | v<0 | v=31+ | v>31 | w |
+|---|---|---|---|---|---|---|---|---|---|---|
+| workload | 0 | 22654 | 518 | 4 | 128 | 736 | 1010 | 38 | 6 | 0 |
+| bypass | 0 | 2048 | 608 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| misses | 25 | 12833 | 1462 | 170 | 130 | 1673 | 900 | 62 | 95 | 512 |
+| boundary | 0 | 3603 | 270 | 91 | 117 | 450 | 347 | 0 | 0 | 0 |
+| apb | 0 | 10240 | 3040 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| resets | 0 | 12288 | 3648 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
