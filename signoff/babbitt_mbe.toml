@@ -15,3 +15,92 @@ name = "mbe_instant"
 lef = "build/mbe_instant/views/mbe_instant.lef"
 gds = "build/mbe_instant/6_final.gds"
 lib = { slow = "build/mbe_instant/views/mbe_instant_slow.lib", fast = "build/mbe_instant/views/mbe_instant_fast.lib", typical = "build/mbe_instant/views/mbe_instant_typ.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/babbitt_mbe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/babbitt_mbe.sdc"]
+# PORTS IN SHIFT MODE
+# The specification's budgets hold in function mode. Shift mode keeps the
+# same delays against the 40 ns shift clock.
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rt_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "px_*"
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SCAN, CLOCKS, RESETS AND TEST CONTROLS
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "pclk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "presetn"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones at the floorplan and are stitched after global placement, and the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+reason = "each reset pin is released through mbe_rst_sync in the domain that it resets, and rst_n also through one in pclk for the status view"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_stat_cdc.request", "u_stat_cdc.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration and status crossings, each through mbe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.transfer", "u_stat_cdc.holding"]
+reason = "transfer and holding registers stay unchanged while a transfer is pending, and the receiver copies them on its synchronized request"

@@ -8,3 +8,64 @@ gds = "build/mbe_instant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mbe_instant.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mbe_instant.sdc"]
+# PORTS
+# Budgets of the instance, derived from the top's floorplan in the
+# constraint notes. They hold in both modes.
+[[timing.port]]
+name = "cf_*"
+input_ns = [0.0, 5.1]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rs_*"
+input_ns = [0.0, 5.1]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "fw_*"
+input_ns = [0.0, 5.1]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "smp_*"
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones at the floorplan and are stitched after global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the instance takes its reset already synchronized by the top, so test mode has nothing to bypass there; the port stays for the interface"

@@ -1,0 +1,84 @@
+# MODE
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow leaves it unset and
+# gets mode flow, with the functional clock and the test controls free, so
+# that shift paths are timed and repaired for hold as well.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+  error "mbe_instant.sdc: unknown mode '$mode'"
+}
+
+# CLOCK
+if {$mode eq "shift"} {
+  set clk_period 40.0
+} else {
+  set clk_period 7.2727
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# TEST CONTROLS
+if {$mode eq "func"} {
+  # Function mode holds scan shift off
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  # Shift mode selects the scan inputs
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# STRIP TO INSTANCE
+# Every port below is registered just inside the instance. The top's strip
+# registers drive them and take 5.1 ns of the cycle outside the pins.
+set strip_inputs [get_ports {cf_load cf_idx* cf_data* rs_vs rs_hs rs_de fw_en fw_addr* fw_pix*}]
+set_input_delay {*}$outside -max 5.1 $strip_inputs
+set_input_delay {*}$outside -min 0.0 $strip_inputs
+
+# INSTANCE TO STRIP
+set sample_outputs [get_ports {smp_valid smp_pix* smp_miss}]
+set_output_delay {*}$outside -max 5.0 $sample_outputs
+set_output_delay {*}$outside -min 0.0 $sample_outputs
+
+# TEST CONTROLS IN THE FLOW
+# The flow leaves scan_en and test_mode free and times them as clk inputs
+# with nothing spent outside, so their trees get one clk cycle.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+}
+
+# RESET
+# rst_n leaves the top's reset synchronizer on a clk edge, so its release is
+# timed as a clocked input. The top's distribution takes 3.5 ns.
+set_input_delay {*}$outside -max 3.5 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# SCAN
+# Outside the pins a scan port takes 40% of the period: 20% beyond the top's
+# scan ports and 20% for the top's wire between them and the instance.
+set scan_inputs [get_ports {scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
+set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max [expr {0.4 * $clk_period}] $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
