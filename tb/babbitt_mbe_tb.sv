@@ -1688,6 +1688,12 @@ module babbitt_mbe_tb;
   // RUN
   initial begin
     string run;
+    // Both resets start released and fall after 100 ns. Verilator starts
+    // every flop at zero, so the reset synchronizers must first release for
+    // their outputs to fall and reset the flops behind stopped gated clocks.
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #100;
     rst_n = 1'b0;
     presetn = 1'b0;
     scan_en = 1'b0;
