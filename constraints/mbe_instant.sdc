@@ -41,7 +41,12 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+# The timing views are written without the clock driver, because
+# write_timing_model would add its delay into every arc of the view.
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -60,11 +65,13 @@ set_output_delay {*}$outside -max 5.0 $sample_outputs
 set_output_delay {*}$outside -min 0.0 $sample_outputs
 
 # TEST CONTROLS IN THE FLOW
-# The flow leaves scan_en and test_mode free and times them as clk inputs
-# with nothing spent outside, so their trees get one clk cycle.
+# The flow leaves scan_en and test_mode free so that shift paths are timed
+# too. Both change only while the clocks run at the 40 ns shift rate, so
+# their paths are bounded by one shift period instead of a clk cycle.
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+  set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
 }
 
 # RESET

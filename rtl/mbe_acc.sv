@@ -34,16 +34,19 @@ module mbe_acc
   localparam logic [SUM_BITS-1:0] LUMA_CONSTANT = SUM_BITS'(512);
   localparam logic [SUM_BITS-1:0] CHROMA_BASE = SUM_BITS'(512 + (1 << 19));
 
-  // Three to two compression of the rows, down to four vectors. The last
-  // two levels are left to stage 24, which has time for them.
-  function automatic logic [3:0][SUM_BITS-1:0] compress(input logic [ROWS-1:0][SUM_BITS-1:0] rows);
+  // Three to two compression of the rows, down to nine vectors in four
+  // levels. The last four levels are left to stage 24, which has time for
+  // them, because six levels and the row select did not fit stage 23.
+  localparam int KEPT = 9;
+
+  function automatic logic [KEPT-1:0][SUM_BITS-1:0] compress(input logic [ROWS-1:0][SUM_BITS-1:0] rows);
     logic [ROWS-1:0][SUM_BITS-1:0] current;
     logic [ROWS-1:0][SUM_BITS-1:0] next;
     int count;
     int used;
     current = rows;
     count = ROWS;
-    while (count > 4) begin
+    while (count > KEPT) begin
       next = '0;
       used = 0;
       for (int group = 0; group < count / 3; group++) begin
@@ -60,7 +63,7 @@ module mbe_acc
       current = next;
       count = used;
     end
-    return {current[3], current[2], current[1], current[0]};
+    return current[KEPT-1:0];
   endfunction
 
   // BOUNDARY DELAY
@@ -228,9 +231,9 @@ module mbe_acc
 
   // STAGE 23 PRODUCTS IN CARRY-SAVE FORM
   // Every sample bit selects one row of its weight, and the rows of all four
-  // instances and the rounding constant are compressed to four vectors.
+  // instances and the rounding constant are compressed to nine vectors.
   logic [2:0][ROWS-1:0][SUM_BITS-1:0] rows;
-  logic [2:0][3:0][SUM_BITS-1:0]      compressed;
+  logic [2:0][KEPT-1:0][SUM_BITS-1:0]   compressed;
 
   for (genvar component = 0; component < 3; component++) begin : g_rows
     for (genvar k = 0; k < INSTANCES; k++) begin : g_instance
@@ -246,7 +249,7 @@ module mbe_acc
 
   logic                          valid_23;
   logic                          stage_23_clk;
-  logic [2:0][3:0][SUM_BITS-1:0] partial_23;
+  logic [2:0][KEPT-1:0][SUM_BITS-1:0] partial_23;
 
   mbe_cg u_stage_23_cg (
     .clk         (clk),
@@ -271,12 +274,19 @@ module mbe_acc
   endfunction
 
   for (genvar component = 0; component < 3; component++) begin : g_sum
-    logic [1:0][SUM_BITS-1:0] level_1;
-    logic [1:0][SUM_BITS-1:0] level_2;
+    logic [5:0][SUM_BITS-1:0] level_1;
+    logic [3:0][SUM_BITS-1:0] level_2;
+    logic [1:0][SUM_BITS-1:0] level_3;
+    logic [1:0][SUM_BITS-1:0] level_4;
 
-    assign level_1 = add_3_to_2(partial_23[component][0], partial_23[component][1], partial_23[component][2]);
-    assign level_2 = add_3_to_2(level_1[0], level_1[1], partial_23[component][3]);
-    assign sum[component] = level_2[0] + level_2[1];
+    assign level_1[1:0] = add_3_to_2(partial_23[component][0], partial_23[component][1], partial_23[component][2]);
+    assign level_1[3:2] = add_3_to_2(partial_23[component][3], partial_23[component][4], partial_23[component][5]);
+    assign level_1[5:4] = add_3_to_2(partial_23[component][6], partial_23[component][7], partial_23[component][8]);
+    assign level_2[1:0] = add_3_to_2(level_1[0], level_1[1], level_1[2]);
+    assign level_2[3:2] = add_3_to_2(level_1[3], level_1[4], level_1[5]);
+    assign level_3 = add_3_to_2(level_2[0], level_2[1], level_2[2]);
+    assign level_4 = add_3_to_2(level_3[0], level_3[1], level_2[3]);
+    assign sum[component] = level_4[0] + level_4[1];
     assign rounded[component] = sum[component][SUM_BITS-1:10];
   end
 

@@ -1,0 +1,199 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+ifeq ($(FLOW_HOME),)
+$(error FLOW_HOME is not set. It must hold platforms/ihp-sg13g2)
+endif
+ifeq ($(PDK_ROOT),)
+$(error PDK_ROOT is not set. It must hold ihp-sg13g2 and sky130A)
+endif
+
+PYTHON ?= python3
+THREADS_mbe_instant ?= 8
+THREADS_babbitt_mbe ?= 8
+
+# ABC maps against the core clock period, 137.5 MHz
+CLOCK_PERIOD_PS := 7272
+
+# KIT FILES
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+SKY130_DIR := $(PDK_ROOT)/sky130A/libs.ref
+
+IHP_SYNTH_KIT := \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+IHP_KIT := \
+  $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/$(SRAM).lef \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
+  $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib \
+  $(PLATFORM_DIR)/setRC.tcl
+
+SKY130_SYNTH_KIT := \
+  $(SKY130_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(SKY130_DIR)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+YOSYS_VERSION = $(shell yosys -V)
+OPENROAD_VERSION = $(shell openroad -version)
+
+# TARGETS
+.PHONY: all synth sky130 floorplan-instant pdn-instant place-instant views \
+  floorplan-top pdn-top place-top cell-counts bench check-floorplan ci signoff clean FORCE
+
+all: synth sky130 place-instant place-top
+
+synth: build/mbe_instant/1_synth.v build/babbitt_mbe/1_synth.v
+
+sky130: build/babbitt_mbe/1_synth_sky130.v
+
+floorplan-instant: build/mbe_instant/2_floorplan.odb
+pdn-instant: build/mbe_instant/3_pdn.odb
+place-instant: build/mbe_instant/4_place.odb
+
+floorplan-top: build/babbitt_mbe/2_floorplan.odb
+pdn-top: build/babbitt_mbe/3_pdn.odb
+place-top: build/babbitt_mbe/4_place.odb
+
+# The benches as sign-off runs them, on RTL
+bench:
+	signoff run signoff/mbe_instant.toml --only design,bench
+	signoff run signoff/babbitt_mbe.toml --only design,bench
+
+check-floorplan: build/mbe_instant/4_place.odb
+	$(PYTHON) flow/check_floorplan.py mbe_instant
+
+ci:
+	bash .ci/run
+
+# Clock tree, routing, finishing and the sign-off runs have no scripts yet,
+# so this target stops after placement with an error.
+signoff: all
+	@echo "make signoff: both levels are placed. Clock tree, routing and finishing are not built yet, so nothing is signed off." >&2
+	@exit 1
+
+clean:
+	rm -rf build/mbe_instant build/babbitt_mbe build/recip_bits
+
+# SYNTHESIS
+RTL := $(sort $(wildcard rtl/*.sv))
+
+# $(1) design, $(2) kit, $(3) netlist, $(4) stamp, $(5) wrapper folder, $(6) kit files
+define synthesis
+build/$(1)/stamps/$(4): FORCE
+	@flow/stamp.sh $$@ $(RTL) $(sort $(wildcard $(5)/*.sv)) flow/synth.tcl $(6) \
+	  "CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)" "YOSYS=$$(YOSYS_VERSION)"
+
+build/$(1)/$(3): build/$(1)/stamps/$(4)
+	mkdir -p build/$(1)/logs
+	DESIGN=$(1) KIT=$(2) BUILD_DIR=build/$(1) PACKAGE=rtl/mbe_pkg.sv CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) TMPDIR=/tmp \
+	  yosys -q -l build/$(1)/logs/$(basename $(3)).log -c flow/synth.tcl
+	test -s $$@
+endef
+
+$(eval $(call synthesis,mbe_instant,ihp-sg13g2,1_synth.v,synth,rtl/ihp,$(IHP_SYNTH_KIT)))
+$(eval $(call synthesis,babbitt_mbe,ihp-sg13g2,1_synth.v,synth,rtl/ihp,$(IHP_SYNTH_KIT)))
+$(eval $(call synthesis,babbitt_mbe,sky130,1_synth_sky130.v,synth_sky130,rtl/sky130,$(SKY130_SYNTH_KIT)))
+
+# STAGES
+# The files that a stage script sources are named after it
+# (floorplan_top.tcl), so its stamp covers them too. Every stage of the top
+# reads the instance views.
+INSTANCE_VIEWS := \
+  build/mbe_instant/views/mbe_instant.lef \
+  build/mbe_instant/views/mbe_instant_slow.lib \
+  build/mbe_instant/views/mbe_instant_fast.lib \
+  build/mbe_instant/views/mbe_instant_typ.lib
+
+STAGE_INPUTS_mbe_instant :=
+STAGE_INPUTS_babbitt_mbe := $(INSTANCE_VIEWS)
+
+# $(1) design, $(2) checkpoint, $(3) script, $(4) upstream checkpoint
+define stage
+build/$(1)/stamps/$(2): build/$(1)/$(4) $$(STAGE_INPUTS_$(1)) FORCE
+	@flow/stamp.sh $$@ build/$(1)/$(4) $$(STAGE_INPUTS_$(1)) flow/common.tcl \
+	  $$(sort $$(wildcard flow/$(3)*.tcl flow/scan_chains.tcl constraints/$(1)*.sdc)) $$(IHP_KIT) \
+	  "THREADS=$$(THREADS_$(1))" "OPENROAD=$$(OPENROAD_VERSION)"
+
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2)
+	mkdir -p build/$(1)/logs
+	DESIGN=$(1) openroad -exit -no_init -threads $$(THREADS_$(1)) \
+	  -log build/$(1)/logs/$(2).log flow/$(3).tcl
+	test -s $$@
+endef
+
+$(foreach design,mbe_instant babbitt_mbe,\
+  $(eval $(call stage,$(design),2_floorplan,floorplan,1_synth.v))\
+  $(eval $(call stage,$(design),3_pdn,pdn,2_floorplan.odb))\
+  $(eval $(call stage,$(design),4_place,place,3_pdn.odb)))
+
+# INSTANCE VIEWS
+# Each timing view is written in a session with its corner alone, since a
+# view written with several corners loaded takes the slow clock-to-output.
+VIEW_SOURCE := 4_place.odb
+
+build/mbe_instant/stamps/views: build/mbe_instant/$(VIEW_SOURCE) FORCE
+	@flow/stamp.sh $@ build/mbe_instant/$(VIEW_SOURCE) flow/common.tcl \
+	  $(sort $(wildcard flow/views*.tcl constraints/mbe_instant*.sdc)) $(IHP_KIT) \
+	  "OPENROAD=$(OPENROAD_VERSION)"
+
+build/mbe_instant/views/mbe_instant.lef build/mbe_instant/views/mbe_instant_slow.lib &: build/mbe_instant/stamps/views
+	DESIGN=mbe_instant CORNERS=slow VIEW_SOURCE=$(VIEW_SOURCE) openroad -exit -no_init \
+	  -threads $(THREADS_mbe_instant) -log build/mbe_instant/logs/views_slow.log flow/views.tcl
+	test -s build/mbe_instant/views/mbe_instant.lef
+	test -s build/mbe_instant/views/mbe_instant_slow.lib
+
+# Every session also writes the abstract, so the sessions run one by one.
+build/mbe_instant/views/mbe_instant_fast.lib: | build/mbe_instant/views/mbe_instant_slow.lib
+build/mbe_instant/views/mbe_instant_typ.lib: | build/mbe_instant/views/mbe_instant_fast.lib
+
+build/mbe_instant/views/mbe_instant_%.lib: build/mbe_instant/stamps/views
+	DESIGN=mbe_instant CORNERS=$* VIEW_SOURCE=$(VIEW_SOURCE) openroad -exit -no_init \
+	  -threads $(THREADS_mbe_instant) -log build/mbe_instant/logs/views_$*.log flow/views.tcl
+	test -s $@
+
+views: $(INSTANCE_VIEWS)
+
+# CELL COUNTS AGAINST RECIPROCAL PRECISION
+# Each run synthesizes both levels with a copy of the package in which only
+# RECIP_BITS differs. The committed package is never changed.
+RECIP_SWEEP := 14 16 18 20
+.PRECIOUS: build/recip_bits/%/mbe_pkg.sv
+
+build/recip_bits/%/mbe_pkg.sv: rtl/mbe_pkg.sv
+	mkdir -p $(@D)
+	sed -E 's/(parameter int RECIP_BITS = )[0-9]+;/\1$*;/' $< >$@
+	grep -q 'parameter int RECIP_BITS = $*;' $@
+
+build/recip_bits/%/mbe_instant/reports/synth_stat.summary: build/recip_bits/%/mbe_pkg.sv $(RTL) $(wildcard rtl/ihp/*.sv) flow/synth.tcl
+	mkdir -p build/recip_bits/$*/logs
+	DESIGN=mbe_instant KIT=ihp-sg13g2 BUILD_DIR=build/recip_bits/$*/mbe_instant PACKAGE=$< CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) TMPDIR=/tmp \
+	  yosys -q -l build/recip_bits/$*/logs/mbe_instant.log -c flow/synth.tcl
+
+build/recip_bits/%/babbitt_mbe/reports/synth_stat.summary: build/recip_bits/%/mbe_pkg.sv $(RTL) $(wildcard rtl/ihp/*.sv) flow/synth.tcl
+	mkdir -p build/recip_bits/$*/logs
+	DESIGN=babbitt_mbe KIT=ihp-sg13g2 BUILD_DIR=build/recip_bits/$*/babbitt_mbe PACKAGE=$< CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) TMPDIR=/tmp \
+	  yosys -q -l build/recip_bits/$*/logs/babbitt_mbe.log -c flow/synth.tcl
+
+cell-counts: $(foreach bits,$(RECIP_SWEEP),build/recip_bits/$(bits)/mbe_instant/reports/synth_stat.summary build/recip_bits/$(bits)/babbitt_mbe/reports/synth_stat.summary)
+	@printf '%-11s %15s %21s %10s\n' RECIP_BITS "instance cells" "instance area (um2)" "top cells"
+	@for bits in $(RECIP_SWEEP); do \
+	  instance=build/recip_bits/$$bits/mbe_instant/reports/synth_stat.summary; \
+	  top=build/recip_bits/$$bits/babbitt_mbe/reports/synth_stat.summary; \
+	  printf '%-11s %15s %21s %10s\n' $$bits \
+	    "$$(awk '$$1 == "cells" {print $$2}' $$instance)" \
+	    "$$(awk '$$1 == "area_um2" {printf "%.0f", $$2}' $$instance)" \
+	    "$$(awk '$$1 == "cells" {print $$2}' $$top)"; \
+	done
+
+FORCE:

@@ -1,0 +1,73 @@
+# AREA
+set banks [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]
+if {[llength $banks] != 4} {
+  error "mbe_instant holds [llength $banks] SRAM banks, four are expected"
+}
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# The cells are counted with their scan flops. The clock tree with timing
+# and hold repair adds about a fifth.
+set allowance 0.20
+set utilization 0.52
+set aspect 1.5
+set core_area [expr {($cell_area * (1 + $allowance) + $macro_area) / $utilization}]
+puts [format "Outline from cells %.0f um2 with an allowance of %.0f%% and SRAMs %.0f um2: core %.0f um2" \
+  $cell_area [expr {100 * $allowance}] $macro_area $core_area]
+
+# OUTLINE
+set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
+set core_height [snap [expr {$core_width * $aspect}] $row_height]
+set margin_x [expr {10 * $site_width}]
+set margin_y $row_height
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# BANK STACK
+# Two facing pairs in the south-west corner. Banks 0 and 2 are mirrored
+# about the x axis so that every pin edge faces its pair's channel, and all
+# four share one x, so bit i of both banks of a pair lines up.
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set channel [expr {21 * $row_height}]
+set back_gap 10.0
+set halo_x 10.0
+set halo_y 5.0
+
+set stack_height [expr {4 * $bank_height + 2 * $channel + $back_gap}]
+set column_width [expr {$core_width - $bank_width - $halo_x}]
+if {$column_width < 120 || $core_height - $stack_height < 300} {
+  error [format "core %.2f x %.2f um leaves no logic column or north region beside the bank stack" \
+    $core_width $core_height]
+}
+
+set y $margin_y
+foreach inst $banks orient {MX R0 MX R0} gap [list $channel $back_gap $channel 0] {
+  $inst setOrient $orient
+  $inst setLocation [expr {round($margin_x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  set y [expr {$y + $bank_height + $gap}]
+}
+
+# Signals stay on Metal2 to Metal5, which leaves TopMetal1 to the grid.
+set signal_layers Metal2-Metal5
+
+# KEEP-OUTS
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# PIN SIDES
+set_io_pin_constraint -region top:* -pin_names *

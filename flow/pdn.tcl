@@ -1,0 +1,53 @@
+source flow/common.tcl
+load_checkpoint 2_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$design eq "mbe_instant"} {
+
+  # CELL GRID
+  # Rails join the TopMetal1 straps, which are the block's supply pins.
+  define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+  add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+  add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+  # BANK GRID
+  # The kit's cell grid never reaches an SRAM, whose supplies stand upright
+  # on Metal4. Metal5 straps across each bank pick them up.
+  define_pdn_grid -name banks -macro -cells RM_IHPSG13_2P_256x32_c2_bm_bist \
+    -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_stripe -grid banks -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+  add_pdn_connect -grid banks -layers {Metal4 Metal5}
+  add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
+
+} else {
+
+  # CELL GRID
+  # TopMetal2 carries power only and holds the top's supply pins. The strip's
+  # TopMetal1 straps stand at half the instance's pitch: at 75.6 um the
+  # grid check reported the rails of one net as open although every via
+  # stack is in place.
+  define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+  add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+  add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6
+  add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 10.0
+  add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+  add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+  # INSTANCE GRID
+  # Each instance brings its own TopMetal1 supply pins. The top's TopMetal2
+  # straps run over it and are joined to those pins, with no straps added.
+  define_pdn_grid -name instances -macro -cells mbe_instant -voltage_domains CORE -halo {0 0 0 0}
+  add_pdn_connect -grid instances -layers {TopMetal1 TopMetal2}
+}
+
+pdngen
+write_db $build_dir/3_pdn.odb

@@ -1,0 +1,113 @@
+source flow/common.tcl
+
+# Messages of the load are kept, so that a constraint that matches nothing
+# is caught here and not only seen in the log.
+tee -file $reports_dir/place_load.log {load_checkpoint 3_pdn.odb}
+
+set failures {}
+set load_log [open $reports_dir/place_load.log]
+foreach line [split [read $load_log] \n] {
+  if {[regexp {WARNING STA-\d+\].*(not found|no valid objects|matched no)} $line]} {
+    lappend failures "unmatched constraint: $line"
+  }
+}
+close $load_log
+
+# The floorplan set the signal layers. Their capacity is cut by 30% as for
+# the router, so that placement judges routability alike.
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set bottom_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set top_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.3
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+
+# SCAN
+source flow/scan_chains.tcl
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+
+# PLACEMENT CHECK
+if {[catch {check_placement -verbose -report_file_name $reports_dir/place_check.rpt} message]} {
+  lappend failures "check_placement: $message"
+}
+
+# MACROS
+# Every macro is fixed inside the core, on the 5 nm manufacturing grid, and
+# overlaps no other macro.
+set core [$block getCoreArea]
+set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend failures "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMax] > [$other_box xMin] && [$other_box xMax] > [$box xMin]
+        && [$box yMax] > [$other_box yMin] && [$other_box yMax] > [$box yMin]} {
+      lappend failures "macro $name overlaps [$other getName]"
+    }
+  }
+}
+
+# SUPPLIES
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+      if {$open_supplies <= 20} {
+        lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $reports_dir/place_grid_$net.rpt} message]} {
+    lappend failures "grid $net: $message"
+  }
+}
+
+# TIMING
+# Ideal clocks at the slow corner, with the derate and uncertainty of the SDC.
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $reports_dir/place_slack.rpt
+report_tns -max -digits 3 >> $reports_dir/place_slack.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > $reports_dir/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/place_drv.rpt
+tee -quiet -file $reports_dir/place_area.rpt {report_design_area}
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $reports_dir/place_setup.rpt]} {
+  lappend failures "check_setup found unconstrained endpoints or clocking faults, see $reports_dir/place_setup.rpt"
+}
+puts "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
+puts "total negative slack [format %.3f [sta::total_negative_slack -max]] ns"
+
+write_def $build_dir/4_place.def
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL $failure"
+  }
+  write_db $build_dir/4_place_failed.odb
+  exit 1
+}
+write_db $build_dir/4_place.odb

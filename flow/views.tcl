@@ -1,0 +1,28 @@
+source flow/common.tcl
+
+# With several corners in one session the fast view takes the slow
+# clock-to-output, which hides hold misses at the top. Each corner is
+# therefore written by a session of its own (CORNERS=slow, fast or typ).
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  error "views.tcl writes one corner per session, CORNERS is '$corner'"
+}
+
+set checkpoint 4_place.odb
+if {[info exists ::env(VIEW_SOURCE)]} {
+  set checkpoint $::env(VIEW_SOURCE)
+}
+set ::writing_views 1
+load_checkpoint $checkpoint
+
+# Wires are estimated from the placement and clocks are ideal, which suits
+# a placed source only. Views of the routed block need its extracted
+# parasitics and propagated clocks.
+estimate_parasitics -placement
+
+# The model would otherwise carry the clock's source latency in every arc.
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $build_dir/views
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
