@@ -86,6 +86,47 @@ the plan's order: ``mbe_fill`` centred at x = 191 um, ``mbe_apb`` at 1675,
 die 4240 um wide. The accumulator lies between the four instances' sample
 pins and the pixel pins on the east edge.
 
+Second run
+----------
+
+We put both fixes into one run. The flow mode of the constraints now bounds
+``scan_en`` and ``test_mode`` by one shift period (40 ns), because they change
+only while the clocks run at the shift rate. The first accumulator stage now
+stops its row compression at nine vectors and leaves four levels of 3:2
+compression to the sum stage. The views were also written without the
+clock's driving cell. The run was ``make place-top`` at 8 threads on the
+commit "Own flow to placement at both levels, CI, and the first placement
+records", which placed the instance again first (+0.078 ns, unchanged).
+
+::
+
+   scan chains: 5904 flops on 4 own chains, checked
+   [INFO RSZ-0038] Inserted 1156 buffers in 56 nets.
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+   worst setup slack 0.355 ns
+   total negative slack 0.000 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - worst setup slack, slow corner, ideal clocks
+     - -2.961 ns
+     - +0.355 ns
+   * - total negative slack
+     - -25.018 ns
+     - 0
+   * - worst path
+     - ``scan_en`` to ``u_inst0/scan_en``
+     - ``u_acc.partial_23`` to ``u_acc.value_24`` (the sum stage)
+
+The worst paths are now the accumulator's sum stage (+0.355 ns) and the
+coefficient unit's adder stage ``u_coef.b_3`` to ``u_coef.sum_4``
+(+0.479 ns). The picture above is of this run.
+
 Not checked
 -----------
 
