@@ -3,7 +3,7 @@ Babbitt-MBE interface
 
 These notes give what is seen at the ports and registers of ``babbitt_mbe``
 and of the instance ``mbe_instant``. Number formats and the pipeline are in
-the specification (doc/spec.rst).
+the *Babbitt-MBE specification*.
 
 Top-level ports
 ---------------
@@ -64,7 +64,7 @@ Top-level ports
      - 1
      - ``clk``
      - west
-     - high whenever the core is out of reset
+     - high while the core is out of reset, see Fill bus
    * - ``fill_pix``
      - in
      - 120
@@ -126,17 +126,24 @@ Top-level ports
      - north
      - ready, error
 
-Every output is driven by a register. ``px_data`` and ``px_valid`` are zero
-after ``rst_n``.
+Every output is driven by a register, except that ``apb_pready`` follows
+``presetn`` through the reset synchronizer's bypass when ``test_mode`` is
+high. ``px_data`` and ``px_valid`` are zero after ``rst_n``.
 
 Fill bus
 --------
 
 A beat is taken in every cycle with ``fill_valid`` and ``fill_ready`` high and
 written to instance ``fill_inst`` at word ``fill_addr`` of all four banks.
-``fill_ready`` is low while the core is in reset and high otherwise, so the
-bus never waits in normal operation. A beat outside the fill window is still
-written.
+``fill_ready`` is high while the core is out of reset, so the bus never waits
+in normal operation. A beat outside the fill window is still written.
+
+``fill_ready`` falls with ``rst_n`` and rises at the first ``clk`` edge after
+the core's reset synchronizer releases. That is the third rising edge after
+``rst_n`` rises, or the fourth when ``rst_n`` rises too close to an edge, and
+the testbench allows 4. The raster strobes are taken only in cycles with
+``fill_ready`` high as well, so the core takes no input while it is in
+reset. A core reset may drop beats accepted in the 4 cycles before it.
 
 The fill window of a field boundary is counted at the pins. With L the cycle
 of the old field's last ``rt_de`` and F the cycle of the new field's first
@@ -156,7 +163,7 @@ Pixel stream
 
 ``px_valid`` is high in cycle d + 26 for each ``rt_de`` in cycle d, and
 ``px_data`` carries that pixel. There is no ready. A pixel whose ``rt_de``
-came while the core was in reset is never produced, and a core reset drops
+came while ``fill_ready`` was low is never produced, and a core reset drops
 the pixels in flight.
 
 APB
@@ -168,6 +175,11 @@ no transfer is accepted while the slave is in reset, and an access in the
 first cycle after that completes normally. ``apb_pslverr`` is valid in the
 cycle with ``apb_psel``, ``apb_penable`` and ``apb_pready`` high. A refused
 write changes nothing.
+
+``apb_prdata``, ``apb_pslverr`` and the decision to write are registered at
+the end of the setup cycle. A transfer therefore reads and is judged on the
+state of its setup cycle, and a change in its access cycle is seen by the
+next transfer.
 
 Register map
 ~~~~~~~~~~~~
@@ -199,7 +211,7 @@ Register map
      - SNAP_COUNT
      - RO
      - 0
-     - status snapshots taken since ``presetn``
+     - status snapshots taken since ``presetn``, wrapping at 2^32
    * - 0x010 to 0x01C
      - MISS_COUNT0 to 3
      - RO
@@ -252,6 +264,13 @@ PSLVERR is raised for:
 * a write to a shadow register while COMMIT_PENDING is set;
 * a COMMIT while COMMIT_PENDING or CORE_RESET is set.
 
+CORE_RESET is set asynchronously when ``rst_n`` falls and clears at the
+second rising ``pclk`` edge after ``rst_n`` rises. COMMIT_PENDING is set from
+an accepted COMMIT until the handshake has returned to idle, and while the
+repeat of the last committed set after a core reset is owed and the core is
+out of reset. During a core reset with no transfer pending, shadow writes
+are therefore accepted.
+
 Reads never fail at a mapped address. A write of 0 to CONTROL bit 0 is
 accepted and does nothing.
 
@@ -275,10 +294,19 @@ Requests that meet
      - the flag stays set
    * - APB access while ``presetn`` or its synchronizer is asserted
      - not accepted (``apb_pready`` low)
-   * - COMMIT while ``rst_n`` is asserted or STATUS shows the core in reset
+   * - COMMIT whose setup cycle ends after ``rst_n`` has fallen, or while
+       STATUS shows the core in reset
      - PSLVERR
-   * - ``rst_n`` while a commit transfer is pending
-     - the commit stays pending and completes after the core reset
+   * - ``rst_n`` falling in the access cycle of an accepted COMMIT, or while
+       a commit transfer is pending
+     - the commit stays pending and completes after the core reset, and the
+       repeat may send the same set again
+   * - configuration set received in the cycle where the field boundary
+       leaves stage 1
+     - it applies at the next boundary
+   * - field boundary while the previous status transfer runs
+     - its snapshot is dropped, SNAP_COUNT does not change, and the miss
+       counters are cleared all the same
    * - ``presetn`` while a commit transfer is pending
      - the core takes the complete set or nothing; COMMITTED is cleared
    * - either reset during a status transfer
@@ -287,13 +315,17 @@ Requests that meet
 A COMMIT whose transfer completes before the boundary reaches stage 1 applies
 at that boundary. Because the crossing takes 3 to 4 ``pclk`` periods plus 2
 to 3 ``clk`` cycles, software that commits at least 1 us before ``rt_vs`` is
-sure of the boundary.
+sure of the boundary. Reading COMMIT_PENDING clear before ``rt_vs`` gives the
+same assurance. After a core reset the last committed set applies from the
+first boundary at least 1 us after ``rst_n`` rises.
 
 Instance ports
 --------------
 
 All instance ports are on the north edge and, except ``clk``, ``rst_n``,
-``scan_en`` and ``test_mode``, registered inside the instance.
+``scan_en`` and ``test_mode``, registered inside the instance. The top
+drives ``fw_addr`` and ``fw_pix`` of all four instances from one strip
+register and ``fw_en`` and ``cf_load`` separately for each.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +345,7 @@ All instance ports are on the north edge and, except ``clk``, ``rst_n``,
    * - ``cf_load``, ``cf_idx``, ``cf_data``
      - in
      - 1, 4, 32
-     - coefficient load: h'[cf_idx] = cf_data, indices 0 to 8; loading index 8 restarts x and y
+     - coefficient load h'[cf_idx] = cf_data, indices 0 to 8
    * - ``rs_vs``, ``rs_hs``, ``rs_de``
      - in
      - 1 each
@@ -325,4 +357,22 @@ All instance ports are on the north edge and, except ``clk``, ``rst_n``,
    * - ``smp_valid``, ``smp_pix``, ``smp_miss``
      - out
      - 1, 30, 1
-     - sample, 19 cycles after ``rs_de``; ``smp_pix`` is zero on a miss
+     - sample, 19 cycles after ``rs_de``
+
+The instance follows these rules at its ports, cycles counted there:
+
+* A load of ``cf_idx`` 9 to 15 is ignored.
+* A load of index 8 in cycle t restarts the raster count as an ``rs_vs`` in
+  cycle t + 1 would. A pixel in cycle t uses the old coefficients and count.
+* Positions follow the specification only when no coefficient has changed
+  since the last restart, that is when a set is loaded with no ``rs_de``
+  between its first load and the load of index 8.
+* Reset clears the coefficients and the homogeneous accumulators, so every
+  sample is a miss until a set is loaded.
+* A fill in cycle c is written at the edge that ends cycle c + 2. A sample
+  whose ``rs_de`` is in cycle t reads the banks at the edge that ends cycle
+  t + 12 and sees the fills up to cycle t + 10. ``fw_addr`` and ``fw_pix`` are
+  taken only in a cycle with ``fw_en`` high.
+* ``smp_miss`` is high only with ``smp_valid``. ``smp_pix`` is zero on a
+  miss, holds while ``smp_valid`` is low and has no reset.
+

@@ -10,9 +10,7 @@ holding four placed copies of one hardened instant engine (``mbe_instant``,
 ``u_inst0`` to ``u_inst3``). The same RTL is synthesized for sky130 as a
 reference, and only the memory and clock-gate wrappers differ.
 
-Ports and registers are specified in the interface notes (doc/interface.rst).
-This document gives the function, number formats, pipeline, resets, clocks,
-floorplan and power grid.
+Ports and registers are specified in the notes *Babbitt-MBE interface*.
 
 Units
 -----
@@ -74,9 +72,16 @@ cycle the strobes act in the order vs, hs, de:
 * ``rt_de``: the pixel at (x, y) enters the engine, then x = x + 1 and the line
   is marked as holding a pixel.
 
-Loading the last coefficient of a field also sets x = 0, y = 0 and marks the
-line empty. A legal raster never asserts ``rt_vs`` and ``rt_de`` in the same
-cycle.
+Loading the last coefficient of a field (index 8, h'22) also restarts the
+count. At the instance ports a load in cycle t acts as an ``rs_vs`` in cycle
+t + 1, so a pixel in cycle t still uses the old coefficients and count. A legal raster never
+asserts ``rt_vs`` and ``rt_de`` in the same cycle.
+
+The additions below use the coefficients held at the time of each pixel.
+Positions therefore follow the formulas only when no coefficient has changed
+since the last restart, which holds when a set is loaded with no pixel between
+its first load and the load of index 8. ``mbe_coef`` loads each set in the
+vertical blanking (see Per-field state).
 
 Coefficients
 ~~~~~~~~~~~~
@@ -99,6 +104,11 @@ works in tile-relative coordinates::
     h_k'[0j] = (h_k[0j] - ox_k * h_k[2j]) mod 2^32     for j = 0, 1, 2
     h_k'[1j] = (h_k[1j] - oy_k * h_k[2j]) mod 2^32
     h_k'[2j] = h_k[2j]
+
+``mbe_coef`` has one pipelined multiplier and forms a folded element in two
+passes, first f = prev[ij] - o h_k[2j] and then
+(t_k (cur[ij] - prev[ij]) + f 2^16) >> 16 taken mod 2^32. Because f 2^16 has
+no bits below 2^16, this is the same integer as the formulas above.
 
 We fold the origin before the division, not after it, because the
 reciprocal's error scales with the coordinate that it multiplies. Subtracting
@@ -130,7 +140,9 @@ and::
 
 The coordinate is far, and the pixel a miss, if Xi >= 2^(e+8) or
 Xi < -2^(e+8) (alike for Yi). A coordinate that is not far gives
-Xn in [-2^(RB+8), 2^(RB+8)), RB + 9 bits.
+Xn in [-2^(RB+8), 2^(RB+8)), RB + 9 bits. A far coordinate lies outside the
+tile as well, so the far test changes no result at the ports. It only bounds
+the width of Xn and Yn.
 
 The seed table has 2^S entries, indexed by i = the S bits of m below its
 leading one. For entry i, with the interval's centre c = 1 + (2i + 1) / 2^(S+1)::
@@ -142,8 +154,11 @@ where round() takes halves upwards. One Newton step then gives::
 
     r = 2 r0 - ((m * sq + 2^(RB-1)) >> RB)
 
-limited to the range 0 to 2^RB. The step is r0 (2 - m r0) written as
-2 r0 - m r0^2, which needs one multiply instead of two dependent ones.
+The step is r0 (2 - m r0) written as 2 r0 - m r0^2, which needs one multiply
+instead of two dependent ones. For every m at RB 14 to 20, r lies between
+2^(RB-1) and 2^RB, so it needs no limit. The table stores 2 r0 - sq in place
+of r0, and the multiply takes only the bits of m below its leading one. The
+result is the same integer.
 
 Sample position
 ~~~~~~~~~~~~~~~
@@ -183,7 +198,11 @@ For each 10-bit component::
     sample = (top (256 - fv) + bottom fv + 2^15) >> 16
 
 The sample is at most 1023, so it needs no limit. A missed sample leaves the
-instance as zero with its miss flag set.
+instance as zero with its miss flag set. The filter interpolates
+horizontally within each bank row pair (banks 0 and 1, banks 2 and 3) and
+then vertically, taking the odd bank row as the top row when vi is odd. The
+bank steering is folded into the operand selects, and the result equals the
+formula above.
 
 Accumulator
 ~~~~~~~~~~~
@@ -196,10 +215,16 @@ replaced by the background colour. With samples (Y_k, Cb_k, Cr_k)::
     Cr = 512 + ((sum w_k (Cr_k - 512) + 512) >> 10)
 
 Chroma is weighted about 512, so weights that do not sum to 1.0 change
-brightness but never tint grey. The sums are wide enough never to wrap. Each
-component is then limited to the clip limits: a value below ``lo`` gives
-``lo``, otherwise a value above ``hi`` gives ``hi``. The limits reset to 4
-and 1019, which keeps the timing reference codes out of the video.
+brightness but never tint grey. The accumulator computes the chroma sum as
+sum w_k C_k - 512 sum w_k, which is the same integer. The sums are wide
+enough never to wrap. Each component is then limited to the clip limits. A
+value below ``lo`` gives ``lo``, otherwise a value above ``hi`` gives
+``hi``. The limits reset to 4 and 1019, which keeps the timing reference
+codes out of the video.
+
+The four instances run in step, so ``px_valid`` follows the valid of
+``u_inst0`` alone. The misses of each instance are counted from its own valid
+and miss flags.
 
 Pixels are packed {Y[29:20], Cb[19:10], Cr[9:0]} everywhere.
 
@@ -207,12 +232,33 @@ Precision
 ~~~~~~~~~
 
 The errors of u, in units of 2^-RB, are one from truncating Xn, and at most
-|u| times the sum of one from truncating m, one from rounding sq, one from the
-Newton step's rounding and 2^(RB-2S-2) from the seed. For a hit |u| < 32, so
+``|u|`` times the sum of one from truncating m, one from rounding sq, one from the
+Newton step's rounding and 2^(RB-2S-2) from the seed. For a hit ``|u| < 32``, so
 at RB = 16 the error stays below 0.39 of the 2^-8 step, and an integer
 position rounds to itself. At RB = 14 it can reach 1.5 steps, and a sample
 at an integer position on the last column can become a miss. We therefore
 accept RECIP_BITS from 16 to 20 only, although the stage counts hold from 14.
+
+The mapping unit's testbench (tests/unit/map) checks the reciprocal for every
+mantissa and compares the positions of 142,401 mapped pixels with the exact
+quotient. Its default run at RECIP_BITS 14, 16 and 20 passed with these
+figures, where the worst error includes the 0.5 step of rounding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RECIP_BITS
+     - worst error (2^-8 steps)
+     - integer positions rounded elsewhere
+   * - 14
+     - 1.456
+     - 2,058 of 47,859
+   * - 16
+     - 0.746
+     - 0 of 48,363
+   * - 20
+     - 0.510
+     - 0 of 48,363
 
 Per-field state
 ~~~~~~~~~~~~~~~
@@ -225,23 +271,33 @@ that uses it, so pixels never mix two fields' settings:
    :header-rows: 1
 
    * - setting
-     - changes when the boundary passes
+     - changes
    * - working configuration in ``clk``
-     - the west port register (stage 1)
-   * - instance coefficients (loaded by ``mbe_coef``)
-     - the instance coordinate stage (stage 4), plus 4 cycles
-   * - weights and background
-     - the accumulator's first stage (stage 23)
-   * - clip limits
-     - the accumulator's third stage (stage 25)
+     - as the boundary leaves stage 1
+   * - instance coefficients
+     - as ``mbe_coef`` loads them, see below
+   * - background
+     - as the boundary enters stage 22
+   * - weights
+     - as the boundary enters stage 23
    * - status snapshot and miss counters
-     - the accumulator's first stage (stage 23)
+     - as the boundary enters stage 23
+   * - clip limits
+     - as the boundary enters stage 25
 
-``mbe_coef`` starts 8 cycles after the boundary enters stage 1 and loads each
-instance's nine coefficients within 200 cycles. The first ``rt_de`` of a
-field must therefore come at least 512 cycles after its ``rt_vs``. A new
-configuration is taken at a boundary when its crossing has completed before
-the boundary reaches stage 1.
+The background is substituted as the samples enter stage 22. No pixel
+travels with the boundary, so this gives the same pixels as a switch at
+stage 23 for any legal raster. A set that the configuration crossing
+delivers in the cycle where the boundary leaves stage 1 waits for the next
+boundary.
+
+``mbe_coef`` starts 8 cycles after the boundary enters stage 1 and runs 20
+fixed slots for each instant. Counting the cycle in which the boundary is in
+stage 1 as cycle 0, the coefficient bus loads in cycles 16 to 95, each
+instance's index 8 last. The first ``rt_de`` of a field must come at least
+512 cycles after its ``rt_vs``. A boundary that comes while ``mbe_coef``
+runs restarts it, so the instances hold a partial load until the full reload
+that follows.
 
 Pipeline and latency
 --------------------
@@ -270,32 +326,34 @@ register included.
      - map
      - X, Y, W of the pixel
    * - 5
-     - recip
+     - map, recip
      - leading one of W, m, far flags
    * - 6
-     - recip
-     - seed lookup r0 and r0^2, Xn and Yn
+     - map, recip
+     - seed lookup (2 r0 - sq and sq), 3 m for the radix-4 multiply, Xn and Yn
    * - 7, 8, 9
      - recip
-     - Newton step: m r0^2 in two stages, then the subtraction
+     - Newton step: partial products of m sq, their rounded sum, the subtraction
    * - 10, 11, 12
      - map
-     - coordinate multiplies Xn r and Yn r
+     - coordinate multiplies Xn r and Yn r: partial products, two half sums,
+       the sum with the rounding constant
    * - 13
      - map
-     - rounding, miss check, tile position and fractions
+     - miss check, tile position and fractions
    * - 14
      - cache
-     - bank word addresses at the macros
+     - bank word addresses at the macros, read enable for a valid hit only
    * - 15
      - cache
-     - SRAM read (the macro's input register)
+     - SRAM read (the macro's input register), bypass compare
    * - 16
      - cache
      - capture flops at the macros, bypass data
    * - 17, 18
      - filt
-     - bank steering and horizontal products, then horizontal sums
+     - horizontal products with the bank steering in the operand selects,
+       then horizontal sums
    * - 19, 20
      - filt
      - vertical products, then vertical sum and rounding
@@ -304,10 +362,16 @@ register included.
      - instance output register
    * - 22
      - top
-     - strip return register
-   * - 23, 24, 25
+     - strip return register, background substituted for misses
+   * - 23
      - acc
-     - background and weight products, sum, round and clip
+     - weight products and rounding constant in carry-save form, nine vectors
+   * - 24
+     - acc
+     - sum, shift by 10
+   * - 25
+     - acc
+     - clip
    * - 26
      - top
      - east port register
@@ -325,7 +389,8 @@ sample whose ``rt_de`` was at the pins in cycle d happens at the edge that
 ends cycle d + 14. A read and a write of the same word at the same edge return
 the written data through a registered bypass, since the macro gives no defined
 result. A sample therefore sees every fill accepted up to cycle d + 10 and no
-later one (FILL_TO_SAMPLE = 10).
+later one (FILL_TO_SAMPLE = 10). The banks are read only for valid samples
+that are not misses.
 
 Resets
 ------
@@ -335,23 +400,30 @@ Both resets are active low, asserted asynchronously and released through
 synchronizer is bypassed so that the pin resets the flops directly. Both
 clocks must run while a reset is asserted.
 
-* ``rst_n`` alone clears the core: every valid and control flop in ``clk``,
-  the instance coefficients (so every sample is a miss until the next field
-  boundary loads new ones), the working configuration, the miss counters and
-  the ``clk`` side of both crossings. ``fill_ready`` and ``px_valid`` are low
-  while it is asserted, and ``rt_*`` are ignored. The SRAM contents are kept.
-  APB goes on, STATUS shows the core in reset, and COMMIT is refused.
-* ``presetn`` alone clears the APB slave, the shadow registers, the status
+* ``rst_n`` alone resets the core. Every valid and control flop in ``clk``
+  and the ``clk`` side of both crossings are cleared. The working
+  configuration and the accumulator's pending and current settings return to
+  the register map's reset values, not to zero. The instance coefficients are
+  cleared, so every sample is a miss until ``mbe_coef`` loads a set at the
+  next field boundary. The SRAM contents are kept.
+* ``presetn`` alone resets the APB slave, the shadow registers, the status
   registers and the ``pclk`` side of both crossings. The core keeps running on
-  its working configuration. ``apb_pready`` is low while it is asserted.
+  its working configuration.
 * Transfer and holding registers have no reset, so a receiver takes a
   complete, stable set or nothing.
 
-Each reset must stay asserted for at least 10 ``pclk`` periods (200 ns, or 28
-``clk`` cycles). That is long enough for the reset synchronizers and for a
-four-phase handshake that the reset cuts to return to idle on the other side
-(two synchronizer stages and one register, about 3 ``pclk`` periods), so the
-next transfer after the reset starts from idle on both sides.
+A core reset drops the pixels in flight and may drop the fill beats just
+before it. The core takes no fill beat and no raster strobe until
+``fill_ready`` is high again. The interface notes give the cycles at the
+ports.
+
+Each reset must stay asserted for at least 200 ns, which is 10 ``pclk``
+periods or 28 ``clk`` cycles. That is long enough for the reset synchronizers
+and for a four-phase handshake that the reset cuts to return to idle on the
+other side (two synchronizer stages and one register, about 3 ``pclk``
+periods), so the next transfer after the reset starts from idle on both
+sides. The testbench holds ``presetn`` for 10 ``pclk`` periods and ``rst_n``
+for 28 ``clk`` cycles, alone and together.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -359,19 +431,21 @@ Configuration crossing
 Software writes the shadow registers and sets COMMIT. COMMIT copies the
 shadow set into the transfer register and starts a four-phase handshake
 (request and acknowledge each through ``mbe_sync``). The core copies the
-transfer register on the request and applies it at the next field boundary.
-The rules:
+transfer register on the request and loads it into the working configuration
+when the next field boundary leaves stage 1. The rules:
 
-* COMMIT is refused with PSLVERR while a transfer is pending or while STATUS
-  shows the core in reset. Shadow writes are refused while a transfer is
-  pending.
+* COMMIT is refused with PSLVERR while a transfer is pending
+  (COMMIT_PENDING) or the core is in reset (CORE_RESET, which is set as soon
+  as ``rst_n`` falls).
+* Shadow writes are refused while a transfer is pending. During a core reset
+  they are accepted unless a transfer is pending.
 * An accepted commit is never cancelled. A core reset during its transfer
   leaves the request standing, and the core takes it after the reset.
 * The transfer register holds the last committed set. A ``pclk`` flag
   (COMMITTED in STATUS) is cleared by ``presetn`` and set by an accepted
   COMMIT. When the core leaves reset and COMMITTED is set, the transfer is
-  repeated, so a core reset alone leaves the engine on the last committed set
-  from the next field boundary after the repeat.
+  repeated. The repeat may send a set that the core has just taken again,
+  which changes nothing.
 * After ``presetn`` COMMITTED is clear, so nothing is repeated until software
   commits again. The core goes on with the set it holds. Software must commit
   again after ``presetn``, because the shadow registers are back at their
@@ -380,13 +454,15 @@ The rules:
 Status crossing
 ~~~~~~~~~~~~~~~
 
-When the boundary passes stage 23 the core copies the four miss counters into
+When the boundary enters stage 23 the core copies the four miss counters into
 the holding register, clears the counters and starts a four-phase handshake.
-The ``pclk`` side copies the holding register into MISS_COUNT0 to 3, counts
-SNAP_COUNT and sets the sticky miss flag of each instance whose count is
-nonzero. A boundary that comes while the previous status transfer is still
-running (about 16 ``clk`` cycles) drops its snapshot. A legal raster never
-does that.
+The ``pclk`` side copies the holding register into MISS_COUNT0 to 3, adds one
+to SNAP_COUNT (which wraps at 2^32) and sets the sticky miss flag of each
+instance whose count is nonzero. A transfer takes up to about 30 ``clk``
+cycles. A boundary that comes while the request or the synchronized
+acknowledge of the previous transfer is high drops its snapshot. The counters
+are cleared at every boundary, also when the snapshot is dropped. A legal
+raster never drops one.
 
 Clocks and modes
 ----------------
@@ -411,14 +487,160 @@ The clocks are asynchronous. In mode ``func`` scan_en = 0 and test_mode = 0.
 In mode ``shift`` scan_en = 1, test_mode = 1 and both clock ports carry the
 25 MHz shift clock (40 ns). Every register group with a common enable is
 gated by an ``mbe_cg`` (IHP sg13g2_slgcp_1, sky130 sky130_fd_sc_hd__sdlclkp_1)
-whose test enable is ``scan_en``.
+whose test enable is ``scan_en``. In the instance, for example, the fill
+registers at the input and at the macros are clocked only while ``fw_en`` or
+its stage 3 copy is high.
+
+The constraints of both levels, their port budgets and exceptions are given
+in the notes *Babbitt-MBE timing constraints and scan chains*. Between the
+levels, each instance port is one cross-boundary stage of 5.7 ns, split as
+1.5 ns inside the instance and 4.2 ns in the top. The instance's
+constraints therefore give 5.1 ns outside its inputs and 5.0 ns outside its
+outputs.
 
 Scan
 ----
 
-Every flop is a scan flop. The top has 12 chains: chains 0 to 7 pass through
+Every flop is a scan flop. The top has 12 chains. Chains 0 to 7 pass through
 the instances (chain 2k + j through chain j of ``u_instk``), chains 8 to 10
-cover the top's own ``clk`` flops and chain 11 its ``pclk`` flops. No chain
-mixes the clocks, and no chain ends on a synchronizer's first stage. The
-scan ports are declared in the RTL, with the outputs tied low until the
-flow stitches the chains.
+cover the top's own ``clk`` flops and chain 11 its ``pclk`` flops. The scan
+ports are declared in the RTL with the outputs tied low, and the flow's scan
+stage stitches the chains after global placement. Each clock's flops are
+ordered in a serpentine by location and cut into chains of equal length.
+No chain mixes the clocks, so no lockup latch is needed, and no chain ends on
+a synchronizer's first stage.
+
+The lengths follow the flop count of each clock, so they differ between the
+clocks. In the runs of the records *Instance placement* and *Top placement*
+they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - instance 0, 1
+     - ``clk``
+     - 1,510 and 1,511
+   * - top 8, 9, 10
+     - ``clk``
+     - 1,202
+   * - top 11
+     - ``pclk``
+     - 1,942
+
+Chain 11 is the longest and sets the number of shift cycles.
+
+Floorplan
+---------
+
+The outlines are derived in the notes *Babbitt-MBE floorplan and power
+grid*. The figures below are those of the placement runs, and they follow
+the netlist until RTL freeze fixes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - instance
+     - top
+   * - die
+     - 1034.88 x 1546.02 um
+     - 4240.32 x 2120.58 um
+   * - aspect
+     - core 1.501:1, portrait
+     - 2:1
+   * - sized from
+     - scan-inserted cell area plus 20% for the clock tree and repair, and
+       the four banks, at 52% utilization
+     - four instances, three channels of 20.16 um and two margins
+   * - pins
+     - all on the north edge
+     - ``fill_*`` and ``rt_*`` west, ``px_*`` east, APB, clocks, resets and
+       test north
+
+In the instance, the four banks form two facing pairs stacked in the
+south-west corner, one pair for each row parity. Banks 0 and 2 are mirrored
+(``MX``) and banks 1 and 3 stand in ``R0``, so the pin edges of a pair face
+a channel of 79.38 um that holds the registers at the macros. No cell is
+placed within 10 um beside a bank or 5 um above or below it. The mapping unit
+and the pin registers sit in the north region above the stack.
+
+At the top, the four instances stand in one row on the south edge, 20.16 um
+apart, ``u_inst0`` at the west. The strip of top logic above them is 537 um
+high, so no signal crosses a channel between two instances.
+
+Power grid
+----------
+
+The grid is described in the notes *Babbitt-MBE floorplan and power grid*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - straps
+   * - instance
+     - Metal1
+     - cell rails
+   * - instance
+     - Metal5
+     - 2.0 um at 20 um, over the banks, taking their Metal4 supply pins
+   * - instance
+     - TopMetal1
+     - 2.2 um at 75.6 um, which are the instance's supply pins
+   * - top
+     - TopMetal1
+     - 2.2 um at 37.8 um, in the strip
+   * - top
+     - TopMetal2
+     - 4.0 um at 50 um, power only, joining the instances' TopMetal1 pins
+
+The static IR-drop budget of 3% per rail is split 2.0% inside the instance
+and 1.0% at the top. These are placement-stage figures. No power analysis
+has been run yet.
+
+Sizes
+-----
+
+RECIP_BITS is 16. The run record *Cell counts against reciprocal precision*
+synthesized both levels at RECIP_BITS 14 to 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RECIP_BITS
+     - instance cells
+     - top cells
+   * - 14
+     - 20,156
+     - 26,674
+   * - 16
+     - 21,958
+     - 26,674
+   * - 18
+     - 24,228
+     - 26,674
+   * - 20
+     - 27,493
+     - 26,674
+
+Every value is above the estimates of 18,000 cells per instance and 15,000
+at the top in the *Babbitt-MBE requirements* (requirement 2, Size).
+RECIP_BITS 16 is the lowest value that keeps every integer position exact
+(see Precision), so it is the accepted value nearest to the estimate.
+
+Verification
+------------
+
+The top-level testbench checks the ports against the reference model's cases
+in the runs that the design file (designs/babbitt_mbe.json) lists. The
+mapping unit's testbench runs at RECIP_BITS 14, 16 and 20.
+
+Verilator starts every flop at zero, so the testbench starts with both
+resets released and asserts them after 100 ns. This gives the reset
+synchronizers an output edge. Flops behind a stopped clock gate are reset
+only by that edge in simulation, so the power-up state of the flops is not
+simulated.
