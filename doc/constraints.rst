@@ -282,7 +282,7 @@ drives the port from the chain's last flop through a buffer.
 
 No chain mixes clocks or edges, so no lockup latch is needed. Chain lengths
 are set by the number of flops of each clock, so chain 11 and chains 8 to 10
-differ in length, and the instance's chains are the longest.
+differ in length. Chain 11, over the top's pclk flops, is the longest.
 
 After stitching, the script walks every chain from ``scan_in`` to
 ``scan_out`` and prints its length, first and last flop and the clocks of its
