@@ -65,7 +65,8 @@
       "+test=resets +seed=3",
       "+test=resets +seed=4",
       "+test=resets +seed=5",
-      "+test=resets +seed=6"
+      "+test=resets +seed=6",
+      "+test=range"
     ]
   },
   "spec": "doc/spec.rst",

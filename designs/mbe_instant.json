@@ -47,7 +47,8 @@
       "+test=bypass",
       "+test=misses",
       "+test=boundary",
-      "+test=resets +seed=1"
+      "+test=resets +seed=1",
+      "+test=range"
     ]
   },
   "spec": "doc/spec.rst",

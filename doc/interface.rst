@@ -173,7 +173,10 @@ The slave answers with no wait state. ``apb_pready`` is low from the fall of
 ``presetn`` until the second rising ``pclk`` edge after ``presetn`` rises, so
 no transfer is accepted while the slave is in reset, and an access in the
 first cycle after that completes normally. ``apb_pslverr`` is valid in the
-cycle with ``apb_psel``, ``apb_penable`` and ``apb_pready`` high. A refused
+cycle with ``apb_psel``, ``apb_penable`` and ``apb_pready`` high. Both
+``apb_pslverr`` and ``apb_prdata`` are zero in the cycle after any ``pclk``
+cycle with ``apb_psel`` low, and address, direction and write data are
+ignored while ``apb_psel`` is low. A refused
 write changes nothing.
 
 ``apb_prdata``, ``apb_pslverr`` and the decision to write are registered at

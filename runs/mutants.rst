@@ -76,4 +76,55 @@ Survivors
      - not reset
      - 2^32 misses, which no short run reaches
 
-These stand as open items in signoff/pending until the bench catches them.
+
+Second run
+----------
+
+The bench then gained a twelfth run, ``test=range``: random perspective
+matrices on every instance, scaled by 2^n for n from -8 to +9 so that the
+leading one of W moves over bits 8 to 25, sparse lines of one to three
+pixels between 20 and 40 idle cycles, and two wide sets whose W grows past
+2^32 while the position stays in the tile. Every run also checks that
+``apb_pslverr`` and ``apb_prdata`` are zero after a ``pclk`` cycle without
+``apb_psel``, each core reset ends with a STATUS read that must still show
+CORE_RESET at the first ``pclk`` edge after release, and fill beats for word
+0 are sent in the three cycles before ``rst_n`` falls. The same commands, on
+the working tree of that bench, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+   * - ``babbitt_mbe``
+     - 28 of 30 (26 needed)
+     - 19 of 20 (14 needed)
+   * - ``mbe_instant``
+     - 26 of 30 (26 needed)
+     - 16 of 20 (14 needed)
+
+The mutants check then failed only on the pending rows, which had nothing
+left under them, so both rows were removed. The survivors that remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - change
+     - why it survives
+   * - ``mbe_stat_cdc`` saturated flag
+     - not reset
+     - needs 2^32 misses
+   * - ``mbe_map`` product bit 15 (top), triple and part (instance), ``mbe_filt`` vertical_next
+     - low product bits
+     - they move a rounding by one step in about one sample in a thousand, and smooth tiles hide it; high-contrast tiles on every instance should catch them
+   * - ``mbe_cfg_cdc`` take, ``!acknowledge`` stuck at 1
+     - control
+     - not analysed yet
+   * - ``mbe_instant`` map_busy, ``mbe_map`` busy and ``mbe_filt`` busy stuck at 1
+     - clock-gate enables held on
+     - only keep the pipeline clock running; every data path is qualified by its valid flags
+   * - ``mbe_cache`` write_enable and ``mbe_instant`` fw_en_q not reset
+     - control
+     - the fill beats before the reset did not reach a read in any run; copies of the RTL with either or both resets removed passed every run, and why is not found yet

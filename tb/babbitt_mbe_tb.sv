@@ -18,9 +18,9 @@ module babbitt_mbe_tb;
   // SIZES OF THE CASE FILES
   localparam int MAX_FIELDS = 64;
   localparam int MAX_EXPECTED = 32768;
-  localparam int MAX_FILLS = 16384;
+  localparam int MAX_FILLS = 32768;
   localparam int MAX_IMAGES = 16;
-  localparam int MAX_SETS = 32;
+  localparam int MAX_SETS = 64;
   localparam int SET_WORDS = 32;
   localparam int NONE = 255;
   localparam int RELOAD_RING = 2048;
@@ -648,6 +648,14 @@ module babbitt_mbe_tb;
     fill_inst = 2'(beat_instance);
     fill_addr = 8'(beat_address);
     fill_pix = beat_on ? tile_memory[beat_image * 256 + beat_address] : {4{30'(next_random())}};
+    if (!beat_on && !fills_played && accepting && cycle >= stray_first && cycle <= stray_last && loaded_image[0] >= 0)
+    begin
+      fill_valid = 1'b1;
+      fill_inst = 2'd0;
+      fill_addr = 8'd0;
+      fill_pix = ~tile_memory[loaded_image[0] * 256];
+      stray_beats++;
+    end
     if (beat_on && accepting) begin
       taken_cycle[taken_count % 8] = cycle;
       taken_instance[taken_count % 8] = beat_instance;
@@ -742,14 +750,59 @@ module babbitt_mbe_tb;
     end
   endtask
 
+  // Beats with wrong data for word 0 of instance 0 go out in the three cycles before rst_n falls, where the port is
+  // free. Those taken are still in the fill pipeline when the reset comes and must be dropped, so that the word keeps
+  // its image. They are not sent again. A wrong word shows only if pixel (0, 0) reads it under the reset set before
+  // a reload rewrites it, which the bench does not arrange.
+  longint stray_first;
+  longint stray_last;
+  int stray_beats;
+
   task automatic pulse_core_reset(int cycles);
+    @(negedge clk);
+    stray_first = cycle + 1;
+    stray_last = cycle + 3;
+    wait (cycle == stray_last);
     to_quiet_time();
     rst_n = 1'b0;
     core_reset_fell();
     repeat (cycles) @(posedge clk);
+    release_core_reset();
+  endtask
+
+  // CORE RESET AS SEEN IN PCLK
+  // STATUS.CORE_RESET follows rst_n through a two-flop synchronizer in pclk. rst_n rises early in a high pclk phase
+  // while a STATUS read waits to be driven at the next falling edge, so the read's setup phase ends at the first
+  // pclk edge after the release and must still show the core in reset. A release while APB traffic goes on is not
+  // checked this way, and the run fails if no release was.
+  int view_releases;
+  int view_checks;
+
+  task automatic release_core_reset();
+    bit timed;
+    int ticket;
+    logic [31:0] data;
+    bit error;
+    real done;
+    timed = 1'b0;
+    for (int n = 0; n < 30 && !timed; n++) begin
+      @(posedge pclk);
+      timed = presetn === 1'b1 && apb_edges_since_release >= 3 && apb_requests.size() == 0
+              && (apb_state == 0 || apb_state == 4);
+    end
     to_quiet_time();
+    timed = timed && pclk === 1'b1 && apb_requests.size() == 0;
     rst_n = 1'b1;
     core_reset_rose();
+    view_releases++;
+    if (timed) begin
+      view_checks++;
+      ticket = apb_post(1'b0, STATUS, 32'd0);
+      apb_result(ticket, data, error, done);
+      if (error || data[0] !== 1'b1)
+        fail($sformatf("STATUS reads %h, PSLVERR %b, at the first pclk edge after rst_n rose; CORE_RESET must hold",
+                       data, error));
+    end
   endtask
 
   task automatic pulse_apb_reset(int periods);
@@ -815,6 +868,28 @@ module babbitt_mbe_tb;
     apb_state = 4;
   endtask
 
+  // The response flops load zero in every pclk cycle without psel, so prdata and pslverr are zero after such a
+  // cycle. Idle cycles carry random addresses and directions, most of them refused if they were selected. The idle
+  // values come from a generator of their own, so that the runs' other random choices stay as they were.
+  logic [31:0] idle_random;
+  bit apb_idle_armed;
+  bit apb_idle_sampled;
+  int apb_idle_checks;
+
+  always @(posedge pclk) begin
+    apb_idle_sampled <= apb_idle_armed && apb_psel === 1'b0;
+    idle_random <= {idle_random[30:0], idle_random[31] ^ idle_random[21] ^ idle_random[1] ^ idle_random[0]};
+  end
+
+  always @(negedge pclk) begin
+    if (apb_idle_sampled) begin
+      apb_idle_checks++;
+      if (apb_pslverr !== 1'b0 || apb_prdata !== 32'd0)
+        fail($sformatf("apb_pslverr %b, apb_prdata %h after a pclk cycle without psel; both must be zero",
+                       apb_pslverr, apb_prdata));
+    end
+  end
+
   always @(negedge pclk) begin
     apb_request_t request;
     if (!presetn || apb_edges_since_release < 2) begin
@@ -852,7 +927,9 @@ module babbitt_mbe_tb;
         end else begin
           apb_psel = 1'b0;
           apb_penable = 1'b0;
-          apb_pwrite = 1'b0;
+          apb_pwrite = idle_random[0];
+          apb_paddr = idle_random[13:2];
+          apb_pwdata = idle_random ^ 32'h5A5A_A5A5;
           apb_state = 0;
         end
       end
@@ -1693,6 +1770,9 @@ module babbitt_mbe_tb;
     // their outputs to fall and reset the flops behind stopped gated clocks.
     rst_n = 1'b1;
     presetn = 1'b1;
+    idle_random = 32'h2468_ACE1;
+    apb_idle_armed = 1'b0;
+    apb_idle_sampled = 1'b0;
     #100;
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -1764,6 +1844,13 @@ module babbitt_mbe_tb;
     beat_image = 0;
     apb_issued = 0;
     apb_completed = 0;
+    apb_idle_checks = 0;
+    apb_idle_armed = 1'b1;
+    stray_first = -1;
+    stray_last = -1;
+    stray_beats = 0;
+    view_releases = 0;
+    view_checks = 0;
     apb_state = 0;
     apb_wait = 0;
     state_count = 1;
@@ -1814,10 +1901,13 @@ module babbitt_mbe_tb;
     all_missed = header_memory[1][29:0];
     if (field_count <= 0 || field_count > MAX_FIELDS)
       fail($sformatf("no fields read for test %s", test));
+    if (fill_count > MAX_FILLS || int'(header_memory[3]) > MAX_SETS)
+      fail($sformatf("test %s has %0d fill beats and %0d sets, more than the bench holds", test, fill_count,
+                     header_memory[3]));
 
     if (errors == 0)
       case (test)
-        "workload", "bypass", "misses", "boundary": run_schedule();
+        "workload", "bypass", "misses", "boundary", "range": run_schedule();
         "apb": test_apb();
         "resets": test_resets();
         default: fail($sformatf("unknown test %s", test));
@@ -1845,6 +1935,10 @@ module babbitt_mbe_tb;
       fail($sformatf("%0d pixels never came out", queue_tail - queue_head));
     if (pixels_checked == 0)
       fail("no pixel was checked");
+    if (view_releases > 0 && view_checks == 0)
+      fail($sformatf("none of %0d core reset releases was checked at the first pclk edge", view_releases));
+    if (apb_idle_checks == 0)
+      fail("apb_pslverr and apb_prdata were never checked after an idle pclk cycle");
     fields_seen = 0;
     for (int f = 0; f < field_count; f++)
       if (field_outputs[f] > 0)
@@ -1861,6 +1955,8 @@ module babbitt_mbe_tb;
       $display("FIGURE pixels_per_kcycle %0.1f", worst);
     end
     $display("FIGURE latency_cycles %0d", latency_max);
+    $display("%0d idle APB cycles checked, %0d of %0d core reset releases checked in pclk, %0d stray fill beats at a core reset",
+             apb_idle_checks, view_checks, view_releases, stray_beats);
     $display("run %s seed %0d: %0d pixels checked in %0d fields, %0d boundaries, %0d status reads, %0d core and %0d APB resets",
              test, seed, pixels_checked, fields_seen, boundaries, status_reads, core_resets, apb_resets);
     if (errors == 0)

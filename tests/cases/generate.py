@@ -214,6 +214,83 @@ def boundary():
     return candidates_for(fields), []
 
 
+def scaled(values, n):
+    """Q16 matrix entries times 2^n. The projective map is the same, W has its leading one n bits higher."""
+    return [v << n if n >= 0 else v >> -n for v in values]
+
+
+def fits(settings):
+    """True when every loaded coefficient is a 32-bit value before wrapping."""
+    for k in range(INSTANCES):
+        h = [p + ((settings.instant[k] * (c - p)) >> 16) for p, c in zip(settings.hprev, settings.hcur)]
+        ox, oy = settings.origin[k]
+        folded = [h[j] - ox * h[6 + j] for j in range(3)] + [h[3 + j] - oy * h[6 + j] for j in range(3)] + h[6:9]
+        if any(not -(1 << 31) <= value < (1 << 31) for value in h + folded):
+            return False
+    return True
+
+
+def projective(chooser, width, height):
+    """A random perspective map that spreads a raster of width x height over the tile and a little beyond."""
+    a = chooser.uniform(0.6, 1.0) * 36 / max(width, 2) * chooser.choice((1, -1))
+    b = chooser.uniform(-0.3, 0.3) * 36 / height
+    c = chooser.uniform(-0.3, 0.3) * 36 / max(width, 2)
+    d = chooser.uniform(0.6, 1.0) * 36 / height * chooser.choice((1, -1))
+    g = chooser.uniform(-0.25, 0.25) / max(width, 2)
+    h = chooser.uniform(-0.25, 0.25) / height
+    xc, yc = width / 2, height / 2
+    wc = 1 + g * xc + h * yc
+    tx = chooser.uniform(14, 18) * wc - a * xc - b * yc
+    ty = chooser.uniform(14, 18) * wc - c * xc - d * yc
+    return matrix(a, b, tx, c, d, ty, g, h, 1.0)
+
+
+def wide_set(chooser, weight_bits):
+    """W grows along a 255-pixel line from 2^weight_bits past 2^(weight_bits + 3), the position staying in the tile,
+    so that hits carry coordinates of up to 2^37 and W leads with bits 26 to 32."""
+    w0 = 1 << weight_bits
+    g = w0 >> 5
+    rows = []
+    for _ in range(2):
+        u_end, v_end = chooser.uniform(14, 22), chooser.uniform(10, 20)
+        rows.append([int(u_end * g), int(chooser.uniform(0.5, 2.5) * w0), int(chooser.uniform(0.5, 3.0) * w0),
+                     int(v_end * g), int(chooser.uniform(1.0, 3.0) * w0), int(chooser.uniform(0.5, 3.0) * w0),
+                     g, int(chooser.uniform(0, 0.05) * w0), w0])
+    return add_set(hprev=rows[0], hcur=rows[1], origin=[(0, 0)] * 4,
+                   instant=[chooser.randrange(0x10000) for _ in range(INSTANCES)],
+                   weight=[256, 256, 256, 256], background=pack(700, 300, 600))
+
+
+def range_run():
+    """W from 2^8 to 2^33 with the leading one at every bit between, random perspective per instance at random
+    sub-pixel positions, and pixels alone or in short bursts between 20 and 40 idle cycles."""
+    fields, chooser = [], random.Random(700)
+    for number, n in enumerate(range(-8, 10)):
+        sparse = number % 2 == 1
+        width, height = (chooser.randint(1, 3), 24) if sparse else (24, 6)
+        hblank = chooser.randint(20, 40) if sparse else 4
+        while True:
+            settings = Settings(background=pack(*(chooser.randrange(1024) for _ in range(3))),
+                                clip_lo=chooser.randrange(8), clip_hi=1023 - chooser.randrange(8),
+                                instant=[chooser.randrange(0x10000) for _ in range(INSTANCES)],
+                                weight=[chooser.randrange(150, 360) for _ in range(INSTANCES)],
+                                origin=[(chooser.randint(-3, 3), chooser.randint(-3, 3)) for _ in range(INSTANCES)],
+                                hprev=scaled(projective(chooser, width, height), n),
+                                hcur=scaled(projective(chooser, width, height), n))
+            if fits(settings):
+                break
+        SETS.append(settings)
+        fields.append(Field(width, height, hblank=hblank, hs_lead=min(hblank, 3), vpre=2048 if number == 0 else 1024,
+                            tail=1024, set_id=len(SETS) - 1, images=SCENE if number % 2 else SCENE_B,
+                            first_address=chooser.randrange(256)))
+    for weight_bits in (26, 29):
+        sid = wide_set(chooser, weight_bits)
+        if not fits(SETS[sid]):
+            raise ValueError("a wide set does not fit 32-bit coefficients")
+        fields.append(Field(255, 3, hblank=8, hs_lead=2, vpre=1024, tail=1024, set_id=sid, images=SCENE_B))
+    return candidates_for(fields), []
+
+
 def apb(sets):
     fields = [Field(16, 4, hblank=4, vpre=2048 if n == 0 else 1024, tail=1024, images=SCENE) for n in range(40)]
     for f in fields:
@@ -294,6 +371,7 @@ def main():
     runs = {"workload": workload(), "bypass": bypass(), "misses": misses(), "boundary": boundary()}
     runs["apb"] = apb(spare_sets(500, 2))
     runs["resets"] = resets(spare_sets(600, 3))
+    runs["range"] = range_run()
 
     # Each kind of miss must be present, or the misses run tests less than it claims.
     summary = []

@@ -32,7 +32,7 @@ is signed off.
 | channels between instances | at most 30 um | 20.16 um | *Top placement* |
 | instance cells | about 18,000 | 21,958 at RECIP_BITS 16 | *Cell counts against reciprocal precision* |
 | top cells | about 15,000 | about 26,700 | *Cell counts against reciprocal precision* |
-| mutants caught | 26 of 30, 14 of 20 in control | 24 of 30 at each level | *Mutants* |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, instance 26 and 16 | *Mutants*, second run |
 | hold, IR drop, DRC, LVS, sign-off | `signoff` PASS | not run | |
 
 The run records are in runs/, with the table of runs in runs/README.rst.
@@ -43,15 +43,16 @@ What is closed:
 * the specification, interface notes and review table (doc/);
 * the RTL of every unit and both kit wrappers, with RECIP_BITS at 16;
 * the reference model, generated cases and the self-checking top-level
-  testbench, whose eleven runs pass at both levels;
+  testbench, whose twelve runs pass, with the mutant bars met at both
+  levels;
 * constraints for `func` and `shift` at both levels, and our own flow through
   synthesis, scan, floorplan, power grid and placement, with timing views of
   the instance for the top.
 
 What is open:
 
-* The mutant score is 24 of 30 at each level, under the 26 needed. Both
-  items stand in signoff/pending.
+* Eight mutants survive at the two levels, each with its reason in the
+  record *Mutants*.
 * Both levels exceed the plan's cell estimates. RECIP_BITS 16 is the lowest
   value that keeps integer sample positions exact, so it is the accepted
   value nearest 18,000 cells.
