@@ -51,7 +51,7 @@ What is closed:
 
 What is open:
 
-* Eight mutants survive at the two levels, each with its reason in the
+* Eleven mutants survive over the two levels' draws, each with its reason in the
   record *Mutants*.
 * Both levels exceed the plan's cell estimates. RECIP_BITS 16 is the lowest
   value that keeps integer sample positions exact, so it is the accepted
