@@ -628,7 +628,7 @@ synthesized both levels at RECIP_BITS 14 to 20:
      - 26,674
 
 Every value is above the estimates of 18,000 cells per instance and 15,000
-at the top in the *Babbitt-MBE requirements* (requirement 2, Size).
+at the top in the *Babbitt-MBE requirements* (section Requirements, item Size).
 RECIP_BITS 16 is the lowest value that keeps every integer position exact
 (see Precision), so it is the accepted value nearest to the estimate.
 

@@ -4,7 +4,7 @@ Cell counts against reciprocal precision
 We synthesized both levels at four values of RECIP_BITS to choose the
 reciprocal precision, which moves the instance size the most. The Babbitt-MBE
 requirements estimate about 18,000 cells per instance and about 15,000 at the
-top (requirement 2, Size), and the Babbitt-MBE specification accepts
+top (section Requirements, item Size), and the Babbitt-MBE specification accepts
 RECIP_BITS from 16 to 20 (section Precision).
 
 The run was ``make cell-counts``. It synthesizes each level with
