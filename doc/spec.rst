@@ -616,16 +616,16 @@ synthesized both levels at RECIP_BITS 14 to 20:
      - top cells
    * - 14
      - 20,156
-     - 26,674
+     - 25,309
    * - 16
      - 21,958
-     - 26,674
+     - 25,309
    * - 18
      - 24,228
-     - 26,674
+     - 25,309
    * - 20
      - 27,493
-     - 26,674
+     - 25,309
 
 Every value is above the estimates of 18,000 cells per instance and 15,000
 at the top in the *Babbitt-MBE requirements* (section Requirements, item Size).

@@ -13,7 +13,9 @@ RECIP_BITS differs, and prints the table below. The counts are kit cells
 mapped to the IHP slow Liberty (slow_1p08V_125C), without the SRAM macros and,
 at the top, without the four instances. ABC inserts no buffers, and the flops
 are not yet scan flops, so scan, the clock tree and repair are not counted.
-The RTL was the working tree before its first commit.
+The table is from a second run on the commit "README: count of surviving
+mutants". The first run, on the working tree before the RTL's first commit,
+gave the same instance counts and 26,674 cells at the top.
 
 .. list-table::
    :header-rows: 1
@@ -25,19 +27,19 @@ The RTL was the working tree before its first commit.
    * - 14
      - 20,156
      - 297,750
-     - 26,674
+     - 25,309
    * - 16
      - 21,958
      - 318,543
-     - 26,674
+     - 25,309
    * - 18
      - 24,228
      - 342,325
-     - 26,674
+     - 25,309
    * - 20
      - 27,493
      - 376,445
-     - 26,674
+     - 25,309
 
 Result
 ------
@@ -47,8 +49,9 @@ Result
   the specification does not accept, is 12% above.
 * Each step of two bits adds 1,800 to 3,300 cells, in the Newton step and
   the coordinate multiplies.
-* The top does not depend on RECIP_BITS. At 26,674 cells it is 78% above
-  its estimate of 15,000.
+* The top does not depend on RECIP_BITS. At 25,309 cells it is 69% above
+  its estimate of 15,000. The accumulator's twelve weight products are about
+  half of it.
 
 At RECIP_BITS 16 the instance holds 3,021 flops and the top 5,528. Scan
 turns each sg13g2_dfrbpq_1 (49.0 um2) into an sg13g2_sdfrbpq_1 (63.5 um2),
@@ -131,6 +134,4 @@ Not run
 -------
 
 * Timing and placement at RECIP_BITS 14, 18 and 20.
-* The counts were taken while the top RTL was still changing. A later
-  ``make synth`` of the top gave 27,176 cells, and the table must be made
-  again with ``make cell-counts`` once the RTL is committed.
+* The sky130 figures above are from the first run and were not made again.

@@ -31,7 +31,7 @@ is signed off.
 | top outline aspect | 2:1 | 2.000:1 | *Top placement* |
 | channels between instances | at most 30 um | 20.16 um | *Top placement* |
 | instance cells | about 18,000 | 21,958 at RECIP_BITS 16 | *Cell counts against reciprocal precision* |
-| top cells | about 15,000 | about 26,700 | *Cell counts against reciprocal precision* |
+| top cells | about 15,000 | 25,309 | *Cell counts against reciprocal precision* |
 | mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, instance 26 and 16 | *Mutants*, second run |
 | hold, IR drop, DRC, LVS, sign-off | `signoff` PASS | not run | |
 
