@@ -20,23 +20,25 @@ Both levels are placed at full size on their designed floorplans. Clock
 trees, routing, GDS and the full sign-off runs are not built yet, so nothing
 is signed off.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | 1,000 pixels per kilocycle | 1,000 | bench `test=workload` |
-| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | all bench runs |
-| instance placed setup slack, slow corner | no worse than -0.36 ns | +0.078 ns | *Instance placement* |
-| top placed setup slack, slow corner | no worse than -0.36 ns | +0.355 ns | *Top placement*, second run |
-| instance utilization with SRAMs | 52% | 50.2% placed | *Instance placement* |
-| instance outline aspect | 1:1 to 1.5:1 | 1.501:1 (core) | *Instance placement* |
-| top outline aspect | 2:1 | 2.000:1 | *Top placement* |
-| channels between instances | at most 30 um | 20.16 um | *Top placement* |
-| instance cells | about 18,000 | 21,958 at RECIP_BITS 16 | *Cell counts against reciprocal precision* |
-| top cells | about 15,000 | 25,309 | *Cell counts against reciprocal precision* |
-| mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, instance 26 and 16 | *Mutants*, second run |
-| hold, IR drop, DRC, LVS, sign-off | `signoff` PASS | not run | |
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| throughput | 1,000 pixels per kilocycle | 1,000 | bench `test=workload` | 7fca583 |
+| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | all bench runs | 7fca583 |
+| instance placed setup slack, slow corner | no worse than -0.36 ns | +0.078 ns | *Instance placement* | ea6f8df |
+| top placed setup slack, slow corner | no worse than -0.36 ns | +0.355 ns | *Top placement*, second run | ea6f8df |
+| instance utilization with SRAMs | 52% | 50.2% placed | *Instance placement* | ea6f8df |
+| instance outline aspect | 1:1 to 1.5:1 | 1.494:1 (die; the core is 1.501:1) | *Instance placement* | ea6f8df |
+| top outline aspect | 2:1 | 2.000:1 | *Top placement* | ea6f8df |
+| channels between instances | at most 30 um | 20.16 um | *Top placement* | ea6f8df |
+| instance cells | about 18,000 | 21,958 at RECIP_BITS 16 | *Cell counts against reciprocal precision* | 3c6c7a7 |
+| top cells | about 15,000 | 25,309 | *Cell counts against reciprocal precision* | 3c6c7a7 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 28 and 19, instance 26 and 16 | *Mutants*, second run | 7fca583 |
+| hold, IR drop, DRC, LVS, sign-off | `signoff` PASS | not run | |  |
 
 The run records are in runs/, with the table of runs in runs/README.rst.
-Figures rest on the commit that each record names.
+The commit column names the commit that the figure was measured on; the
+instance placement figures were first taken on the netlist of "Mapping unit
+and reciprocal" and came out the same on ea6f8df.
 
 What is closed:
 
