@@ -86,11 +86,14 @@ ci:
 # 'make -k signoff' reports every one of them.
 signoff: signoff-instance signoff-top scan-shift fourstate sky130-check sky130-gates flat-timing current-density check-floorplan
 
+# A release run gives SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+
 signoff-instance: build/mbe_instant/8_final.odb build/mbe_instant/8_final.gds
-	signoff run signoff/mbe_instant.toml -j 4
+	signoff run signoff/mbe_instant.toml -j $(THREADS_mbe_instant) $(SIGNOFF_FLAGS)
 
 signoff-top: build/babbitt_mbe/8_final.odb build/babbitt_mbe/8_final.gds $(INSTANCE_VIEWS) | signoff-instance
-	signoff run signoff/babbitt_mbe.toml -j 4
+	signoff run signoff/babbitt_mbe.toml -j $(THREADS_babbitt_mbe) $(SIGNOFF_FLAGS)
 
 scan-shift: build/mbe_instant/8_final.odb build/babbitt_mbe/8_final.odb
 	tests/scan/run.sh $^
@@ -106,7 +109,11 @@ sky130-gates: build/babbitt_mbe/1_synth_sky130.v
 
 # Both read the layouts, parasitics and current reports of the last
 # sign-off runs, and fail when those are missing. 'make signoff' makes them
-# last.
+# last, with -j too.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+flat-timing current-density: | signoff-instance signoff-top
+endif
+
 flat-timing:
 	flow/flat_timing.sh
 

@@ -33,6 +33,60 @@ foreach inst [$block getInsts] {
 # estimates are not usable while it is open for the patch.
 remove_fillers
 global_route -start_incremental
+
+# DRIVERS NEAR THEIR SLEW LIMIT
+# Sign-off's extraction reads about 11% more slew on long wires than ours
+# (2.714 against 2.437 ns on the top's worst net, 0.540 against 0.490 ns on
+# the instance's). A driver whose pins reach 85% of their limit on the
+# routed parasitics is therefore upsized here, before estimates replace
+# them. A driver with no larger cell of its kind is listed and left.
+set slew_report $reports_dir/eco_slew.rpt
+report_check_types -max_slew -max_count 200 -digits 4 > $slew_report
+set report [open $slew_report]
+set lines [split [read $report] "\n"]
+close $report
+if {[lsearch -exact $lines "max slew"] < 0} {
+  error "$slew_report has no max slew section"
+}
+set drivers {}
+foreach line $lines {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit slew]} {
+    continue
+  }
+  if {$slew < 0.85 * $limit} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set library [[ord::get_db] getLibs]
+foreach name [dict keys $drivers] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set larger {}
+  if {[regexp {^(sg13g2_.+)_([0-9]+)$} $master -> kind size]} {
+    foreach lib $library {
+      foreach candidate [$lib getMasters] {
+        if {[regexp "^${kind}_(\[0-9\]+)\$" [$candidate getName] -> other] && $other > $size
+            && ($larger eq {} || $other < [lindex $larger 1])} {
+          set larger [list [$candidate getName] $other]
+        }
+      }
+    }
+  }
+  if {$larger eq {}} {
+    puts "eco: $name ($master) is near its slew limit and has no larger cell"
+    continue
+  }
+  replace_cell $name [lindex $larger 0]
+  puts "eco: $name upsized from $master to [lindex $larger 0] for slew"
+}
+
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 2
 estimate_parasitics -placement
