@@ -288,6 +288,18 @@ cell-counts: $(foreach bits,$(RECIP_SWEEP),build/recip_bits/$(bits)/mbe_instant/
 	    "$$(awk '$$1 == "cells" {print $$2}' $$top)"; \
 	done
 
+# UNIT PICTURE
+# The final instance's cells coloured by unit. The database is read as it
+# stands and never rebuilt.
+.PHONY: unit-image
+unit-image: UNIT_DATABASE ?= build/mbe_instant/8_final.odb
+unit-image:
+	mkdir -p build/unit_image
+	DATABASE=$(UNIT_DATABASE) CELLS=build/unit_image/cells.txt \
+	  openroad -exit -no_init -threads 2 -log build/unit_image/unit_cells.log flow/unit_cells.tcl
+	$(KLAYOUT_PYTHON) flow/unit_image.py build/unit_image/cells.txt \
+	  build/unit_image/place_units.png build/unit_image/units.txt
+
 include flow/handoff.mk
 
 FORCE:
