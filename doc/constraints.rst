@@ -33,18 +33,24 @@ Modes
      - 40 ns
      - 1, by case analysis
    * - ``flow``
-     - placement, clock tree, routing
+     - every flow stage and the timing views
      - 7.2727 ns
      - 20 ns
-     - free, timed as ``clk`` inputs with 0 ns outside
+     - free, timed as ``clk`` inputs with 0 ns outside and bounded by 40 ns
 
 In mode ``flow`` both settings of the scan flops' input select are timed at
 once, so hold repair covers the shift paths as well as the functional ones.
-The flow reads the file before the clock tree with ideal clocks. After the
-tree it sets ``::clock_tree_built`` to 1 and reads the file again, which
-makes the clocks propagated and refers every port delay to the register
-nearest the mean arrival. The file must be read only once after the tree,
-because OpenSTA cannot replace an input delay that has a reference pin.
+``scan_en`` and ``test_mode`` change only while the clocks run at the shift
+rate, so in this mode their paths are bounded by one shift period (40 ns)
+rather than a ``clk`` cycle.
+
+The flow reads the file before the clock tree with ideal clocks. Once the
+tree is built, the clock tree stage sets ``::clock_tree_built`` to 1 and
+reads the file again, which makes the clocks propagated and refers every
+port delay to a reference pin on the tree at the mean arrival. It reads the
+file once more after balancing the tree. Every later stage sets the variable
+before its first read, and the extraction and ECO stages read the file
+again after the SPEF.
 
 Clocks and derates
 ------------------
@@ -62,8 +68,12 @@ Clocks and derates
      - 0.6 ns
      - 0.05 ns
 
-Cells and nets are derated by 5%, early and late. Every input, the clocks
-included, is driven by sg13g2_buf_4, and every output carries 10 fF.
+Cells and nets are derated by 5%, early and late. Every input is driven by
+sg13g2_buf_4, and every output carries 10 fF. The clock ports have the same
+driving cell, except in a session that writes timing views, which sets
+``::writing_views`` before it reads the file. ``write_timing_model`` would
+otherwise add the driver's delay into every arc of the view. That session
+also sets the clocks' source latency to 0.
 
 Stage budgets
 -------------
@@ -127,8 +137,13 @@ output, with T the period, U the setup uncertainty and D the external delay.
 
 The inside budgets are wide because the port registers stand at the pins.
 What binds them is the clock check, which wants each port register within
-2% of the period or 300 ps of the mean arrival, so the port registers must
-sit on balanced leaves of the tree. The minimum delays of 0 ns mean that the
+0.5 ns of the mean arrival at every corner (3% of the period or 500 ps, since
+both levels hold macros), so the port registers must sit on balanced leaves
+of the tree. The flow trims them to 0.4 ns of the mean on placement
+estimates (the specification's section Clock tree). The routed port skew
+was 0.362 ns in the instance (run record *Instance sign-off*, fourth run)
+and 0.250 ns at the top (run record *Top sign-off*, run on the signed-off
+instance). The minimum delays of 0 ns mean that the
 outside may change the data right at the clock edge, and hold repair at the
 port registers allows for that. Shift mode keeps the same delays against its
 40 ns clocks.
@@ -136,8 +151,8 @@ port registers allows for that. Shift mode keeps the same delays against its
 Port budgets of the instance
 ----------------------------
 
-The top's outline is about 4.06 x 2.03 mm. The four instances stand in a row
-on its south edge, and the strip of top logic above them is about 0.5 mm
+The top's outline is 4.32 x 2.16 mm. The four instances stand in a row
+on its south edge, and the strip of top logic above them is 548 um
 high. All instance pins are on the instance's north edge, facing the strip.
 Every instance port except ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``
 is registered just inside the instance, and the strip registers drive those
@@ -153,7 +168,9 @@ We split that stage as follows:
   corner of an outer instance. At the platform's signal wire RC (2.07 ohm and
   0.173 fF per um) an unbuffered millimetre has an RC delay of about 0.18 ns,
   so a buffered 2 mm route needs about 1 ns by estimate. The rest is margin
-  for the top, whose placement is not yet known.
+  for the top. Flat timing of the routed levels found at least 1.110 ns of
+  setup slack on every path across the boundary (run record *Flat timing
+  across the instance boundary*, section Final databases).
 
 An input delay is what the top spends from the mean clock arrival to the
 pin, 1.05 (0.435 + 4.2) + 0.2 = 5.07 ns. We write 5.1 ns, which leaves the
@@ -199,9 +216,12 @@ feeds. The top's tree puts each instance's registers, at the instance's own
 mean latency from its ``clk`` pin, on the mean of the top's registers, as
 the specification's section Clock tree sets out. The top's sign-off run
 times the boundary with the instance's Liberty views. Those views are not
-exact at the boundary (the run record *Flat timing across the instance
-boundary* lists where they differ), so flat timing of the routed top is the
-check of the boundary.
+exact at the boundary. ``write_timing_model`` writes their setup and hold
+check arcs at nominal delay, without the 5% derates, and the run record
+*Flat timing across the instance boundary* lists where else they differ.
+Flat timing of the routed top is therefore the check of the boundary. On the
+final databases its tightest crossing hold was +0.059 ns, at the fast
+corner (same record, section Final databases).
 
 The mean arrival that the budgets count from covers different registers at
 each level:
@@ -227,7 +247,8 @@ Exceptions
 
 Every exception has its reason in the file beside it. There is no clock
 group and no full false path, so every path between the clocks and from
-each asynchronous input keeps a bound.
+each asynchronous input keeps a bound. The table gives the top's
+exceptions.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +262,9 @@ each asynchronous input keeps a bound.
    * - case analysis 1 on ``scan_en``, ``test_mode``
      - shift
      - shift mode selects the scan inputs and lets the reset pins act directly
+   * - ``set_max_delay`` 40 ns from ``scan_en``, ``test_mode``
+     - flow
+     - both change only while the clocks run at the 40 ns shift rate. The hold check stays, against their 0 ns input delay
    * - ``set_max_delay -ignore_clock_latency`` 7.2727 ns and ``set_false_path -hold`` from ``rst_n`` (top)
      - all
      - asynchronous input. In function mode it reaches only the core's reset synchronizer and the one that shows the core's reset state in ``pclk``, in test mode every flop that it resets, within one ``clk`` cycle
@@ -248,7 +272,7 @@ each asynchronous input keeps a bound.
      - all
      - the same for ``pclk``
    * - ``set_max_delay -ignore_clock_latency`` 20 ns and ``set_min_delay -ignore_clock_latency`` 0 ns from ``presetn`` to ``apb_pready``
-     - shift and flow (no such path in func)
+     - all (the path exists in shift and flow only)
      - outside function mode ``apb_pready`` follows ``presetn`` through the bypass of the APB reset synchronizer, with no register between. The pin-to-pin path keeps a setup bound of one ``pclk`` period less the 8 ns output delay and a hold bound at the output's 0 ns minimum delay, so no false path covers it
    * - ``set_max_delay -ignore_clock_latency`` 7.2727 ns and ``set_false_path -hold`` from ``pclk`` to ``clk``
      - all
@@ -261,7 +285,9 @@ We bound both directions of the crossing by one period of the faster clock,
 because the receiving side takes a word at least one of its own cycles after
 the request has left the second synchronizer stage.
 
-The instance has no exception beyond its case analysis.
+The instance has only its case analysis and the same 40 ns bound on
+``scan_en`` and ``test_mode`` in mode ``flow``. Its ``rst_n`` is a timed
+``clk`` input and needs no exception.
 
 Scan chains
 -----------
@@ -279,22 +305,30 @@ has a reset pin, so reset flops need no multiplexer. The chains are:
      - chains
      - clock
      - what they hold
+     - flops each
    * - instance
      - 0, 1
      - ``clk``
      - all the instance's flops, in two halves
+     - 1,510 and 1,511
    * - top
      - 0 to 7
      - ``clk``
      - chain 2k + j is chain j of ``u_instk``, connected in the RTL
+     - 1,510 (j = 0) and 1,511 (j = 1)
    * - top
      - 8, 9, 10
      - ``clk``
      - the top's ``clk`` flops, in three equal parts
+     - 1,320, 1,321 and 1,321
    * - top
      - 11
      - ``pclk``
      - the top's ``pclk`` flops
+     - 1,942
+
+The lengths are those that the run record *Scan shift simulation* traced,
+on the placed and again on the final databases.
 
 The script traces each flop's clock back to its port through buffers,
 inverters and clock gates, and stops with an error on any other cell, on a
@@ -309,7 +343,8 @@ drives the port from the chain's last flop through a buffer.
 
 No chain mixes clocks or edges, so no lockup latch is needed. Chain lengths
 are set by the number of flops of each clock, so chain 11 and chains 8 to 10
-differ in length. Chain 11, over the top's pclk flops, is the longest.
+differ in length. Chain 11, over the top's 1,942 ``pclk`` flops, is the
+longest and sets the number of shift cycles.
 
 After stitching, the script walks every chain from ``scan_in`` to
 ``scan_out`` and prints its length, first and last flop and the clocks of its
@@ -322,10 +357,24 @@ when the chains of one clock differ by more than one flop.
 Status
 ------
 
-The early sign-off checks of constraints (sdc, constrained and exceptions)
-pass on the first synthesized netlists of both levels, in both modes. The
-script has stitched both levels of that netlist after a trial floorplan and
-global placement outside the flow, and its check passed there. No level has
-been timed after placement or the clock tree yet, so the port budgets are
-derived and not measured, and the reference pins that ``at_mean_arrival``
-chooses after the tree have been seen only in a trial session.
+Both levels have been built to GDS on the frozen outlines and timed with
+propagated clocks and extracted parasitics, in sign-off and flat. The
+current sign-off verdicts are in runs/signoff_instance.rst and
+runs/signoff_top.rst. The port budgets and the reference pins that
+``at_mean_arrival`` chooses after the tree have been used in those runs.
+On the final databases, flat timing of the top passed in both modes at both
+corners (run record *Flat timing across the instance boundary*), and the
+scan shift simulation passed on all 14 chains, the instance's 2 and the
+top's 12 (run record *Scan shift simulation*).
+
+These are open:
+
+* The instance's timing views leave the 5% derates out of their setup and
+  hold check arcs, so the top's sign-off is optimistic at the boundary and
+  flat timing is its check there.
+* The ECO stage now upsizes every driver above 85% of its slew limit on the
+  extracted parasitics, and the top's sign-off is being run again on a
+  build with that stage.
+* We have not checked that a read of the file after the tree replaces the
+  reference pins of an earlier read rather than adding to them. Sign-off
+  reads the file once in each session.

@@ -10,44 +10,45 @@ west, pixels leave at the east, and every instance faces the strip with its
 north edge, so no signal crosses the channel between two instances.
 
 The scripts are ``flow/floorplan.tcl`` (with ``flow/floorplan_instance.tcl``
-and ``flow/floorplan_top.tcl``), ``flow/pdn.tcl`` and ``flow/place.tcl``. They
-find the banks by their master and the instances by theirs, and compute every
-position below from the netlist and the macros' sizes. The figures in this
-note come from the runs in the run records *Instance placement* and *Top
-placement*.
+and ``flow/floorplan_top.tcl``), ``flow/pdn.tcl`` and ``flow/place.tcl``,
+followed by the clock tree, routing and ECO stages described below. They
+find the banks by their master and the instances by theirs. The instance
+outline is fixed in the script, and every other position below is computed
+from it and from the macros' sizes.
 
 Instance outline
 ----------------
 
-The floorplan stage first turns every flop into its scan twin and removes the
-buffers from synthesis, so that the cell area is the scan-inserted logic
-alone. The core is then sized for 52% utilization with the SRAMs, with the
-cells counted with an allowance of 20% for the clock tree and for timing and
-hold repair. The aspect is portrait, height to width 1.5:1, and the core is
-rounded up to whole sites (0.48 um) and rows (3.78 um).
+The outline was fixed at RTL freeze from the routed instance of the run
+record *Instance clock tree, routing and GDS*, and the specification's
+section RTL freeze holds it. The cells of that instance, with the clock
+tree, repair buffers, tie cells and diodes and without filler, were sized
+for 52% utilization with the SRAMs. The aspect is portrait, height to width
+at most 1.5:1. The width is rounded up to whole sites (0.48 um) and the
+height down to whole rows (3.78 um), so that the aspect stays within 1.5:1.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - cell area after scan replacement
-     - 362,383 um2
-   * - with the 20% allowance
-     - 434,860 um2
+   * - cells of the routed instance
+     - 464,675 um2
    * - four SRAM banks, 702.83 x 136.97 um each
      - 385,067 um2
    * - core at 52%
-     - 1,576,781 um2
+     - 1,634,119 um2
    * - core, rounded to the site grid
-     - 1025.28 x 1538.46 um
+     - 1044.00 x 1564.92 um (2,175 sites, 414 rows), 1.499:1
    * - die, with 4.80 um (10 sites) and 3.78 um (one row) margins
-     - 1034.88 x 1546.02 um
+     - 1053.60 x 1572.48 um
 
-The outline is larger than the plan's 0.99 x 1.485 mm, because the measured
-cells exceed the planned 0.30 to 0.38 mm2. It follows the netlist until RTL
-freeze, when the figure of that run is to be written into the specification
-and the limits.
+The floorplan stage still turns every flop into its scan twin and removes
+the buffers from synthesis, and it prints the netlist's cell area against
+the fixed core. The routed runs recorded before the freeze used a core of
+1025.28 x 1534.68 um, which the cells filled to 54%. The instance of the
+run record *Instance sign-off*, fourth run, filled the frozen core to 52.2%
+with the SRAMs.
 
 Bank row
 --------
@@ -92,17 +93,21 @@ every signal layer up to Metal4, so a bank net leaves its channel only
 through its north end. Soft placement blockages therefore keep the placer's
 logic out of both channels and out of the strip east of the row, and every
 net of a bank comes down its channel from the north region. The channels
-hold only the tie cells of the banks' BIST, mask and unused pins, which the
-placement stage makes again beside their pins, and the buffers of repair.
+hold the tie cells of the banks' BIST, mask and unused pins, which the
+placement stage makes again beside their pins, the buffers of repair, and
+one sg13g2_buf_4 for each read-data bit. The placement stage puts that
+buffer 12 um off the bank's pin edge, level with its pin, and marks it
+do-not-touch, so that the bank's pin drives no more than its 64 fF and
+later repair cannot remove it.
 
 The row's first form lay the banks flat, stacked in two facing pairs with
 channels open to the east, and the placer filled the channels and the logic
 column beside them. Global routing then took the bank nets straight over
-the banks, whose routing capacity is nil, and did not converge. The upright
-row with its channels open to the north routes the same nets beside the
-banks.
+the banks, whose routing capacity is nil, and did not converge (run record
+*Instance clock tree, routing and GDS*). The upright row with its channels
+open to the north routes the same nets beside the banks.
 
-Above the row, the north region is 827 um high and holds the pin
+Above the row, the north region is 862.09 um high and holds the pin
 registers, the cache's address and data registers, ``mbe_filt`` and
 ``mbe_map`` with its multipliers.
 
@@ -112,17 +117,17 @@ Keep-outs and pins
 Rows are cut 10 um east and west of every bank and 5 um north of it
 (``cut_rows``), so no cell lies in that keep-out. Every instance
 pin is on the north edge, vertical on Metal4, at least 2 um apart and at
-least 10 um from the corners. The pin order is left to ``place_pins`` after a
-first global placement of the logic, so that each pin sits above the logic
-that it serves.
+least 10 um from the corners. The pin order is left to ``place_pins`` in the
+floorplan stage, after a first global placement of the logic, so that each
+pin sits above the logic that it serves.
 
 Top outline
 -----------
 
 The width is four instances, three channels and two margins. The channels
 and the margins are 42 sites (20.16 um) each, which keeps every instance on
-the site grid and so its Metal4 pins on the top's tracks. The height is half
-the width, rounded to whole rows.
+the site grid and so its Metal4 pins on the top's tracks. The core height is
+half the die width less the margins, rounded up to whole rows.
 
 .. list-table::
    :header-rows: 1
@@ -130,47 +135,55 @@ the width, rounded to whole rows.
    * - item
      - value
    * - instance, from its abstract
-     - 1034.88 x 1546.02 um
+     - 1053.60 x 1572.48 um
    * - channel between instances
      - 20.16 um
    * - margin, die to core
      - 20.16 um in x, 18.90 um (five rows) in y
    * - die
-     - 4240.32 x 2120.58 um (2.000:1)
+     - 4315.20 x 2158.38 um (1.999:1)
    * - core
-     - 4200.00 x 2082.78 um
+     - 4274.88 x 2120.58 um
    * - strip above the instances
-     - 536.76 um high
+     - 548.10 um high
 
 The instances stand flush with the south edge of the core, ``u_inst0`` at the
-west, each at x = 20.16 + k x 1055.04 um. Rows are cut 10 um from their sides
+west, each at x = 20.16 + k x 1073.76 um. Rows are cut 10 um from their sides
 and 5 um above them, which clears the channels of rows, so every top cell is
-in the strip.
+in the strip. The runs recorded before the freeze (*Top placement* and the
+first run of *Top sign-off*) had a die of 4240.32 x 2120.58 um.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - edge
+     - layer
      - span
    * - ``fill_*``, ``rt_*``
      - west
+     - Metal3
      - the strip's height, from 10 um above the instances
    * - ``px_*``
      - east
-     - the strip's height
+     - Metal3
+     - the strip's height, from 10 um above the instances
    * - ``apb_*``, ``pclk``, ``presetn``
      - north
+     - Metal4
      - 600 um about the middle
    * - ``clk``, ``rst_n``
      - north
+     - Metal4
      - 40 um about the middle
    * - ``scan_*``, ``test_mode``
      - north
+     - Metal4
      - anywhere
 
-The strip has no placement regions. The pin sides alone placed the units in
-the order of the plan:
+The strip has no placement regions. In the first run of the run record *Top
+placement*, on the outline before the freeze, the pin sides alone placed
+the units in the order of the plan:
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +256,7 @@ TopMetal2, which carries power only.
      - TopMetal2
      - horizontal
      - 4.0 um
-     - 50.0 um, across the die
+     - 50.0 um, across the core
      - straps and the top's supply pins
 
 A bank's supplies (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4 bars,
@@ -257,23 +270,49 @@ rails open. The rails join the TopMetal1 straps by via stacks. At the top, a
 macro grid on ``mbe_instant`` adds only the vias from the top's TopMetal2
 straps to each instance's TopMetal1 pins.
 
+The top's TopMetal2 straps span the core, so they stop 20.16 um inside the
+die's west and east edges.
+
 The widths come from the kit's DC current limits with wide margin. A
-TopMetal1 strap of 2.2 um carries 33 mA (15 mA/um), and an instance has 27
-per net. A Metal5 strap of 2 um carries 4 mA (2 mA/um), and each bank
-has eight or nine per net. A TopMetal2 strap of 4 um carries 64 mA (16 mA/um).
-As an estimate, a bank takes 28 to 30 pJ a port access at the slow corner,
-which is at most 8.3 mW at 137.5 MHz with both ports busy, or 7 mA. The
-frozen instance's sign-off run put the whole instance at 21.1 mW under the
-workload, and its IR check passed, as did the top's. The current-density
-check found the worst piece at 34% of its limit (run record *Current
-density of the supply grids*).
+TopMetal1 strap of 2.2 um carries 33 mA (15 mA/um), and the frozen instance
+has 28 for VDD and 29 for VSS. A Metal5 strap of 2 um carries 4 mA
+(2 mA/um), and each bank has 17 or 18 per net. A TopMetal2 strap of 4 um
+carries 64 mA (16 mA/um). As an estimate, a bank takes 28 to 30 pJ a port
+access at the slow corner, which is at most 8.3 mW at 137.5 MHz with both
+ports busy, or 7 mA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - instance
+     - top
+     - run record
+   * - power under the workload
+     - 21.38 mW
+     - 106.6 mW
+     - *Instance sign-off*, fourth run, and *Top sign-off*, run on the
+       signed-off instance
+   * - static IR drop
+     - 0.63 mV
+     - not recorded
+     - *Instance sign-off*, fourth run
+   * - worst piece against the kit's DC current-density limit
+     - 25.7%
+     - 37.7%
+     - *Current density of the supply grids*, section Final databases
+
+The worst piece at both levels is a cell's Metal1 supply pin, which the
+current-density check judges at the layer's minimum width. The static
+IR-drop budget of each level is in the specification's section Power grid.
 
 The strip's straps stand at 37.8 um, like the instance's, first for a
-reason of the tool. At 75.6 um, ``check_power_grid`` reported every rail of the first
-net as open while the via stacks of both nets were identical and a trace of
-the shapes found both nets whole. The verdict changed with the pitch and the
-offset in no order that we could find. At 37.8 um the check passed on the
-placed top. The run record *Top power grid check* gives the trials.
+reason of the tool. At 75.6 um, ``check_power_grid`` reported every rail of
+the first net as open while the via stacks of both nets were identical and
+a trace of the shapes found both nets whole. The verdict changed with the
+pitch and the offset in no order that we could find. At 37.8 um the check
+passed on the placed top. The run record *Top power grid check* gives the
+trials.
 
 Tracks and routing layers
 -------------------------
@@ -282,9 +321,69 @@ The kit's track file puts Metal1 to Metal5 off the cells' pin grid. We use
 vertical tracks on the site pitch of 0.48 um and horizontal tracks on
 0.42 um on Metal1 to Metal5, and the kit's pitches on TopMetal1 (2.28 um) and
 TopMetal2 (4.0 um). The floorplan stores the signal layers in the database,
-Metal2 to Metal5 in the instance and Metal2 to TopMetal1 at the top, and
-placement lowers their capacity by 30% for its routability estimate, as the
-router will.
+Metal2 to Metal5 in the instance and Metal2 to TopMetal1 at the top.
+Placement lowers the capacity of every signal layer by 30% for its
+routability estimate. Global routing cuts Metal2 by 65%, Metal3 by 50% and
+the layers above by 15%, because Metal2 carries the pin escapes and fills up
+first.
+
+Clock tree, routing and ECO
+---------------------------
+
+``make instance`` and ``make top`` run the stages below on each level after
+placement. The placement stage has by then stitched the scan chains, put an
+sg13g2_buf_4 at every switching port (the clock ports are left to the tree)
+and the read-data buffers at the banks, and repeated every signal wire
+longer than 1 mm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - what it does
+   * - clock tree
+     - ``flow/cts.tcl``
+     - Takes the banks' clock pins off the clock net, builds the tree from
+       an sg13g2_buf_16 root with sg13g2_buf_4 to sg13g2_buf_16 and leaf
+       clusters of at most eight sinks, then gives the banks a branch of
+       their own from an sg13g2_buf_16 beside the clock port, repeated
+       every 200 um. Every clock wire longer than 400 um is repeated. The
+       constraints are read again with the tree, ``flow/cts_balance.tcl``
+       balances the arrivals, and setup (without buffering) and hold are
+       repaired with a 0.05 ns margin.
+   * - global route
+     - ``flow/grt.tcl``
+     - Puts an antenna diode at every block input and at every gate that an
+       instance output drives (``flow/grt_diodes.tcl``), since an abstract
+       carries no antenna figures. Routes globally, repairs slew,
+       capacitance, setup and hold on the routed estimates, and repairs
+       antennas.
+   * - detailed route
+     - ``flow/route.tcl``
+     - Routes, repairs antennas and reroutes up to three times, and fills
+       the free rows.
+   * - extraction
+     - ``flow/extract.tcl``
+     - Extracts with the platform's rules and reads the SPEF back for every
+       corner.
+   * - ECO
+     - ``flow/eco.tcl``
+     - With the slow, fast and typical corners on the routed parasitics,
+       upsizes every driver whose pins reach 85% of their slew limit and
+       lists one that has no larger cell of its kind, then repairs setup and hold, and slew and capacitance on placement
+       estimates with a 20% margin. Only new and resized cells move. The
+       nets that they touch are rerouted, with up to three rounds of
+       antenna repair.
+   * - views
+     - ``flow/views.tcl``
+     - Writes the instance's Liberty view of each corner from the final
+       database with its parasitics and built tree, the mean clock latency
+       beside each view, and the abstract.
+
+The tree is balanced in the three steps of the specification's section
+Clock tree, on placement estimates at the slow corner. The run record
+*Clock tree balance* gives the buffers and arrivals of both levels.
 
 Checks
 ------
@@ -294,7 +393,9 @@ Checks
 (``check_setup``), an illegal placement (``check_placement``), a macro that
 is not fixed, lies outside the core, is off the 5 nm manufacturing grid or
 overlaps another, a supply pin left without a net after ``global_connect``,
-and a supply net that fails ``check_power_grid``.
+and a supply net that fails ``check_power_grid``. The run record
+*Floorplan checks seen failing* gives the checks that have been seen failing
+on a broken input.
 
 ``flow/check_floorplan.py`` reads a placed database and holds it to the
 floorplan and scan targets:
@@ -318,7 +419,7 @@ floorplan and scan targets:
      - every signal pin on the north edge
      - as in the table of ports, APB in the middle third of the north edge, ``clk`` within 2% of its middle
    * - macros
-     - two facing pairs, MX under R0, one x, a channel between, in a corner of the core
+     - two facing pairs, R90 west of MXR90, in a row from the south-west corner of the core
      - ``u_inst0`` to ``u_inst3`` in R0 from west to east on the south edge
    * - channels between instances
      -
@@ -330,15 +431,38 @@ floorplan and scan targets:
      - ``INSTANCE_CHAINS`` complete chains, every flop a scan flop on one
      - ``TOP_CHAINS`` complete chains
 
-The utilization window is wide because a placed database still lacks the
-clock tree and hold repair, which the outline's allowance holds. The chain
-counts come from ``rtl/mbe_pkg.sv``.
+On the placed instance of the frozen outline every check passed, with the
+utilization at 49.0% (run record *Floorplan checks seen failing*, section
+On the frozen floorplan). The window is wide because a placed database
+still lacks the clock tree and the later repairs, which the frozen outline
+holds. The chain counts come from ``rtl/mbe_pkg.sv``.
 
-Not done
---------
+Status
+------
 
-* No level has a clock tree, routing or power analysis yet. The instance's
-  timing views are written from the placed instance with ideal clocks, so
-  the top sees no insertion delay.
-* The placement targets, sign-off slack and IR drop have not been judged
-  against a routed design.
+Both levels have been built to GDS on the frozen outline, through the
+clock tree, routing, extraction and ECO, and judged by sign-off, flat timing,
+the scan shift simulation and the current-density check. The current
+sign-off verdicts are in runs/signoff_instance.rst and
+runs/signoff_top.rst. The ECO stage now also upsizes the drivers above 85%
+of their slew limit on the extracted parasitics, and the top's sign-off is
+being run again on a build with that stage.
+
+These are open:
+
+* The top's TopMetal2 supply straps stop 20.16 um inside the west and east
+  edges, under the abstract's TopMetal2 obstruction. The hand-off abstract
+  is to cut that obstruction back over the margins (the notes *Babbitt-MBE
+  integration*, section Power).
+* The current that runs from the top's TopVia2 along an instance's TopMetal1
+  straps down to its stacks is judged at neither level, since the
+  instance's IR analysis feeds its straps ideally and the top's sees the
+  instance only at its pins.
+* The fault of ``check_power_grid`` at a strap pitch of 75.6 um has not been
+  reduced to a small case, and may show again when the grid or the
+  instances' positions change.
+* ``flow/check_floorplan.py`` has run on the top only before the freeze (run
+  record *Top placement*). The sign-off target runs it on the instance
+  alone, so the frozen top's floorplan has not been held to it.
+* The unit positions in the strip have not been measured on the frozen
+  outline.
