@@ -86,7 +86,7 @@ ci:
 # 'make -k signoff' reports every one of them.
 signoff: signoff-instance signoff-top scan-shift fourstate sky130-check sky130-gates flat-timing current-density check-floorplan
 
-# A release run gives SIGNOFF_FLAGS="--release --record".
+# A run that renews runs/signoff.csv gives SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 
 signoff-instance: build/mbe_instant/8_final.odb build/mbe_instant/8_final.gds
@@ -94,6 +94,19 @@ signoff-instance: build/mbe_instant/8_final.odb build/mbe_instant/8_final.gds
 
 signoff-top: build/babbitt_mbe/8_final.odb build/babbitt_mbe/8_final.gds $(INSTANCE_VIEWS) | signoff-instance
 	signoff run signoff/babbitt_mbe.toml -j $(THREADS_babbitt_mbe) $(SIGNOFF_FLAGS)
+
+# RELEASE
+# signoff refuses to record in a release run, so the release runs judge the
+# built databases against the committed record, each in a folder of its own
+# so that the sign-off folders that the top and the hand-off read stay.
+.PHONY: release release-instance release-top
+release: release-instance release-top
+
+release-instance: build/mbe_instant/8_final.odb build/mbe_instant/8_final.gds
+	signoff run signoff/mbe_instant.toml -j $(THREADS_mbe_instant) --release --out build/release/mbe_instant
+
+release-top: build/babbitt_mbe/8_final.odb build/babbitt_mbe/8_final.gds $(INSTANCE_VIEWS)
+	signoff run signoff/babbitt_mbe.toml -j $(THREADS_babbitt_mbe) --release --out build/release/babbitt_mbe
 
 scan-shift: build/mbe_instant/8_final.odb build/babbitt_mbe/8_final.odb
 	tests/scan/run.sh $^
