@@ -301,6 +301,21 @@ cell-counts: $(foreach bits,$(RECIP_SWEEP),build/recip_bits/$(bits)/mbe_instant/
 	    "$$(awk '$$1 == "cells" {print $$2}' $$top)"; \
 	done
 
+# LAYOUT PICTURES
+# runs/route_instance.png and runs/route_top.png are copies of these. The
+# top shows each instance as its abstract.
+.PHONY: pictures
+pictures: build/pictures/route_instance.png build/pictures/route_top.png
+
+build/pictures/route_instance.png: build/mbe_instant/8_final.def flow/layout_image.py
+	mkdir -p $(@D)
+	klayout -zz -rd def_file=$< -rd png_file=$@ -r flow/layout_image.py
+
+build/pictures/route_top.png: build/babbitt_mbe/8_final.def $(INSTANCE_VIEWS) flow/layout_image.py
+	mkdir -p $(@D)
+	klayout -zz -rd def_file=$< -rd png_file=$@ -rd lefs=build/mbe_instant/views/mbe_instant.lef \
+	  -r flow/layout_image.py
+
 # UNIT PICTURE
 # The final instance's cells coloured by unit. The database is read as it
 # stands and never rebuilt.

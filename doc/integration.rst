@@ -10,9 +10,8 @@ has its APB, clocks, resets and scan at its north edge. Its function, ports
 and registers are given in the *Babbitt-MBE specification* and the notes
 *Babbitt-MBE interface*.
 
-These notes give what the processor's top level needs to place and connect
-the two engines: the pins and their budgets, the clocks, the supplies, the
-placement rules, the files of the hand-off and how we checked them.
+These notes give what the processor's top level needs to place, connect,
+start and test the two engines.
 
 Block
 -----
@@ -33,7 +32,7 @@ Block
    * - supply layer
      - TopMetal2, power only
    * - obstruction
-     - every layer from Metal1 to TopMetal2, over the whole outline but the south margin
+     - Metal1 to TopMetal1 over the whole outline but the south margin, TopMetal2 between the supply straps' ends (x 20.16 um to 4295.04 um, see Power)
    * - clocks
      - ``clk`` 137.5 MHz, ``pclk`` 50 MHz, asynchronous to each other
 
@@ -200,17 +199,54 @@ supply pins are horizontal TopMetal2 straps of 4.0 um, one of each net every
 down to the cell rails and the SRAMs (*Babbitt-MBE floorplan and power
 grid*, section Power grid).
 
-The block's static IR drop was judged with each strap fed ideally along its
-length. The 3% budget of each rail is shared as 2.0% in the instance and
-1.0% in the top logic, so the processor's grid must feed every strap, and
-any drop in that grid comes on top of the block's 3%.
+The specification allows a static IR drop of 3% on each rail and splits it
+between the two levels (*Babbitt-MBE specification*, section Power grid).
+At 1.2 V the shares are:
 
-The straps stop 20.16 um short of the west and east edges, under the
-abstract's TopMetal2 obstruction. A router that honours the abstract cannot
-reach them from outside the block, and TopMetal2 is the kit's last metal,
-so no grid can join them from above. The processor can connect them only
-once the straps run out to the edges or the obstruction is cut back over
-the margins. This is open (see Present hand-off).
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of each rail
+     - at 1.2 V
+     - measured static drop
+   * - instance
+     - 2.0%
+     - 24 mV
+     - 0.63 mV (run record *Instance sign-off*, fourth run)
+   * - top logic
+     - 1.0%
+     - 12 mV
+     - ``ir`` check passed, drop not recorded (run record *Top sign-off*,
+       section Run on the signed-off instance)
+   * - block
+     - 3.0%
+     - 36 mV
+     -
+
+Both levels were judged with every strap fed ideally along its length, at
+the typical corner of the ``ir`` check (run record *Current density of the
+supply grids*, section Not checked). The specification names no corner for
+the budget, so we give no figure at the slow corner's 1.08 V. The two
+shares take the whole 3%, and the specification leaves none of it to the
+processor's grid. That grid must feed every strap of both nets, and the
+drop that it adds up to the strap ends lies outside the block's 36 mV, in
+the processor's own supply budget.
+
+The straps stop 20.16 um short of the west and east edges. The hand-off
+abstract cuts its TopMetal2 obstruction back to the extent of the supply
+pins (``flow/handoff_physical.tcl``, section TOPMETAL2 OBSTRUCTION), that is
+from x = 20.16 um to 4295.04 um of the 4315.20 um die. TopMetal2 is
+therefore open in both 20.16 um margins, and the processor's straps can run
+in from the west and the east and meet the strap ends there, at the heights
+that the abstract gives for the pins. TopMetal2 is the kit's last metal, so
+the ends are the only place where a grid can join the straps. A hand-off
+written before this cut still carries the obstruction over the whole width.
+
+Fed at their ends only, the straps carry the block's current along their
+length to the cells below. That drop lies inside the block, on the top
+level's metal, but no run has judged it, since every run fed the straps
+along their whole length (see Open items).
 
 Placement
 ---------
@@ -226,12 +262,339 @@ The rules below follow from the pin sides and the budgets.
   edge that carries pins. On the north edge, 111 pins leave on Metal4. A
   channel of 30 um holds 71 horizontal tracks at 0.42 um on each of Metal3
   and Metal5, which is enough for all of them to turn east or west.
-* Nothing is placed or routed over the block, whose abstract obstructs every
-  layer. Only its south margin of 18.9 um is left open.
+* Nothing is placed over the block. Its abstract obstructs Metal1 to
+  TopMetal1 over the whole outline but the south margin of 18.9 um, and
+  TopMetal2 between the ends of the supply straps. TopMetal2 is thus open in
+  the 20.16 um margins at the west and east edges as well, where the
+  processor's straps meet the block's (see Power).
 * The origin lies on a multiple of 0.48 um in x and 0.42 um in y, so that
   every pin stays on the routing tracks that the block was built with.
 * ``clk`` leaves the north edge within 40 um of its middle, and the APB
   pins within 300 um of it.
+
+Resets
+------
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer in its own clock domain, and each must stay
+asserted for at least 200 ns, which is 10 ``pclk`` periods or 28 ``clk``
+cycles. Both clocks must run while either reset is asserted. The length
+covers the synchronizers and lets a four-phase handshake that the reset cuts
+return to idle on the other side (*Babbitt-MBE specification*, section
+Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - clears
+     - keeps
+   * - ``rst_n``
+     - ``clk``
+     - every valid and control flop in ``clk`` and the ``clk`` side of both
+       crossings. The working configuration and the accumulator's settings
+       return to the register map's reset values, and the instance
+       coefficients are cleared.
+     - the SRAM contents, the APB slave and the shadow registers
+   * - ``presetn``
+     - ``pclk``
+     - the APB slave, the shadow registers, the status registers and the
+       ``pclk`` side of both crossings
+     - the core, which runs on with its working configuration
+
+The transfer and holding registers of the crossings have no reset, so the
+receiving side takes a complete set or nothing. At the pins the resets show
+as below (notes *Babbitt-MBE interface*, sections Top-level ports, Fill bus
+and Register map).
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - while the reset is asserted
+     - after the release
+   * - ``fill_ready``
+     - low from the fall of ``rst_n``
+     - high from the third rising ``clk`` edge after ``rst_n`` rises, or the
+       fourth when ``rst_n`` rises close to an edge
+   * - ``px_valid``, ``px_data``
+     - zero
+     - zero until the first pixel
+   * - STATUS bit CORE_RESET
+     - set as ``rst_n`` falls
+     - clear from the second rising ``pclk`` edge after ``rst_n`` rises
+   * - ``apb_pready``
+     - low from the fall of ``presetn``
+     - high from the second rising ``pclk`` edge after ``presetn`` rises
+
+At power-up the processor asserts both resets, starts both clocks and holds
+both resets for at least 200 ns with the clocks running. The specification
+sets no order for the two releases, and the testbench releases them
+together. The first APB access waits for ``apb_pready``. COMMIT is refused
+while CORE_RESET is set, so software reads STATUS before its first COMMIT
+(see Programming). The core takes fill beats and raster strobes only while
+``fill_ready`` is high, and every sample is a miss until ``mbe_coef`` loads
+the instance coefficients at the next ``rt_vs``.
+
+Later, either reset may be asserted alone, again with both clocks running.
+
+* ``rst_n`` drops the pixels in flight, and a pixel whose ``rt_de`` came
+  while ``fill_ready`` was low is never produced. Fill beats accepted in the
+  4 cycles before ``rst_n`` falls may be lost, so the prefetcher sends them
+  again. The banks keep every earlier beat. If a set has been committed
+  since the last ``presetn``, the core takes it again after the reset, and
+  it applies from the first field boundary at least 1 us after ``rst_n``
+  rises. A commit that is pending when ``rst_n`` falls stays pending and
+  completes after the reset.
+* ``presetn`` leaves the core and the pixel stream running. It returns the
+  shadow registers to their reset values and clears COMMITTED, SNAP_COUNT,
+  MISS_COUNT0 to 3 and the miss flags, so software must commit again. A
+  commit transfer that ``presetn`` cuts delivers the complete set or
+  nothing, and so does a status transfer that either reset cuts.
+
+The top-level testbench holds each reset at its minimum length, alone and
+together (*Babbitt-MBE specification*, section Resets). The run record
+*Four-state simulation* starts from unknown reset pins, holds both resets
+low for 28 ``clk`` cycles and finds no unknown output after the release. It
+runs no reset of one domain alone.
+
+Programming
+-----------
+
+Software programs the engine over APB. The slave answers with no wait
+state, and a transfer is judged on the state of its setup cycle. The
+register map, with its reset values, is defined in the notes *Babbitt-MBE
+interface*, section Register map. The registers used below are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits
+     - use
+   * - 0x000
+     - ID
+     - 31:0, reads 0x4D42_4501
+     - identification
+   * - 0x004
+     - CONTROL
+     - bit 0 COMMIT
+     - write 1 to send the shadow set to the core
+   * - 0x008
+     - STATUS
+     - bit 0 CORE_RESET, bit 1 COMMIT_PENDING, bit 2 COMMITTED, bits 7:4
+       MISS_FLAG
+     - polled, a miss flag is cleared by writing 1 to it
+   * - 0x00C
+     - SNAP_COUNT
+     - 31:0
+     - status snapshots since ``presetn``
+   * - 0x010 to 0x01C
+     - MISS_COUNT0 to 3
+     - 31:0
+     - misses of instance k in the last complete field
+   * - 0x020
+     - BACKGROUND
+     - 29:0, {Y, Cb, Cr}
+     - shadow
+   * - 0x024
+     - CLIP
+     - 9:0 lo, 25:16 hi
+     - shadow
+   * - 0x030 to 0x03C
+     - INSTANT0 to 3
+     - 15:0, t_k
+     - shadow
+   * - 0x040 to 0x04C
+     - WEIGHT0 to 3
+     - 11:0, w_k
+     - shadow
+   * - 0x050 to 0x05C
+     - ORIGIN0 to 3
+     - 15:0 ox_k, 31:16 oy_k
+     - shadow
+   * - 0x080 to 0x0A0
+     - HPREV0 to 8
+     - 31:0, h00 to h22
+     - shadow
+   * - 0x0C0 to 0x0E0
+     - HCUR0 to 8
+     - 31:0, h00 to h22
+     - shadow
+
+A new set is sent as follows.
+
+#. Read STATUS. Shadow writes need COMMIT_PENDING clear, and COMMIT needs
+   both COMMIT_PENDING and CORE_RESET clear.
+#. Write the shadow registers that change. The others keep their values.
+#. Write 1 to CONTROL bit 0. This sets COMMITTED and COMMIT_PENDING.
+#. Poll STATUS until COMMIT_PENDING clears. A set whose COMMIT_PENDING reads
+   clear before ``rt_vs``, or that was committed at least 1 us before it,
+   applies at that field boundary. A later one applies at the next
+   boundary, and a set never applies in part.
+
+After each ``rt_vs`` software can read SNAP_COUNT, MISS_COUNT0 to 3 and the
+miss flags. A change of SNAP_COUNT between two reads shows a new snapshot.
+A miss flag stays set until it is written with 1, and a snapshot that sets
+it in the same cycle wins over the clear.
+
+PSLVERR is raised for:
+
+* an address outside the map, or with bits 1:0 nonzero;
+* a write to ID, SNAP_COUNT or MISS_COUNT0 to 3;
+* a write to a shadow register while COMMIT_PENDING is set;
+* a COMMIT while COMMIT_PENDING or CORE_RESET is set.
+
+A refused write changes nothing, and a read at a mapped address never
+fails.
+
+After ``presetn`` the shadow registers are back at their reset values and
+COMMITTED is clear, while the core goes on with the set it holds. Software
+must write its set and commit again. Otherwise a later ``rst_n`` returns the
+core to the reset values with no set to repeat. After ``rst_n`` alone
+software need not act. Shadow writes are accepted during the reset unless a
+transfer is pending, and once the core is out of reset COMMIT_PENDING is set
+until the repeat of the last committed set has completed (*Babbitt-MBE
+specification*, section Configuration crossing).
+
+Scan and test
+-------------
+
+Every flop of the block is a scan flop, on one of 12 chains that start and
+end at the north edge (*Babbitt-MBE specification*, section Scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - mode ``func``
+     - mode ``shift``
+   * - ``test_mode``
+     - 0
+     - 1, which bypasses the reset synchronizers, so ``rst_n`` and
+       ``presetn`` reset the flops directly
+   * - ``scan_en``
+     - 0
+     - 1, which selects every flop's scan input and turns every clock gate on
+   * - ``scan_in[11:0]``
+     - unused
+     - chain inputs
+   * - ``scan_out[11:0]``
+     - toggle with the last flop of each chain
+     - chain outputs
+   * - ``clk``, ``pclk``
+     - 137.5 MHz and 50 MHz
+     - both carry the 25 MHz shift clock (40 ns)
+
+The chains below were traced on the placed and again on the final databases
+(run record *Scan shift simulation*, and the notes *Babbitt-MBE timing
+constraints and scan chains*, section Scan chains). Chain 2k + j of the
+block is chain j of ``u_instk``. No chain mixes the clocks, so none needs a
+lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - flops each
+   * - 0, 2, 4, 6
+     - ``clk``
+     - chain 0 of ``u_inst0`` to ``u_inst3``
+     - 1,510
+   * - 1, 3, 5, 7
+     - ``clk``
+     - chain 1 of ``u_inst0`` to ``u_inst3``
+     - 1,511
+   * - 8
+     - ``clk``
+     - the top's own ``clk`` flops
+     - 1,320
+   * - 9, 10
+     - ``clk``
+     - the top's own ``clk`` flops
+     - 1,321
+   * - 11
+     - ``pclk``
+     - the top's ``pclk`` flops
+     - 1,942
+
+Chain 11 is the longest and sets the shift cycles of each load, so one load
+at 40 ns takes 1,942 x 40 ns = 77.68 us.
+
+For the capture cycle ``scan_en`` falls and ``test_mode`` stays high, as in
+the scan shift simulation. Pattern generation must allow for the following.
+
+* The SRAM read data is not defined in test mode. The IHP wrapper connects
+  each bank's ``B_DOUT`` straight to the cache, with no bypass or test
+  multiplexer, and the cache's capture flops (``u_cache.capture_pix``,
+  stage 16) take bits 29:0 of it. The banks run on the ungated ``clk``, and
+  their enables and addresses come from scan flops, so shifting reads and
+  writes the banks at words that the shifted data selects. The 120 capture
+  flops of each instance, 480 in the block, must be masked in the capture,
+  or the macro modelled. With a second capture pulse the unknown also
+  reaches the filter's stage 17 registers.
+* The paths between ``clk`` and ``pclk`` have no hold check in any mode
+  (notes *Babbitt-MBE timing constraints and scan chains*, section
+  Exceptions). A capture that pulses both clocks together must mask the
+  flops that receive a crossing, or pulse one clock at a time.
+* Sign-off times modes ``func`` and ``shift`` only. The capture cycle,
+  with ``scan_en`` low and ``test_mode`` high, is timed on its own by
+  neither. Its data paths are those of mode ``func`` and its reset paths
+  those of mode ``shift``.
+* Every output but ``apb_pready`` comes from a flop, so ``fill_ready``,
+  ``px_valid``, ``px_data``, ``apb_prdata`` and ``apb_pslverr`` toggle with
+  the shifted data, and ``apb_pready`` follows ``presetn``. The prefetcher,
+  the keyer and the APB master must ignore the block in test mode.
+* The tiles are lost across a scan test, since shifting writes the banks.
+  The processor resets the block and reloads the tiles before it returns to
+  function.
+
+What has been run is the scan shift simulation through all 12 chains of the
+placed and the final databases, which passed (run record *Scan shift
+simulation*, sections Result and Final databases). It has no delays, runs
+one seed with the resets released, and drives 0 from an SRAM stub, so it
+checks the captured bits for unknowns only. The shift paths are timed in
+mode ``shift`` by sign-off. No ATPG has been run, so there are no patterns,
+no fault coverage figure and no measured test time.
+
+SRAM test
+---------
+
+Each instance holds four RM_IHPSG13_2P_256x32_c2_bm_bist macros, 16 in the
+block. Each port of the macro has a set of BIST inputs, which the kit's
+functional model takes in place of the port's own inputs while its
+``BIST_EN`` is high. The IHP wrapper (``rtl/ihp/mbe_sram_2p.sv``) ties the
+pins as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins, ports A and B
+     - tied to
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - 0, so the functional inputs always drive the port
+   * - ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``
+     - 0
+   * - ``*_BIST_ADDR[7:0]``, ``*_BIST_DIN[31:0]``, ``*_BIST_BM[31:0]``
+     - 0
+   * - ``A_DLY``, ``B_DLY``
+     - 1, as the kit's datasheet asks
+   * - ``A_BM[31:0]``
+     - all ones, since every write is a full word
+   * - ``A_REN``, ``B_WEN``, ``B_DIN[31:0]``, ``B_BM[31:0]``
+     - 0, because port A only writes and port B only reads
+   * - ``A_DOUT[31:0]``
+     - open
+
+The tie cells stand in the banks' channels (*Babbitt-MBE floorplan and
+power grid*, section Bank row). The block has no memory BIST controller and
+brings no BIST pin to its outline, so the processor cannot run a memory test
+on the banks. The only access to them is functional, by fill beats and
+pixels, and scan does not reach their cells.
 
 Hand-off files
 --------------
@@ -282,10 +645,11 @@ hold no devices. The timing netlist also leaves out the decap cells, and
 the LVS netlist keeps them.
 
 The constraints of the block count every port budget from the mean clock
-arrival at its registers, which a helper of the sign-off command measures
-in the loaded layout. A stand-alone file cannot call it, so we read the
-constraints of each mode once in a session with the final database and all
-three corners loaded, and write out what was read with ``write_sdc``. Each
+arrival at its registers, which a procedure of the sign-off command
+(``at_mean_arrival``) measures in the loaded layout. A stand-alone file
+cannot call it, so we read the constraints of each mode once in a session
+with the final database and all three corners loaded, and write out what
+was read with ``write_sdc``. Each
 budget then names as its reference pin the register clock pin nearest the
 mean arrival at every corner, so one file serves every corner, and the
 figures hold in any tool that reads the netlist. The head of each file
@@ -332,6 +696,59 @@ other, as if the view took another clock arrival at those registers. We
 have not traced that part. The miss stands in the pending list as ``handoff_views``.
 The views serve placement and early timing. Timing at the processor's
 level should read the netlists with their SPEF, as the check does.
+
+Open items
+----------
+
+The release run of both levels is in progress, from a clean checkout
+through GDS and sign-off. Its verdicts go into the table below when it
+ends. Until then the table gives the last recorded runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - last recorded verdict
+     - release run
+   * - ``mbe_instant``
+     - SIGNOFF PASS, 29 checks (run record *Instance sign-off*, fourth run)
+     - in progress
+   * - ``babbitt_mbe``
+     - SIGNOFF FAIL on one slew item, 29 checks pass (run record *Top
+       sign-off*, run on the signed-off instance)
+     - in progress
+
+These items are open as of now.
+
+* The top's slew miss at the enable of one clock gate in ``u_coef``,
+  2.714 ns against 2.507 ns at the slow corner (run record *Top sign-off*,
+  section Run on the signed-off instance). The ECO stage now upsizes every
+  driver above 85% of its slew limit on the extracted parasitics, and the
+  miss is no longer in the pending list. No sign-off run of a build with
+  that stage has been recorded yet, at either level, so the instance's
+  recorded pass is also on the earlier build.
+* The timing views leave the 5% derates out of their check arcs. The
+  pending list holds this as ``handoff_views``, where the read-back of the
+  hand-off found up to 173 of 412 instance and 343 of 540 top port paths
+  more than 0.145 ns from the netlist at the slow corner, up to +0.423 ns at
+  ``apb_paddr[10]`` (see Checks of the views). Inside the block, flat
+  timing is the check of the instance boundary (run record *Flat timing
+  across the instance boundary*).
+* The drop along the TopMetal2 straps when they are fed only at their ends
+  has not been judged (see Power). Nor has the current that runs from the
+  top's TopVia2 along an instance's TopMetal1 straps, which neither level's
+  analysis sees (*Babbitt-MBE floorplan and power grid*, section Status).
+* Both levels exceed the plan's cell estimates, with 22,041 synthesized
+  cells in the instance against about 18,000 and 25,309 at the top against
+  about 15,000 (run records *Instance sign-off*, fourth run, and *Top
+  sign-off*). RECIP_BITS 16 is the lowest value that keeps every integer
+  sample position exact (*Babbitt-MBE specification*, section Sizes).
+* Chain 11, with 1,942 ``pclk`` flops, is 30% longer than the average chain
+  and sets the shift time (run record *Scan shift simulation*, section Chain
+  lengths).
+* The SRAM read data that scan captures is not defined in test mode, no
+  ATPG has been run, and the banks have no memory test access (see Scan and
+  test, and SRAM test).
 
 Present hand-off
 ----------------
