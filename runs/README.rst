@@ -156,3 +156,12 @@ router's markers at the end of its run.
      -
      -
      - PASS, 14 chains
+   * - Instance placement by unit
+     - instance
+     - final
+     -
+     -
+     -
+     -
+     -
+     - every cell coloured by unit, 2,273 walk draws
