@@ -141,9 +141,8 @@ What binds them is the clock check, which wants each port register within
 both levels hold macros), so the port registers must sit on balanced leaves
 of the tree. The flow trims them to 0.4 ns of the mean on placement
 estimates (the specification's section Clock tree). The routed port skew
-was 0.362 ns in the instance (run record *Instance sign-off*, fourth run)
-and 0.250 ns at the top (run record *Top sign-off*, run on the signed-off
-instance). The minimum delays of 0 ns mean that the
+at ``clk`` was 0.356 ns in the instance and 0.479 ns at the top in release
+1.0 (run record *Release 1.0*). The minimum delays of 0 ns mean that the
 outside may change the data right at the clock edge, and hold repair at the
 port registers allows for that. Shift mode keeps the same delays against its
 40 ns clocks.
@@ -168,9 +167,9 @@ We split that stage as follows:
   corner of an outer instance. At the platform's signal wire RC (2.07 ohm and
   0.173 fF per um) an unbuffered millimetre has an RC delay of about 0.18 ns,
   so a buffered 2 mm route needs about 1 ns by estimate. The rest is margin
-  for the top. Flat timing of the routed levels found at least 1.110 ns of
-  setup slack on every path across the boundary (run record *Flat timing
-  across the instance boundary*, section Final databases).
+  for the top. Flat timing of the routed levels in release 1.0 found at least
+  1.212 ns of setup slack on every path across the boundary (run record
+  *Release 1.0*).
 
 An input delay is what the top spends from the mean clock arrival to the
 pin, 1.05 (0.435 + 4.2) + 0.2 = 5.07 ns. We write 5.1 ns, which leaves the
@@ -219,9 +218,9 @@ times the boundary with the instance's Liberty views. Those views are not
 exact at the boundary. ``write_timing_model`` writes their setup and hold
 check arcs at nominal delay, without the 5% derates, and the run record
 *Flat timing across the instance boundary* lists where else they differ.
-Flat timing of the routed top is therefore the check of the boundary. On the
-final databases its tightest crossing hold was +0.059 ns, at the fast
-corner (same record, section Final databases).
+Flat timing of the routed top is therefore the check of the boundary. In
+release 1.0 its tightest crossing hold was +0.017 ns, at the fast corner
+(run record *Release 1.0*).
 
 The mean arrival that the budgets count from covers different registers at
 each level:
@@ -358,23 +357,22 @@ Status
 ------
 
 Both levels have been built to GDS on the frozen outlines and timed with
-propagated clocks and extracted parasitics, in sign-off and flat. The
-current sign-off verdicts are in runs/signoff_instance.rst and
-runs/signoff_top.rst. The port budgets and the reference pins that
+propagated clocks and extracted parasitics, in sign-off and flat. In
+release 1.0 both levels ended with SIGNOFF PASS (run record *Release
+1.0*). The port budgets and the reference pins that
 ``at_mean_arrival`` chooses after the tree have been used in those runs.
-On the final databases, flat timing of the top passed in both modes at both
-corners (run record *Flat timing across the instance boundary*), and the
-scan shift simulation passed on all 14 chains, the instance's 2 and the
-top's 12 (run record *Scan shift simulation*).
+On the release databases, flat timing of the top passed in both modes at
+both corners, and the scan shift simulation passed on all 14 chains, the
+instance's 2 and the top's 12 (run record *Release 1.0*).
 
 These are open:
 
 * The instance's timing views leave the 5% derates out of their setup and
   hold check arcs, so the top's sign-off is optimistic at the boundary and
   flat timing is its check there.
-* The ECO stage now upsizes every driver above 85% of its slew limit on the
-  extracted parasitics, and the top's sign-off is being run again on a
-  build with that stage.
+* The top's port skew at ``clk`` is 0.479 ns against its 0.5 ns limit, at
+  ``u_coef.cf_load[3]``. It was 0.250 ns in the top built before the ECO
+  stage's slew margin, and the cause of the rise has not been traced.
 * We have not checked that a read of the file after the tree replaces the
   reference pins of an earlier read rather than adding to them. Sign-off
   reads the file once in each session.

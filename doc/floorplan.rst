@@ -290,17 +290,16 @@ ports busy, or 7 mA.
      - run record
    * - power under the workload
      - 21.38 mW
-     - 106.6 mW
-     - *Instance sign-off*, fourth run, and *Top sign-off*, run on the
-       signed-off instance
-   * - static IR drop
-     - 0.63 mV
-     - not recorded
-     - *Instance sign-off*, fourth run
+     - 106.46 mW
+     - *Release 1.0*
+   * - static IR drop, VDD and VSS
+     - 0.60 mV and 0.63 mV
+     - 1.05 mV and 0.84 mV
+     - *Release 1.0*
    * - worst piece against the kit's DC current-density limit
      - 25.7%
-     - 37.7%
-     - *Current density of the supply grids*, section Final databases
+     - 31.6%
+     - *Release 1.0*
 
 The worst piece at both levels is a cell's Metal1 supply pin, which the
 current-density check judges at the layer's minimum width. The static
@@ -442,18 +441,17 @@ Status
 
 Both levels have been built to GDS on the frozen outline, through the
 clock tree, routing, extraction and ECO, and judged by sign-off, flat timing,
-the scan shift simulation and the current-density check. The current
-sign-off verdicts are in runs/signoff_instance.rst and
-runs/signoff_top.rst. The ECO stage now also upsizes the drivers above 85%
-of their slew limit on the extracted parasitics, and the top's sign-off is
-being run again on a build with that stage.
+the scan shift simulation and the current-density check. In release 1.0,
+built from a clean checkout, both levels ended with SIGNOFF PASS and every
+own check passed (run record *Release 1.0*).
 
 These are open:
 
 * The top's TopMetal2 supply straps stop 20.16 um inside the west and east
-  edges, under the abstract's TopMetal2 obstruction. The hand-off abstract
-  is to cut that obstruction back over the margins (the notes *Babbitt-MBE
-  integration*, section Power).
+  edges. The hand-off abstract cuts its TopMetal2 obstruction back to the
+  straps' extent, so the processor's straps can meet them in the margins
+  (the notes *Babbitt-MBE integration*, section Power). The drop along the
+  straps when they are fed only at their ends has not been judged.
 * The current that runs from the top's TopVia2 along an instance's TopMetal1
   straps down to its stacks is judged at neither level, since the
   instance's IR analysis feeds its straps ideally and the top's sees the

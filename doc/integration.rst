@@ -139,10 +139,9 @@ delay below is what the timing views give from the clock pin to the block's
 registers. The earliest and latest paths are the views' clock tree paths,
 and the mean is the arrival from which every port budget counts. The
 views' paths leave out the clock's driving cell and the derates, and the
-mean includes both, as sign-off measures it, so at the slow corner the mean
-of ``pclk`` lies above its latest path. These figures come from the
-hand-off recorded in runs/handoff_manifest.rst, which gives them again for
-each later hand-off.
+mean includes both, as sign-off measures it. These figures come from the
+release 1.0 hand-off recorded in runs/handoff_manifest.rst, which gives
+them again for each later hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -154,34 +153,34 @@ each later hand-off.
      - mean (ns)
    * - ``clk``
      - slow
-     - 1.061
-     - 4.675
-     - 4.086
+     - 1.880
+     - 5.324
+     - 4.500
    * - ``clk``
      - typical
-     - 0.705
-     - 3.050
-     - 2.611
+     - 1.199
+     - 3.387
+     - 2.858
    * - ``clk``
      - fast
-     - 0.510
-     - 2.176
-     - 1.804
+     - 0.833
+     - 2.360
+     - 1.969
    * - ``pclk``
      - slow
-     - 1.661
-     - 1.994
-     - 2.057
+     - 1.807
+     - 2.164
+     - 2.128
    * - ``pclk``
      - typical
-     - 1.076
-     - 1.283
-     - 1.313
+     - 1.158
+     - 1.382
+     - 1.359
    * - ``pclk``
      - fast
-     - 0.751
-     - 0.892
-     - 0.898
+     - 0.807
+     - 0.960
+     - 0.931
 
 The registers of the prefetcher, the timing generator and the keyer that
 meet the block's ports must be clocked at the block's mean arrival, that is
@@ -213,12 +212,11 @@ At 1.2 V the shares are:
    * - instance
      - 2.0%
      - 24 mV
-     - 0.63 mV (run record *Instance sign-off*, fourth run)
+     - VDD 0.60 mV (0.050%), VSS 0.63 mV (0.053%), run record *Release 1.0*
    * - top logic
      - 1.0%
      - 12 mV
-     - ``ir`` check passed, drop not recorded (run record *Top sign-off*,
-       section Run on the signed-off instance)
+     - VDD 1.05 mV (0.088%), VSS 0.84 mV (0.070%), run record *Release 1.0*
    * - block
      - 3.0%
      - 36 mV
@@ -680,58 +678,89 @@ when one cannot be read or does not give the sign-off figures again.
   a shorter period, a LEF without one pin, and a GDS cut to half its
   length), and each must fail its check.
 
-In the hand-off recorded in runs/handoff_manifest.rst, every netlist, SPEF
-and SDC gave the sign-off slack within 8 ps, at both levels, in both modes
-and at all three corners. All three bad inputs failed.
+In the release 1.0 hand-off (runs/handoff_manifest.rst), every netlist,
+SPEF and SDC gave the sign-off slack within 1 ps, at both levels, in both
+modes and at all three corners. All three bad inputs failed.
 
 The Liberty views are less exact. OpenSTA's ``write_timing_model`` leaves
-the derates out of a view's setup, hold and recovery arcs. With the
-derates of the delivered constraints, the instance's view gave up to
-0.31 ns more slack than its netlist at the slow corner (``rst_n``), and the
-top's view up to 0.54 ns more (hold of ``scan_in[10]``). Without derates on
-either side, ``rst_n`` of the instance agreed within 0.04 ns, but the views
-still differed by up to 0.19 ns in the instance (``fw_pix[22]``) and
-0.37 ns at the top (``scan_in[10]``), in setup one way and in hold the
-other, as if the view took another clock arrival at those registers. We
-have not traced that part. The miss stands in the pending list as ``handoff_views``.
-The views serve placement and early timing. Timing at the processor's
-level should read the netlists with their SPEF, as the check does.
+the derates out of a view's setup, hold and recovery arcs, so with the
+derates of the delivered constraints a view is optimistic at the slow
+corner. Compared with nominal delays on both sides, every port path of
+both views agreed with its netlist within the 0.145 ns tolerance at every
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+     - port paths beyond 0.145 ns, derated
+     - largest difference, derated
+     - largest difference, nominal
+   * - ``mbe_instant``
+     - slow
+     - 173 of 412
+     - +0.249 ns at ``fw_pix[24]``
+     - 0.116 ns at ``scan_out[1]``
+   * - ``mbe_instant``
+     - typical
+     - 1 of 412
+     - +0.146 ns at ``rst_n``
+     - 0.058 ns at ``rst_n``
+   * - ``mbe_instant``
+     - fast
+     - 0 of 412
+     - +0.101 ns at ``rst_n``
+     - 0.075 ns at ``rst_n``
+   * - ``babbitt_mbe``
+     - slow
+     - 343 of 540
+     - +0.411 ns at ``apb_paddr[1]``
+     - 0.142 ns at ``apb_pwdata[14]``
+   * - ``babbitt_mbe``
+     - typical
+     - 166 of 540
+     - +0.246 ns at ``apb_paddr[10]``
+     - 0.079 ns at ``apb_pwdata[14]``
+   * - ``babbitt_mbe``
+     - fast
+     - 12 of 540
+     - +0.160 ns at ``apb_paddr[10]``
+     - 0.042 ns at ``apb_pwdata[14]``
+
+A positive difference is slack that the view shows above the netlist's.
+The miss stands in the pending list as ``handoff_views``. The views serve
+placement and early timing. Timing at the processor's level should read the
+netlists with their SPEF, as the check does, or add the derates to the
+views' check arcs.
 
 Open items
 ----------
 
-The release run of both levels is in progress, from a clean checkout
-through GDS and sign-off. Its verdicts go into the table below when it
-ends. Until then the table gives the last recorded runs.
+Both levels are signed off. In release 1.0, built from a clean checkout,
+each level's sign-off run and its release run ended with SIGNOFF PASS (run
+record *Release 1.0*).
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - last recorded verdict
+     - sign-off run
      - release run
    * - ``mbe_instant``
-     - SIGNOFF PASS, 29 checks (run record *Instance sign-off*, fourth run)
-     - in progress
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
    * - ``babbitt_mbe``
-     - SIGNOFF FAIL on one slew item, 29 checks pass (run record *Top
-       sign-off*, run on the signed-off instance)
-     - in progress
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
 
-These items are open as of now.
+These items stay open outside the sign-off.
 
-* The top's slew miss at the enable of one clock gate in ``u_coef``,
-  2.714 ns against 2.507 ns at the slow corner (run record *Top sign-off*,
-  section Run on the signed-off instance). The ECO stage now upsizes every
-  driver above 85% of its slew limit on the extracted parasitics, and the
-  miss is no longer in the pending list. No sign-off run of a build with
-  that stage has been recorded yet, at either level, so the instance's
-  recorded pass is also on the earlier build.
 * The timing views leave the 5% derates out of their check arcs. The
   pending list holds this as ``handoff_views``, where the read-back of the
   hand-off found up to 173 of 412 instance and 343 of 540 top port paths
-  more than 0.145 ns from the netlist at the slow corner, up to +0.423 ns at
-  ``apb_paddr[10]`` (see Checks of the views). Inside the block, flat
+  more than 0.145 ns from the netlist at the slow corner, up to +0.411 ns at
+  ``apb_paddr[1]`` (see Checks of the views). Inside the block, flat
   timing is the check of the instance boundary (run record *Flat timing
   across the instance boundary*).
 * The drop along the TopMetal2 straps when they are fed only at their ends
@@ -740,8 +769,7 @@ These items are open as of now.
   analysis sees (*Babbitt-MBE floorplan and power grid*, section Status).
 * Both levels exceed the plan's cell estimates, with 22,041 synthesized
   cells in the instance against about 18,000 and 25,309 at the top against
-  about 15,000 (run records *Instance sign-off*, fourth run, and *Top
-  sign-off*). RECIP_BITS 16 is the lowest value that keeps every integer
+  about 15,000 (run record *Release 1.0*). RECIP_BITS 16 is the lowest value that keeps every integer
   sample position exact (*Babbitt-MBE specification*, section Sizes).
 * Chain 11, with 1,942 ``pclk`` flops, is 30% longer than the average chain
   and sets the shift time (run record *Scan shift simulation*, section Chain
@@ -753,24 +781,9 @@ These items are open as of now.
 Present hand-off
 ----------------
 
-The hand-off recorded in runs/handoff_manifest.rst was written before the
-top was rebuilt on the frozen instance. Its top was built with the instance
-of the pre-freeze outline (core 1025.28 x 1534.68 um), so its die is
-4242.24 x 2124.36 um rather than the frozen 4315.20 x 2158.38 um. Its
-instance files are those of build/mbe_instant_prefreeze, which the top was
-built and judged with. Neither level is signed off, and runs/signoff.csv
-holds no recorded run, so the manifest says so for each design.
-
-* The top's sign-off run ended before it wrote its report, so its figures
-  were read from that run's timing reports, which do not record the
-  database that they judged. The instance's run recorded its database and
-  constraints, and both equal those of the hand-off.
-* The top's constraints were changed after its sign-off run (the bounds
-  from ``presetn``), and the hand-off SDC follows the changed file. It
-  still gave the run's worst slacks within 8 ps.
-* The supply straps do not reach the block's edges (see Power).
-* The timing views differ from the netlists at port paths, as given under
-  Checks of the views.
-
-The pin sides, budgets, clocks and supplies above do not change with the
-outline.
+The present hand-off is release 1.0. Its files were written from the
+databases of the clean-checkout build that the run record *Release 1.0*
+describes, on which both levels ended with SIGNOFF PASS, and
+runs/handoff_manifest.rst lists them with their checksums. Its abstract
+carries the cut-back TopMetal2 obstruction of section Power. The Liberty
+views keep the miss given under Checks of the views.

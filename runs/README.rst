@@ -165,3 +165,21 @@ router's markers at the end of its run.
      -
      -
      - every cell coloured by unit, 2,273 walk draws
+   * - Release 1.0, instance
+     - instance
+     - sign-off and release
+     - +0.404
+     - 0
+     - +0.039
+     - 0
+     - drc PASS
+     - SIGNOFF PASS twice, 52.2% with SRAMs
+   * - Release 1.0, top
+     - top
+     - sign-off and release
+     - +0.147
+     - 0
+     - +0.023
+     - 0
+     - drc PASS
+     - SIGNOFF PASS twice, 81.2%

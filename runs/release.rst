@@ -1,0 +1,246 @@
+Release 1.0
+===========
+
+Release 1.0 is the build of commit 8d5637b ("Release runs as make targets
+of their own"). We cloned that commit into a fresh folder, gave it an empty
+build folder, and ran
+
+.. code-block:: sh
+
+   make -j 3 -k signoff SIGNOFF_FLAGS=--record
+   make release-instance
+   make release-top
+
+The first command built both levels from synthesis to GDS, ran ``signoff``
+on each, renewed runs/signoff.csv and ran every own check. It took 84
+minutes and ended with exit status 0. The release runs then judged the
+same databases against the renewed record, each in a folder of its own
+(build/release/NAME), so that the sign-off folders that the top and the
+hand-off read stay as the sign-off runs left them. The record was
+committed as it was written.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - not applicable
+   * - ``mbe_instant``, sign-off with ``--record``
+     - SIGNOFF PASS, 29 checks passed
+     - frozen, rebuilt, levels, faults, record
+   * - ``babbitt_mbe``, sign-off with ``--record``
+     - SIGNOFF PASS, 30 checks passed
+     - frozen, rebuilt, faults, record
+   * - ``mbe_instant``, ``--release``
+     - SIGNOFF PASS, 30 checks passed
+     - frozen, rebuilt, levels, faults
+   * - ``babbitt_mbe``, ``--release``, second run
+     - SIGNOFF PASS, 31 checks passed
+     - frozen, rebuilt, faults
+
+``frozen`` and ``rebuilt`` have nothing to judge, because no ECO
+configuration exists, and ``faults`` because the configurations list no
+planted fault. ``record`` is not compared in a run that writes the record.
+In the instance's runs ``levels`` has no hardened block below it.
+
+Runs that failed
+----------------
+
+* The first attempt gave ``SIGNOFF_FLAGS="--release --record"`` to the same
+  make command. The instance's sign-off run stopped at once with
+  ``SIGNOFF ERROR: CI and releases compare figures with the record; write
+  it in a run of your own``. We stopped the build, made the release runs
+  make targets of their own (commit 8d5637b) and started again from an
+  empty build folder.
+* The first release run of the top was started while the top's sign-off
+  run was still in its DRC, before it had written the top's record rows.
+  It compared the top with the rows of the earlier top build and failed
+  only its record check::
+
+     fail excepted_endpoints: 8860, recorded as 8850 (within 0.02)
+     fail setup_slack_ns: 0.14696, recorded as 0.35638 (within 0.145)
+
+  Run again once the record had been written, it passed.
+
+Figures
+-------
+
+The figures come from the sign-off runs' report.json files. The release
+runs gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mbe_instant``
+     - ``babbitt_mbe``
+   * - synthesized cells
+     - 22,041
+     - 25,309
+   * - cells, buffers and ties aside
+     - 22,037
+     - 25,241, and 113,389 with the four instances
+   * - die
+     - 1053.60 x 1572.48 um
+     - 4315.20 x 2158.38 um
+   * - core
+     - 1044.00 x 1564.92 um
+     - 4274.88 x 2120.58 um
+   * - utilization
+     - 52.2% with the SRAMs
+     - 81.2% with the instances
+   * - power under the workload
+     - 21.38 mW
+     - 106.46 mW, each instance at 21.38 mW
+   * - static IR drop, VDD
+     - 0.601 mV, 0.050% (at most 2%)
+     - 1.05 mV, 0.088% (at most 1%)
+   * - static IR drop, VSS
+     - 0.631 mV, 0.053% (at most 2%)
+     - 0.844 mV, 0.070% (at most 1%)
+   * - port skew at ``clk`` (slow corner)
+     - 0.356 ns (at most 0.5 ns)
+     - 0.479 ns (at most 0.5 ns)
+   * - port skew at ``pclk`` (slow corner)
+     -
+     - 0.180 ns (at most 0.6 ns)
+   * - clock slew (typical corner)
+     - 84.9 ps (at most 150 ps)
+     - 76.2 ps (at most 150 ps)
+   * - worst data slew (slow corner)
+     - 0.541 ns at bank 1's ``B_ADDR[3]`` (at most 0.595 ns)
+     - 1.885 ns at ``u_coef.result_6[35]`` (at most 2.507 ns)
+   * - DRC, LVS, antenna and routing faults
+     - 0
+     - 0
+   * - line and branch coverage
+     - 100% and 100%
+     - 100% and 99.4%
+   * - mutants caught, all and control
+     - 90% and 90%
+     - 93.3% and 90%
+   * - throughput, latency
+     - 1,000 pixels per kilocycle, 26 cycles
+     - 1,000 pixels per kilocycle, 26 cycles
+
+Worst slack by mode and corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - instance setup
+     - instance hold
+     - top setup
+     - top hold
+   * - func
+     - slow
+     - +0.404
+     - +0.201
+     - +0.147
+     - +0.193
+   * - func
+     - typical
+     - +1.016
+     - +0.113
+     - +1.851
+     - +0.096
+   * - func
+     - fast
+     - +1.360
+     - +0.039
+     - +2.283
+     - +0.023
+   * - shift
+     - slow
+     - +22.342
+     - +0.201
+     - +2.663
+     - +0.193
+   * - shift
+     - typical
+     - +22.889
+     - +0.113
+     - +4.522
+     - +0.096
+   * - shift
+     - fast
+     - +23.210
+     - +0.039
+     - +5.572
+     - +0.023
+
+The top's worst setup path runs from ``u_acc.weight[27]`` to
+``u_acc.partial_23[559]`` and its worst hold path from ``u_inst2/smp_valid``
+to ``u_acc.return_miss[2]``, at the fast corner. The top's sign-off times
+the instances by their Liberty views.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing across the instance boundary
+     - PASS in func and shift at the slow and fast corners. Worst setup
+       +0.147 ns (func, slow) and worst hold +0.017 ns (fast). Paths that
+       cross the boundary have at least +1.212 ns of setup and +0.017 ns
+       of hold slack
+   * - current density of the supply grids
+     - PASS. Worst piece 25.7% of its limit in the instance (VDD, Metal1)
+       and 31.6% at the top (VSS, Metal1), both cell supply pins judged at
+       Metal1's minimum width
+   * - scan shift simulation
+     - PASS, 2 instance chains in 4,662 cycles and 12 top chains in 5,955
+       cycles, chain 11 with 1,942 flops
+   * - floorplan and scan check of the placed instance
+     - PASS, utilization 49.0% placed, 2 complete chains
+   * - four-state simulation
+     - PASS
+   * - sky130 netlist check
+     - PASS, 118,642 kit cells, 16 ``sky130_sram_1kbyte_1rw1r_32x256_8``
+       and 73 ``sky130_fd_sc_hd__sdlclkp_1``
+   * - sky130 gate-level bench
+     - PASS, all 12 runs
+
+Against the earlier records
+---------------------------
+
+The README's figures before this release came from the fourth instance
+run and from a top built on it before the ECO stage upsized drivers near
+their slew limit. In this build:
+
+* The top's slew miss is gone. The ECO stage upsized one driver,
+  ``_35705_`` from sg13g2_nor4_1 to sg13g2_nor4_2, and added three hold
+  buffers. The worst data slew is 1.885 ns against 2.507 ns.
+* The top's worst setup slack fell from +0.356 ns to +0.147 ns, and its
+  hold slack rose from +0.002 ns to +0.023 ns.
+* The top's port skew at ``clk`` rose from 0.250 ns to 0.479 ns, at
+  ``u_coef.cf_load[3]``, which the clock reaches 0.479 ns after the mean at
+  the slow corner. It passes by 21 ps. We have not traced why this register
+  moved away from the mean.
+* The instance's setup slack is +0.404 ns, against +0.425 ns in the fourth
+  run, after the ECO stage rerouted 22 nets.
+
+Notes of the tool
+-----------------
+
+* The release runs ran the kit's main DRC deck (590 rules) but not its
+  extra rules, which ``signoff`` leaves out of a release of over 10,000
+  cells. The sign-off runs ran the extra rules as well (862 rules at the
+  top) and passed. Density was checked in neither.
+* At the top the instances are black boxes for DRC and LVS, judged by the
+  instance's own passing run. Their inputs have no antenna figures, since
+  the abstract carries no ANTENNAGATEAREA.
+* The extraction deck is nominal only. The maximum and minimum RC scale its
+  capacitances by 1.12 and 0.88.
+* Power uses activity from a simulation without cell delays, so glitch
+  power is left out.
+* The mutants that survived are those of the run record *Mutants*, section
+  Survivors.
