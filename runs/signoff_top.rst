@@ -142,3 +142,8 @@ With the slew row in signoff/pending, ``signoff run signoff/babbitt_mbe.toml
 -j 4 --only electrical --out build/signoff_top_electrical`` ended with
 ``SIGNOFF PARTIAL babbitt_mbe: open: electrical``, so nothing else fails
 under that check. A full run with the row in place was not made.
+
+The slew repair on the extracted parasitics went into the ECO stage, and
+both levels were rebuilt with it from a clean checkout in release 1.0. The
+ECO upsized this driver to sg13g2_nor4_2, the worst slew fell to 1.885 ns,
+and the top ended with SIGNOFF PASS (run record *Release 1.0*).
