@@ -16,7 +16,7 @@ Source
    * - item
      - value
    * - commit
-     - a103338d3578 (Record renewed by the release 1.0 sign-off run from a clean checkout, SIGNOFF PASS at both levels; routed pictures from its databases)
+     - b4520d5de8ef (Top sign-off record: the slew miss closed in release 1.0)
    * - changed files
      - none
    * - files not in the commit
@@ -85,8 +85,8 @@ Files
      - 36,724,463
      - ``fa9768c0a72ca5fc20f194300ef2f326ee7878a6e46b060e1167fda9fcb12422``
    * - ``integration.rst``
-     - 30,552
-     - ``428933656a1c3dcd80d784fffe701655f2b88680f8e20ee5cb79c5959fc26911``
+     - 29,719
+     - ``e3cce65b70692b33f2ede71f72069cf5ab191575b693674f821b690d29ffad21``
    * - ``mbe_instant/mbe_instant.gds``
      - 35,585,348
      - ``cd7f62c50c25b49ff5e815d4a2f5cf1bf0ca33f30dc76a46f41a57f8c4c320de``
