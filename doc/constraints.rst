@@ -372,7 +372,9 @@ These are open:
   flat timing is its check there.
 * The top's port skew at ``clk`` is 0.479 ns against its 0.5 ns limit, at
   ``u_coef.cf_load[3]``. It was 0.250 ns in the top built before the ECO
-  stage's slew margin, and the cause of the rise has not been traced.
+  stage's slew margin. The register's leaf net runs about 1.3 mm from its
+  leaf buffer through four repeaters (run record *Release 1.0*), and why
+  the tree clustered it there has not been traced.
 * We have not checked that a read of the file after the tree replaces the
   reference pins of an earlier read rather than adding to them. Sign-off
   reads the file once in each session.

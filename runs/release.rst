@@ -223,8 +223,13 @@ their slew limit. In this build:
   hold slack rose from +0.002 ns to +0.023 ns.
 * The top's port skew at ``clk`` rose from 0.250 ns to 0.479 ns, at
   ``u_coef.cf_load[3]``, which the clock reaches 0.479 ns after the mean at
-  the slow corner. It passes by 21 ps. We have not traced why this register
-  moved away from the mean.
+  the slow corner. It passes by 21 ps. A timing report of the clock path
+  on the release database shows the cause. The register's leaf net comes
+  from ``clkbuf_4_11_0_clk_regs`` at x = 2082 um and runs about 1.3 mm east
+  through four repeaters (``wire16115``, ``wire16114``, ``wire16088`` and
+  ``wire16133``), which add 0.655 ns after the leaf buffer. We have not
+  traced why the tree put this register in a cluster so far from it, nor
+  what the earlier top did differently.
 * The instance's setup slack is +0.404 ns, against +0.425 ns in the fourth
   run, after the ECO stage rerouted 22 nets.
 

@@ -97,8 +97,8 @@ What is open:
   timing is the check of the instance boundary, and the integration notes
   ask the processor's timing to read the netlists with their SPEF.
 * The top's port skew at `clk` is 0.479 ns against 0.5 ns, at one register
-  of `u_coef`, and why it rose from 0.250 ns in the earlier top is not
-  traced.
+  of `u_coef` whose leaf net runs 1.3 mm through four repeaters. Why the
+  tree clustered it so far from its leaf buffer is not traced.
 * The drop along the TopMetal2 straps fed only at their ends, and the
   current from the top's TopVia2 along an instance's TopMetal1 straps, are
   judged at neither level.
