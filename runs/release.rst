@@ -247,5 +247,7 @@ Notes of the tool
   capacitances by 1.12 and 0.88.
 * Power uses activity from a simulation without cell delays, so glitch
   power is left out.
-* The mutants that survived are those of the run record *Mutants*, section
-  Survivors.
+* Nine mutants survived, four at the top and five in the instance. After
+  the release the bench gained checks that kill three of them, and the run
+  record *Mutants*, section Release 1.0 survivors, gives the reasons why
+  the other six stand.

@@ -14,6 +14,7 @@ module babbitt_mbe_tb;
   // rt_vs may find it taken, so the bench then accepts the snapshot or its loss.
   localparam int SNAPSHOT_EARLIEST = 20;
   localparam int READY_DELAY_MOST = 4;        // clk edges from rst_n release to fill_ready
+  localparam int LEAD_PIXELS = 24;            // rt_de before the first rt_vs of the resets runs
 
   // SIZES OF THE CASE FILES
   localparam int MAX_FIELDS = 64;
@@ -293,6 +294,7 @@ module babbitt_mbe_tb;
   longint start_cycle;
   bit raster_on;
   bit raster_done;
+  int lead_left;
   int raster_field;
   longint next_vs;
   longint first_de;
@@ -554,10 +556,17 @@ module babbitt_mbe_tb;
     rt_vs = 1'b0;
     rt_hs = 1'b0;
     rt_de = 1'b0;
+    accepting = fill_ready === 1'b1;
+    if (lead_left > 0) begin
+      rt_de = 1'b1;
+      if (accepting)
+        queue_pixel(MAX_FIELDS, lead_left, 1'b1);
+      lead_left--;
+      return;
+    end
     if (!raster_on || raster_done)
       return;
     relative = cycle - start_cycle;
-    accepting = fill_ready === 1'b1;
     if (relative == next_vs) begin
       rt_vs = 1'b1;
       next_vs = -1;
@@ -759,9 +768,9 @@ module babbitt_mbe_tb;
   endtask
 
   // Beats with wrong data for word 0 of instance 0 go out in the three cycles before rst_n falls, where the port is
-  // free. Those taken are still in the fill pipeline when the reset comes and must be dropped, so that the word keeps
-  // its image. They are not sent again. A wrong word shows only if pixel (0, 0) reads it under the reset set before
-  // a reload rewrites it, which the bench does not arrange.
+  // free. The interface notes let the core write or drop the beats of the last 4 cycles before a reset, so these
+  // are not sent again. A wrong word would show only if pixel (0, 0) read it under the reset set before a reload
+  // rewrote it, which the bench does not arrange.
   longint stray_first;
   longint stray_last;
   int stray_beats;
@@ -1805,6 +1814,11 @@ module babbitt_mbe_tb;
   task automatic test_resets();
     power_up();
     plan_episodes();
+    // Pixels ahead of the first rt_vs all miss, because the reset cleared the coefficients. The first snapshot must
+    // count them in every instance, since the counters start from the reset and not from a boundary.
+    lead_left = LEAD_PIXELS;
+    wait (lead_left == 0);
+    wait_cycle(cycle + LATENCY + 8);
     start_raster();
     // After power-up without a COMMIT the engine runs on the reset values.
     wait_field(0, STATUS_SETTLE);
@@ -1868,6 +1882,7 @@ module babbitt_mbe_tb;
     start_cycle = 0;
     raster_on = 1'b0;
     raster_done = 1'b0;
+    lead_left = 0;
     raster_field = -1;
     next_vs = -1;
     first_de = -1;

@@ -25,8 +25,8 @@ once, and both levels ended with SIGNOFF PASS. The release runs,
 `signoff run --release` at each level, then passed as well, and every own
 check passed. The run record *Release 1.0* (runs/release.rst) gives the
 runs, the two that failed before them and every figure below. Later
-commits add records, pictures and notes, and change no input of the
-databases. The hand-off of this release is listed in
+commits add records, pictures and notes, and bench checks for the mutants
+that survived the release, and change no input of the databases. The hand-off of this release is listed in
 runs/handoff_manifest.rst.
 
 Only SIGNOFF PASS is signed off. One item of our own stays open outside
@@ -107,7 +107,11 @@ What is open:
 * Chain 11 (1,942 `pclk` flops) is 30% longer than the average chain, the
   SRAM read data that scan captures is not defined in test mode, and no
   ATPG has been run.
-* Mutants that survive are listed in the run record *Mutants*.
+* Six mutants that survived the release stand, each argued equivalent or
+  out of reach of a short run, and none of these arguments is a tool's
+  proof. Bench checks added after the release kill the other three, which
+  raises the instance's catch to 30 of 30 over all modules (run record
+  *Mutants*, section Release 1.0 survivors).
 
 ## Use
 

@@ -12,7 +12,7 @@ RECIP_BITS in the shared package (now 16). The bench checks that the files match
 | boundary | 6 | 1152 | 6144 | 13506 |
 | apb | 40 | 2560 | bench | 84920 |
 | resets | 48 | 3072 | bench | 101904 |
-| range | 20 | 3282 | 19456 | 50782 |
+| range | 25 | 3538 | 21504 | 61301 |
 
 Samples of each kind under the first set listed for every field, which is the reset set in the apb and resets runs (instances counted separately):
 
@@ -24,4 +24,4 @@ Samples of each kind under the first set listed for every field, which is the re
 | boundary | 0 | 3603 | 270 | 91 | 117 | 450 | 347 | 0 | 0 | 0 |
 | apb | 0 | 10240 | 3040 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | resets | 0 | 12288 | 3648 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
-| range | 0 | 12708 | 197 | 220 | 19 | 29 | 85 | 26 | 41 | 0 |
+| range | 0 | 13732 | 285 | 220 | 19 | 29 | 85 | 26 | 41 | 0 |
