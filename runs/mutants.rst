@@ -301,3 +301,9 @@ Weaknesses that remain:
   arithmetic of ``u_inst0`` only.
 * Survivors 8, 24, 95, 101, 102 and 108 stand on our reading of the RTL and
   of the interface notes. None was proved by a tool.
+
+With the changed bench we also ran the netlist simulations on the release
+1.0 databases, each with its own output folder, and all passed: ``signoff
+run ... --only gatesim`` gave 24 of 24 items at the top and 12 of 12 in the
+instance, and ``tests/sky130/run.sh`` passed all 12 runs on the sky130
+netlist.
