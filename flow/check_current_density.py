@@ -10,6 +10,9 @@ TOKEN = re.compile(r'"[^"]*"|\S+')
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 BUCKET = 20000
 TOLERANCE = 2
+# A layer that a run feeds along its own shapes keeps only the solver's
+# rounding, femtoamperes in the runs so far, so 1 uA tells it from a fed grid.
+CARRYING_FLOOR_MA = 1e-3
 
 CURRENT_COLUMNS = {
     "Node0 Layer": "layer0",
@@ -689,11 +692,27 @@ def judge_net(segments, shapes, lef):
     return results
 
 
+def largest_currents(segments, lef):
+    """The largest current of any piece on each layer, vias by their cut layer."""
+    largest = defaultdict(float)
+    for segment in segments:
+        layer0, layer1 = segment["layer0"], segment["layer1"]
+        if layer0 == layer1:
+            layer = layer0
+        else:
+            low, high = sorted((lef.order.index(layer0), lef.order.index(layer1)))
+            layer = lef.order[low + 1]
+        largest[layer] = max(largest[layer], segment["current"])
+    return largest
+
+
 def main():
     parser = argparse.ArgumentParser(description="Current density of the supply grid against the kit's DC limits.")
     parser.add_argument("out", type=Path, help="sign-off output folder with ir/ and layout/final.def")
     parser.add_argument("--tech", type=Path, required=True, help="technology LEF with the DCCURRENTDENSITY limits")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="LEF of a macro whose supply pins carry current")
+    parser.add_argument("--carrying", action="append", default=[], metavar="LAYER",
+                        help="layer that must carry current on every net, as it does when the grid is fed at its real feed points")
     arguments = parser.parse_args()
 
     try:
@@ -704,6 +723,9 @@ def main():
             lef.read(path)
         if lef.units is None:
             raise CheckError(f"{arguments.tech} has no DATABASE MICRONS")
+        for layer in arguments.carrying:
+            if layer not in lef.order:
+                raise CheckError(f"--carrying {layer} is no routing or cut layer of the LEF")
         layout_path = arguments.out / "layout" / "final.def"
         if not layout_path.is_file():
             raise CheckError(f"{layout_path} does not exist")
@@ -723,6 +745,7 @@ def main():
 
         rows = []
         over = []
+        idle = []
         bounded = defaultdict(int)
         counted = defaultdict(int)
         for path in current_files:
@@ -743,6 +766,10 @@ def main():
                     over.append((name, layer, density, limit, where))
                 if (layer not in worst) or density > worst[layer][0]:
                     worst[layer] = (density, kind, where, is_bound)
+            largest = largest_currents(segments, lef)
+            for layer in arguments.carrying:
+                if largest[layer] < CARRYING_FLOOR_MA:
+                    idle.append((name, layer, largest[layer]))
             for layer in sorted(worst, key=lef.order.index):
                 density, kind, where, is_bound = worst[layer]
                 limit = lef.layers[layer]["limit"]
@@ -765,8 +792,13 @@ def main():
     for name, layer, density, limit, where in over[:20]:
         x, y = (value / lef.units for value in where)
         print(f"OVER {name} {layer} {density:.4f} against {limit:g} at ({x:.3f}, {y:.3f})")
+    for name, layer, current in idle:
+        print(f"IDLE {name} {layer} largest piece {current:.3g} mA, below {CARRYING_FLOOR_MA:g} mA")
     if over:
         print(f"FAIL current density: {len(over)} pieces over the kit's DC limit")
+        return 1
+    if idle:
+        print(f"FAIL current density: {len(idle)} layers of a net carry no current, so the run fed the grid along them")
         return 1
     print(f"PASS current density: {sum(counted.values())} pieces on {len({row[0] for row in rows})} nets within the kit's DC limits")
     return 0

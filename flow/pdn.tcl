@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/pdn_straps.tcl
 load_checkpoint 2_floorplan.odb
 
 # SUPPLY NETS
@@ -17,7 +18,8 @@ if {$design eq "mbe_instant"} {
   # straps stand at 37.8 um so that every SRAM supply bar is crossed.
   define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
   add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-  add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6
+  add_pdn_stripe -grid core -layer $instance_strap_layer -width $instance_strap_width \
+    -pitch $instance_strap_pitch -offset $instance_strap_offset
   add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
   # BANK GRID
@@ -42,8 +44,10 @@ if {$design eq "mbe_instant"} {
   # stack is in place.
   define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
   add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-  add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6
-  add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 50.0 -offset 10.0
+  add_pdn_stripe -grid core -layer $instance_strap_layer -width $instance_strap_width \
+    -pitch $instance_strap_pitch -offset $instance_strap_offset
+  add_pdn_stripe -grid core -layer $top_strap_layer -width $top_strap_width \
+    -pitch $top_strap_pitch -offset $top_strap_offset
   add_pdn_connect -grid core -layers {Metal1 TopMetal1}
   add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

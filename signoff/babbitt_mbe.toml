@@ -1,4 +1,4 @@
-include = "signoff/babbitt_mbe.limits.toml"
+include = ["signoff/babbitt_mbe.limits.toml", "signoff/babbitt_mbe.sources.toml"]
 design = "designs/babbitt_mbe.json"
 patience = 8
 

@@ -1,4 +1,4 @@
-include = "signoff/mbe_instant.limits.toml"
+include = ["signoff/mbe_instant.limits.toml", "signoff/mbe_instant.sources.toml"]
 design = "designs/mbe_instant.json"
 
 # The build folder of the layout, which a run may name with -D layout=FOLDER
