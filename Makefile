@@ -84,7 +84,8 @@ ci:
 # SIGN-OFF AND OWN CHECKS
 # Each sign-off run and each own check is a target of its own, so that
 # 'make -k signoff' reports every one of them.
-signoff: signoff-instance signoff-top scan-shift fourstate sky130-check sky130-gates flat-timing current-density check-floorplan
+signoff: signoff-instance signoff-top scan-shift fourstate sky130-check sky130-gates flat-timing current-density check-floorplan \
+  ir-corners power-sources-check
 
 # A run that renews runs/signoff.csv gives SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
@@ -124,7 +125,7 @@ sky130-gates: build/babbitt_mbe/1_synth_sky130.v
 # sign-off runs, and fail when those are missing. 'make signoff' makes them
 # last, with -j too.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-flat-timing current-density: | signoff-instance signoff-top
+flat-timing current-density ir-corners: | signoff-instance signoff-top
 endif
 
 flat-timing:
@@ -132,9 +133,32 @@ flat-timing:
 
 current-density:
 	$(PYTHON) flow/check_current_density.py build/signoff/mbe_instant \
-	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(SRAM_DIR)/lef/$(SRAM).lef
+	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(SRAM_DIR)/lef/$(SRAM).lef \
+	  --carrying TopMetal1
 	$(PYTHON) flow/check_current_density.py build/signoff/babbitt_mbe \
-	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef build/mbe_instant/views/mbe_instant.lef
+	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef build/mbe_instant/views/mbe_instant.lef \
+	  --carrying TopMetal2 --carrying TopVia2
+
+# The drop at the slow and fast corners, in runs of their own
+ir-corners: build/mbe_instant/8_final.odb build/babbitt_mbe/8_final.odb
+	flow/ir_corners.sh
+
+# SUPPLY FEED POINTS
+# The ir checks feed the top at its strap ends and each instance at the
+# top's TopVia2 arrays. The lists are committed, since CI reads both
+# configurations without a build, and power-sources-check fails when they
+# differ from what the top's database gives.
+.PHONY: power-sources power-sources-check ir-corners
+power-sources: build/babbitt_mbe/8_final.odb flow/pdn_straps.tcl
+	DATABASE=$< openroad -exit -no_init -threads 1 \
+	  -log build/babbitt_mbe/logs/power_sources.log flow/power_sources.tcl
+
+power-sources-check: build/babbitt_mbe/8_final.odb flow/pdn_straps.tcl
+	mkdir -p build/power_sources
+	DATABASE=$< OUT_DIR=build/power_sources openroad -exit -no_init -threads 1 \
+	  -log build/power_sources/power_sources.log flow/power_sources.tcl
+	diff signoff/babbitt_mbe.sources.toml build/power_sources/babbitt_mbe.sources.toml
+	diff signoff/mbe_instant.sources.toml build/power_sources/mbe_instant.sources.toml
 
 clean:
 	rm -rf build/mbe_instant build/babbitt_mbe build/recip_bits
@@ -212,7 +236,7 @@ build/$(1)/8_final.odb build/$(1)/8_final.def &: build/$(1)/stamps/8_final
 	  -log build/$(1)/logs/8_eco.log flow/eco.tcl
 	test -s build/$(1)/8_final.odb
 
-build/$(1)/8_final.spef: build/$(1)/8_final.odb flow/extract.tcl
+build/$(1)/8_final.spef: build/$(1)/8_final.odb flow/extract.tcl flow/instance_pins.tcl
 	DESIGN=$(1) CHECKPOINT=8_final openroad -exit -no_init -threads $$(THREADS_$(1)) \
 	  -log build/$(1)/logs/8_extract.log flow/extract.tcl
 	sed -i 's/^\*DATE .*/*DATE ""/' $$@
@@ -244,28 +268,42 @@ $(foreach design,mbe_instant babbitt_mbe,\
 # INSTANCE VIEWS
 # Each timing view is written in a session with its corner alone, since a
 # view written with several corners loaded takes the slow clock-to-output.
-build/mbe_instant/stamps/views: build/mbe_instant/8_final.odb build/mbe_instant/8_final.spef FORCE
-	@flow/stamp.sh $@ build/mbe_instant/8_final.odb build/mbe_instant/8_final.spef flow/common.tcl \
-	  $(sort $(wildcard flow/views*.tcl constraints/mbe_instant*.sdc)) $(IHP_KIT) \
+# A session extracts at its corner, writes the model and the abstract, and
+# a second session measures the arcs that flow/view_liberty.py writes into
+# the model.
+build/mbe_instant/stamps/views: build/mbe_instant/8_final.odb FORCE
+	@flow/stamp.sh $@ build/mbe_instant/8_final.odb flow/common.tcl flow/rc_corners.tcl flow/view_liberty.py \
+	  $(sort $(wildcard flow/view*.tcl constraints/mbe_instant*.sdc)) $(IHP_KIT) \
 	  "OPENROAD=$(OPENROAD_VERSION)"
+
+# $(1) corner
+define instance_view
+	DESIGN=mbe_instant CORNERS=$(1) openroad -exit -no_init \
+	  -threads $(THREADS_mbe_instant) -log build/mbe_instant/logs/views_$(1).log flow/views.tcl
+	$(PYTHON) flow/view_liberty.py build/mbe_instant/views/mbe_instant_$(1)_model.lib \
+	  --clocks-out build/mbe_instant/views/mbe_instant_$(1)_clocks.tsv
+	DESIGN=mbe_instant CORNERS=$(1) DATABASE=build/mbe_instant/8_final.odb \
+	  SPEF=build/mbe_instant/views/mbe_instant_$(1).spef CLOCKS=build/mbe_instant/views/mbe_instant_$(1)_clocks.tsv \
+	  RESULT=build/mbe_instant/views/mbe_instant_$(1)_arcs.tsv openroad -exit -no_init \
+	  -threads $(THREADS_mbe_instant) -log build/mbe_instant/logs/view_arcs_$(1).log flow/view_arcs.tcl
+	$(PYTHON) flow/view_liberty.py build/mbe_instant/views/mbe_instant_$(1)_model.lib \
+	  --arcs build/mbe_instant/views/mbe_instant_$(1)_arcs.tsv --out build/mbe_instant/views/mbe_instant_$(1).lib \
+	  | tee build/mbe_instant/logs/view_liberty_$(1).log
+	test -s build/mbe_instant/views/mbe_instant.lef
+	test -s build/mbe_instant/views/mbe_instant_$(1).lib
+	test -s build/mbe_instant/views/mbe_instant_$(1)_clock.tcl
+endef
 
 build/mbe_instant/views/mbe_instant.lef build/mbe_instant/views/mbe_instant_slow.lib \
   build/mbe_instant/views/mbe_instant_slow_clock.tcl &: build/mbe_instant/stamps/views
-	DESIGN=mbe_instant CORNERS=slow openroad -exit -no_init \
-	  -threads $(THREADS_mbe_instant) -log build/mbe_instant/logs/views_slow.log flow/views.tcl
-	test -s build/mbe_instant/views/mbe_instant.lef
-	test -s build/mbe_instant/views/mbe_instant_slow.lib
-	test -s build/mbe_instant/views/mbe_instant_slow_clock.tcl
+	$(call instance_view,slow)
 
 # Every session also writes the abstract, so the sessions run one by one.
 build/mbe_instant/views/mbe_instant_fast.lib: | build/mbe_instant/views/mbe_instant_slow.lib
 build/mbe_instant/views/mbe_instant_typ.lib: | build/mbe_instant/views/mbe_instant_fast.lib
 
 build/mbe_instant/views/mbe_instant_%.lib build/mbe_instant/views/mbe_instant_%_clock.tcl: build/mbe_instant/stamps/views
-	DESIGN=mbe_instant CORNERS=$* openroad -exit -no_init \
-	  -threads $(THREADS_mbe_instant) -log build/mbe_instant/logs/views_$*.log flow/views.tcl
-	test -s build/mbe_instant/views/mbe_instant_$*.lib
-	test -s build/mbe_instant/views/mbe_instant_$*_clock.tcl
+	$(call instance_view,$*)
 
 views: $(INSTANCE_VIEWS)
 

@@ -41,11 +41,22 @@ if {$mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
-# The timing views are written without the clock driver, because
-# write_timing_model would add its delay into every arc of the view.
-if {![info exists ::writing_views]} {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+# Sign-off times the ports behind the specification's sg13g2_buf_4. The
+# flow and the timing views take the transition budgets at the pins
+# instead, which the top holds. With two corners loaded the flow takes the
+# slow budget for late paths and the fast one for early paths, which is the
+# harder case of both.
+source constraints/mbe_instant_budgets.sdc
+if {$mode ne "flow"} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+} elseif {[info exists ::view_corner]} {
+  set_input_transition $input_transition_budget($::view_corner) [all_inputs -no_clocks]
+  set_input_transition $clock_transition_budget($::view_corner) [get_ports clk]
+} else {
+  set_input_transition -max $input_transition_budget(slow) [all_inputs -no_clocks]
+  set_input_transition -min $input_transition_budget(fast) [all_inputs -no_clocks]
+  set_input_transition -max $clock_transition_budget(slow) [get_ports clk]
+  set_input_transition -min $clock_transition_budget(fast) [get_ports clk]
 }
 set_load 0.010 [all_outputs]
 

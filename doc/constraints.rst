@@ -213,14 +213,111 @@ The minimum delays of 0 ns ask the top to keep each path at least as long as
 the clock skew between a strip register and the instance register that it
 feeds. The top's tree puts each instance's registers, at the instance's own
 mean latency from its ``clk`` pin, on the mean of the top's registers, as
-the specification's section Clock tree sets out. The top's sign-off run
-times the boundary with the instance's Liberty views. Those views are not
-exact at the boundary. ``write_timing_model`` writes their setup and hold
-check arcs at nominal delay, without the 5% derates, and the run record
-*Flat timing across the instance boundary* lists where else they differ.
-Flat timing of the routed top is therefore the check of the boundary. In
-release 1.0 its tightest crossing hold was +0.017 ns, at the fast corner
-(run record *Release 1.0*).
+the specification's section Clock tree sets out.
+
+Inside the instance the minimum budget is met by the clock, not by delay
+cells. In release 1.0 the input registers were clocked 0.12 to 0.25 ns
+after the mean arrival at the fast corner, where the 5% derates on about
+1.1 ns of insertion take 0.11 ns and the registers' leaf wires near the
+pins the rest. Hold repair then put a ``sg13g2_dlygate4sd3_1`` behind every
+data input, and at the top a shared buffer drove these cells with slow
+edges, which stretched one of them to 1.348 ns. The instance's tree now
+feeds its 169 input registers from an earlier net of their branch, so that
+they lie about 0.3 ns before the mean at the slow corner and before it at
+the fast corner too (specification, section Clock tree). The setup share
+of 1.51 ns inside the instance is for one buffer and a short wire, so it
+keeps its margin.
+
+Transition budgets of the instance
+----------------------------------
+
+The timing views of the instance hold for a range of edges at its pins, so
+the top must keep to that range. The budgets below are in
+``constraints/mbe_instant_budgets.sdc`` and apply to every data input and
+to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - data inputs
+     - ``clk``
+   * - slow
+     - 0.15 ns
+     - 0.15 ns
+   * - typical
+     - 0.10 ns
+     - 0.10 ns
+   * - fast
+     - 0.08 ns
+     - 0.08 ns
+
+In release 1.0, 574 of the 708 instance inputs of the top were above the
+slow budget, up to 1.168 ns at ``u_inst1/scan_en``, because one buffer of the
+strip drove the same input of several instances over the whole row (run
+record *Release 1.1*, section Baseline). The top now gives every instance
+input a ``sg13g2_buf_4`` of its own, placed just north of the pin. At the
+slow corner that cell drives the pin's 4 to 6 fF with an edge of about
+0.05 ns, so 0.15 ns leaves room for a few micrometres more wire or a weaker
+cell. The faster corners scale with the cell delays. ``clk`` reaches each
+instance from a leaf of the top's tree, whose edges release 1.0 measured
+at 0.09 ns at the slow corner.
+
+The budgets enter the flow in three places:
+
+* The instance's own flow times its inputs with ``set_input_transition``
+  at the budgets, the slow one for late paths and the fast one for early
+  paths when both corners are loaded. Sign-off keeps the specification's
+  ``sg13g2_buf_4`` as the driver of every input, since its port check asks
+  for a driving cell, and a buffer gives faster edges than the budgets.
+* Each timing view is characterized over edges from 0.02 ns up to its
+  corner's budget, and states the budget as every input's
+  ``max_transition``.
+* The top's placement and ECO repair keep every instance pin within that
+  ``max_transition``, sign-off's electrical check holds the top to it, and
+  the extraction of the final top reports the worst pin
+  (``reports/8_final_instance_pins.rpt``).
+
+Timing views of the instance
+----------------------------
+
+The top's sign-off times the instances with their Liberty views, and the
+processor will too. OpenSTA's ``write_timing_model`` writes each setup and
+hold arc as one number, timed without the derates, and takes the
+clock-to-output from the late paths only. In release 1.0 the views were
+therefore up to 0.25 ns optimistic against the instance's netlist at the
+slow corner. The views stage now works in three steps at each corner, in
+sessions of its own:
+
+#. It extracts the instance at the corner's sign-off RC, with the same
+   rules and via resistances as sign-off, and writes the model and the
+   abstract with ``write_timing_model`` and ``write_abstract_lef``.
+#. ``flow/view_arcs.tcl`` times the final database with that SPEF and the
+   constraints' derates, with no uncertainty and no exception, every input
+   and output delay 0 against the clock edge at the clock port and
+   ``scan_en`` free. For each input and edge, the setup arc is the period
+   less the worst setup slack from the pin, and the hold arc is the worst
+   hold slack with its sign turned. Both are measured on a grid of clock
+   and data transitions (0.02 ns, half the budget, the budget). For each
+   output and edge it takes the late and early arrival at the constraints'
+   load of 10 fF, at each clock transition.
+#. ``flow/view_liberty.py`` writes the checks into the model as tables of
+   clock and data transition, and states the budgets. It moves each
+   output's delay table so that, with the top's late derate, it gives the
+   measured late arrival at the load plus the pin's own capacitance, since
+   the timer looks the table up there. The model's load dependence and
+   output transitions are kept.
+
+The delay arcs are derated by the level that reads the view, and the
+checks are not, which matches how OpenSTA applies ``set_timing_derate
+-cell_delay``. A clock-to-output arc serves early and late paths alike,
+and it is written for the late one. Its early side differs from the
+netlist by the early derate of the gap between the nominal late and early
+paths, which the views stage reports (0.3 ps at most on the release 1.0
+instance). ``flow/handoff_check.py`` compares each view with its netlist in
+both modes at the three corners, and the top's view-based timing with flat
+timing on every boundary path. Either may show at most 0.010 ns more slack
+than the netlist or flat timing, and at most 0.145 ns less.
 
 The mean arrival that the budgets count from covers different registers at
 each level:
@@ -367,9 +464,6 @@ instance's 2 and the top's 12 (run record *Release 1.0*).
 
 These are open:
 
-* The instance's timing views leave the 5% derates out of their setup and
-  hold check arcs, so the top's sign-off is optimistic at the boundary and
-  flat timing is its check there.
 * The top's port skew at ``clk`` is 0.479 ns against its 0.5 ns limit, at
   ``u_coef.cf_load[3]``. It was 0.250 ns in the top built before the ECO
   stage's slew margin. The register's leaf net runs about 1.3 mm from its

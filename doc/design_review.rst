@@ -7,7 +7,10 @@ severity, the fix and the test or run that covers it. Rows R1 to R12 come
 from the first review of the plan. Rows S1 to S3 come from a second reading
 of the plan and were worked through again on the specification. Rows T1 to
 T3 come from the first sign-off runs of the routed levels and from flat
-timing of the routed top.
+timing of the routed top. Rows U1 to U3 are the weaknesses of release 1.0
+that release 1.1 removes, and rows V1 to V9 come from a review of the
+release 1.1 plan (boundary budgets and timing views, the top's clock tree,
+the supply feed), worked through on the release 1.0 databases.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +162,105 @@ timing of the routed top.
        annotated.
      - flat timing, shown failing on a SPEF with one net left out (run
        record *Flat timing across the instance boundary*)
+   * - U1
+     - The instance's views gave each check arc without the 5% derates and
+       with the instance's own input drive, and one clock-to-output table
+       for early and late. At the slow corner they showed up to 0.411 ns
+       more slack than the netlist at the top's ports, and one strip buffer
+       drove the same input of several instances with edges up to 1.168 ns.
+     - serious
+     - Transition budgets at the instance pins, a buffer at each instance
+       input, views extracted at the sign-off RC corners and arcs measured
+       on the derated netlist (constraint notes, sections Transition budgets
+       of the instance and Timing views of the instance).
+     - ``make handoff`` read-back of views against netlists and flat timing
+       (run record *Timing views*)
+   * - U2
+     - The top's ``clk`` registers arrived over about 1.4 ns at the slow
+       corner, with a 1.3 mm leaf net through four repeaters to
+       ``u_coef.cf_load[3]``, and port skew at ``clk`` was 0.479 ns against
+       0.5 ns.
+     - moderate
+     - See the specification, section Clock tree.
+     - ``flow/clock_report.tcl`` on the routed top and the top's ``signoff``
+       clocks check (run record *Clock tree balance*, section Release 1.1)
+   * - U3
+     - Both levels' drop was judged with every strap fed ideally, so
+       TopMetal2 carried no current and the drop along the straps was never
+       seen.
+     - moderate
+     - ``[power] sources`` at the strap ends and at the TopVia2 arrays over
+       each instance, generated from the strap definition that the grid
+       uses.
+     - ``signoff`` ir check at both levels, ``make ir-corners`` and ``make
+       current-density`` (run record *Current density of the power grid*)
+   * - V1
+     - In shift mode ``rst_n`` reaches the instances' reset pins without a
+       register, under a bound that ignores clock latency. The view's
+       recovery arc carries the instance's latency, so the top's view-based
+       timing read about 0.95 ns more slack than flat timing at the fast
+       corner.
+     - moderate
+     - Such paths are not compared, as for ports with such a bound. Flat
+       timing judges them.
+     - ``flow/handoff_check.py``, which lists the paths that it leaves out
+   * - V2
+     - The instance's mean latency was written at the clock budget of
+       0.15 ns, while the top drives the pin at 0.045 ns, which put it 59 ps
+       high at the slow corner and used up the 60 ps balance margin.
+     - moderate
+     - The views stage writes the mean at three clock transitions, and the
+       top's tree takes it at each pin's own transition.
+     - the instance pin lines of the top's clock tree log, flat timing
+   * - V3
+     - After routing, one instance's registers stood 0.134 ns before the
+       top's mean at the slow corner, outside the 60 ps of the balance.
+     - minor
+     - The clock report of the routed top states the offset of each
+       instance. See the run record *Clock tree balance*, section Release
+       1.1.
+     - ``flow/clock_report.tcl``
+   * - V4
+     - Input registers clocked earlier make the registers behind them
+       short of hold at the fast corner (139 endpoints below 0.14 ns on the
+       release 1.0 instance).
+     - minor
+     - Hold repair buffers those paths inside the instance, away from the
+       pins, and the count of delay cells is recorded.
+     - the instance's sign-off hold items (run record *Timing views*)
+   * - V5
+     - The reset pin's checks were written as setup and hold, which moves
+       them out of the asynchronous path group at the top.
+     - minor
+     - The view writes recovery and removal arcs where the netlist's check
+       is one.
+     - the read-back of the views
+   * - V6
+     - A leaf whose registers all moved to a new feed kept its buffers with
+       no load.
+     - minor
+     - The removal of unloaded clock buffers runs after every move.
+     - the instance's clock tree log
+   * - V7
+     - The pin buffers were placed inside the row cut over the instances,
+       ``test_mode`` was buffered although the instance does not read it, and
+       the ``rst_n`` pin of 42 fF on a fixed sg13g2_buf_4 came close to its
+       budget.
+     - minor
+     - The buffers go into the first row above the cut, ``test_mode`` is
+       left out, and ``rst_n`` and ``scan_en`` get sg13g2_buf_8.
+     - the instance pin report of the routed top
+   * - V8
+     - Input registers up to 0.45 ns before the mean at placement left 50 ps
+       for routing within the 0.5 ns window.
+     - minor
+     - The floor is 0.40 ns.
+     - the instance's ``signoff`` clocks check
+   * - V9
+     - A current density check on TopMetal2 and TopVia2 alone would miss the
+       lower layers.
+     - minor
+     - The check judges every layer and cut layer against the technology
+       LEF, and fails on a layer that should carry current and carries none.
+     - ``make current-density``
+

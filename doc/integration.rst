@@ -682,57 +682,37 @@ In the release 1.0 hand-off (runs/handoff_manifest.rst), every netlist,
 SPEF and SDC gave the sign-off slack within 1 ps, at both levels, in both
 modes and at all three corners. All three bad inputs failed.
 
-The Liberty views are less exact. OpenSTA's ``write_timing_model`` leaves
-the derates out of a view's setup, hold and recovery arcs, so with the
-derates of the delivered constraints a view is optimistic at the slow
-corner. Compared with nominal delays on both sides, every port path of
-both views agreed with its netlist within the 0.145 ns tolerance at every
-corner.
+The Liberty views are measured, not only modelled. For each level and
+corner, ``write_timing_model`` writes the model, and a derated session of
+the netlist with its SPEF measures every check and every clock-to-output
+delay, which are written into the model (*Babbitt-MBE timing constraints and
+scan chains*, section Timing views of the instance). The top's own views are
+made the same way from the hand-off's netlist and SPEF.
 
-.. list-table::
-   :header-rows: 1
+* **Checks** (setup, hold, recovery, removal) hold the derated delays of the
+  netlist, and are tables of the clock and the data transition at the pin.
+  A reader applies no derate to them.
+* **Clock-to-output delays** are nominal, since the reader derates them.
+  Each output has two arcs from its clock, one written for the late path
+  and one for the early path, so that the reader's larger and smaller value
+  give the late and the early arrival of the netlist. Where the two paths
+  are the same the arcs are equal.
+* **Combinational arcs**, from ``presetn`` and ``test_mode`` to
+  ``apb_pready``, and the arcs of ``rst_n``, ``scan_en`` and ``test_mode``
+  at the top, which reach both clocks, are the model's own. Their paths
+  carry bounds that ignore clock latency, which no view can hold.
+* The instance's views state its transition budgets as each input's
+  ``max_transition``, and hold only within them. The top's views state no
+  budget, and their checks are measured for edges up to 0.15 ns at the slow
+  corner, 0.10 ns at the typical and 0.08 ns at the fast corner.
 
-   * - view
-     - corner
-     - port paths beyond 0.145 ns, derated
-     - largest difference, derated
-     - largest difference, nominal
-   * - ``mbe_instant``
-     - slow
-     - 173 of 412
-     - +0.249 ns at ``fw_pix[24]``
-     - 0.116 ns at ``scan_out[1]``
-   * - ``mbe_instant``
-     - typical
-     - 1 of 412
-     - +0.146 ns at ``rst_n``
-     - 0.058 ns at ``rst_n``
-   * - ``mbe_instant``
-     - fast
-     - 0 of 412
-     - +0.101 ns at ``rst_n``
-     - 0.075 ns at ``rst_n``
-   * - ``babbitt_mbe``
-     - slow
-     - 343 of 540
-     - +0.411 ns at ``apb_paddr[1]``
-     - 0.142 ns at ``apb_pwdata[14]``
-   * - ``babbitt_mbe``
-     - typical
-     - 166 of 540
-     - +0.246 ns at ``apb_paddr[10]``
-     - 0.079 ns at ``apb_pwdata[14]``
-   * - ``babbitt_mbe``
-     - fast
-     - 12 of 540
-     - +0.160 ns at ``apb_paddr[10]``
-     - 0.042 ns at ``apb_pwdata[14]``
-
-A positive difference is slack that the view shows above the netlist's.
-The miss stands in the pending list as ``handoff_views``. The views serve
-placement and early timing. Timing at the processor's level should read the
-netlists with their SPEF, as the check does, or add the derates to the
-views' check arcs.
+The read-back compares every port path of each view with the netlist, in
+both modes at the three corners, with the delivered constraints. A view may
+show at most 0.010 ns more slack than its netlist and at most 0.145 ns
+less. The same bounds hold between the top's timing with the instance's
+views and flat timing of the routed top, on every path across the
+instance pins. The results of the present hand-off are in
+runs/handoff_manifest.rst.
 
 Open items
 ----------

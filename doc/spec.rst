@@ -527,6 +527,12 @@ estimates at the slow corner:
   a buffer in front of its clock pin. One more than 0.4 ns after it is fed
   from an earlier net of the tree below the same clock gate, through a
   chain of buffers placed towards it.
+* **Input registers of the instance.** The registers behind the instance's
+  data inputs are fed from an earlier net of their branch, in groups by
+  leaf, until each lies between 0.40 and 0.22 ns before the mean at the
+  slow corner, aiming at 0.3 ns. Their hold budget of 0 ns from the mean
+  then needs no delay cell at the fast corner, where the derates take
+  0.11 ns, and they stay within the 0.5 ns window at every corner.
 
 A path from a top register to an instance port register is then launched at
 M + d_top and captured at A + L + d_inst, where d_top and d_inst are the two

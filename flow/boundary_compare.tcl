@@ -27,6 +27,10 @@ if {$corner eq "slow"} {
   set spef_corner slow_1p08V_125C
   set cell_corner slow_1p08V_125C
   set sram_corner slow_1p08V_125C
+} elseif {$corner eq "typ"} {
+  set spef_corner typ_1p20V_25C
+  set cell_corner typ_1p20V_25C
+  set sram_corner typ_1p20V_25C
 } elseif {$corner eq "fast"} {
   # The SRAM has no view at -40 C, so its fast view at -55 C stands in
   set spef_corner fast_1p32V_m40C

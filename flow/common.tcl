@@ -12,6 +12,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set views_dir build/mbe_instant/views
+if {[info exists ::env(INSTANCE_VIEWS)]} {
+  set views_dir $::env(INSTANCE_VIEWS)
+}
 
 # CORNERS
 # Setup and hold are timed at the slow corner, hold at the fast one as well.

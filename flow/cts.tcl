@@ -67,6 +67,9 @@ read_sdc constraints/$design.sdc
 
 # ARRIVAL BALANCE
 source flow/cts_balance.tcl
+if {$design eq "mbe_instant"} {
+  source flow/cts_inputs.tcl
+}
 detailed_placement
 estimate_parasitics -placement
 read_sdc constraints/$design.sdc

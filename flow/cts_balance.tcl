@@ -160,15 +160,27 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $instances]} {
+  # The views give the mean latency at a few clock transitions, and each
+  # pin takes it at its own transition.
   source $views_dir/mbe_instant_${slow_corner}_clock.tcl
-  set instance_latency [expr {$instance_clock_latency($slow_corner) * 1e-9}]
+  proc instance_latency {pin} {
+    global instance_clock_latency slow_corner
+    set slew [get_property $pin slew_max]
+    set points $instance_clock_latency($slow_corner)
+    set index 0
+    while {$index < [llength $points] - 4 && $slew > [lindex $points [expr {$index + 2}]]} {
+      incr index 2
+    }
+    lassign [lrange $points $index [expr {$index + 3}]] x0 y0 x1 y1
+    return [expr {($y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)) * 1e-9}]
+  }
   for {set round 0} {$round < 12} {incr round} {
     lassign [register_arrivals clk] arrivals mean
     set changed 0
     foreach inst $instances {
       set pin [sta::find_pin "[$inst getName]/clk"]
       set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      set offset [expr {[dict get $times clk $slow_corner] + $instance_latency - $mean}]
+      set offset [expr {[dict get $times clk $slow_corner] + [instance_latency $pin] - $mean}]
       puts [format "instance %s: registers at %.3f ns from the mean of the top's registers" [$inst getName] [expr {$offset * 1e9}]]
       if {$offset > -$branch_margin} {
         continue
@@ -338,27 +350,32 @@ puts "$added_buffers buffers added to balance the clock arrivals"
 
 # UNLOADED TREE BUFFERS
 # A leaf whose registers all moved to a new feed is left driving nothing,
-# and is removed with the repeaters in front of it.
-set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master] || [$inst isDoNotTouch]} {
-      continue
+# and is removed with the repeaters in front of it. cts_inputs.tcl moves
+# registers too and calls it again.
+proc remove_unloaded_buffers {} {
+  global block
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set net [output_net $inst]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
     }
-    set net [output_net $inst]
-    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-      continue
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-    set found 1
   }
+  puts "$removed unloaded clock buffers removed"
 }
-puts "$removed unloaded clock buffers removed"
+remove_unloaded_buffers
 
 # RESULT
 foreach clock $clocks {

@@ -26,3 +26,12 @@ report_clock_skew -hold -digits 3 >> ${prefix}_skew.rpt
 report_design_area
 puts "worst setup slack [format %.3f [sta::worst_slack -max]] ns"
 puts "worst hold slack [format %.3f [sta::worst_slack -min]] ns"
+
+# INSTANCE PINS
+# The instance's views hold only for the transition budgets at its pins.
+# Placement and the ECO stage keep to them through the views'
+# max_transition, and the worst pin is reported here.
+if {$design eq "babbitt_mbe"} {
+  source flow/instance_pins.tcl
+  report_instance_pins $reports_dir/${checkpoint}_instance_pins.rpt slow
+}

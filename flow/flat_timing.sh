@@ -42,10 +42,11 @@ write_verilog $out/$design/layout/final.v" >$out/$design/write.tcl
 fi
 
 # SESSIONS
-# One sta session per mode and corner, two at a time with two threads each.
+# One sta session per mode and corner, the three corners of a mode at a
+# time with two threads each.
 mkdir -p $out
 for mode in func shift; do
-  for corner in slow fast; do
+  for corner in slow typ fast; do
     rm -f $out/${mode}_$corner.rpt $out/${mode}_$corner.boundary.tsv $out/${mode}_$corner.compare.rpt
   done
 done
@@ -57,15 +58,23 @@ run_session() {
     sta -no_init -no_splash -threads 2 -exit flow/flat_timing.tcl >$out/${mode}_$corner.log 2>&1
 }
 
+# Runs a session function for the three corners of each mode side by side
+each_corner() {
+  local session=$1 mode corner job
+  for mode in func shift; do
+    local started=()
+    for corner in slow typ fast; do
+      $session $mode $corner &
+      started+=($!)
+    done
+    for job in "${started[@]}"; do
+      wait $job || status=1
+    done
+  done
+}
+
 status=0
-for mode in func shift; do
-  run_session $mode slow &
-  slow=$!
-  run_session $mode fast &
-  fast=$!
-  wait $slow || status=1
-  wait $fast || status=1
-done
+each_corner run_session
 
 # BOUNDARY PATHS AGAINST THE INSTANCE VIEWS
 # The top's own database, timed with the instance views as its sign-off
@@ -78,14 +87,7 @@ compare_session() {
 }
 
 if [ $trial = 0 ]; then
-  for mode in func shift; do
-    compare_session $mode slow &
-    slow=$!
-    compare_session $mode fast &
-    fast=$!
-    wait $slow || status=1
-    wait $fast || status=1
-  done
+  each_corner compare_session
 fi
 
 # SUMMARY
@@ -97,7 +99,7 @@ fi
     "crossing" "crossing" "boundary" verdict
   printf '%-6s %-6s %9s %10s %9s %10s %9s %9s %9s\n' "" "" "" "" "" "" setup hold skew
   for mode in func shift; do
-    for corner in slow fast; do
+    for corner in slow typ fast; do
       line=$(grep -h '^SUMMARY' $out/${mode}_$corner.rpt 2>/dev/null || true)
       if [ -z "$line" ]; then
         printf '%-6s %-6s %s\n' $mode $corner "no summary: the session stopped, see $out/${mode}_$corner.log"
@@ -109,13 +111,13 @@ fi
     done
   done
   for mode in func shift; do
-    for corner in slow fast; do
+    for corner in slow typ fast; do
       grep -h '^FAIL' $out/${mode}_$corner.rpt 2>/dev/null | sed "s/^/$mode $corner: /" || true
     done
   done
   if [ $trial = 0 ]; then
     for mode in func shift; do
-      for corner in slow fast; do
+      for corner in slow typ fast; do
         line=$(grep -h '^COMPARED' $out/${mode}_$corner.compare.rpt 2>/dev/null || true)
         if [ -z "$line" ]; then
           echo "$mode $corner: no comparison with the instance views, see $out/${mode}_$corner.compare.log"

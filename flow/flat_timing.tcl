@@ -47,6 +47,10 @@ if {$corner eq "slow"} {
   set spef_corner slow_1p08V_125C
   read_liberty [need_file $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
   read_liberty [need_file $sram_dir/lib/${sram}_slow_1p08V_125C.lib]
+} elseif {$corner eq "typ"} {
+  set spef_corner typ_1p20V_25C
+  read_liberty [need_file $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+  read_liberty [need_file $sram_dir/lib/${sram}_typ_1p20V_25C.lib]
 } elseif {$corner eq "fast"} {
   # The SRAM has no view at -40 C, so its fast view at -55 C stands in
   set spef_corner fast_1p32V_m40C
@@ -423,6 +427,36 @@ if {$trial} {
   report_clock_skew -setup -digits 3 >> $report
   report_clock_skew -hold -digits 3 >> $report
   report_clock_latency -digits 3 >> $report
+}
+
+# DELAY CELLS BEHIND THE INSTANCE INPUTS
+# The longest delay cell within two cells of an instance input, with the
+# transition at the cell's input, since a delay cell's delay grows with the
+# slew that it is driven with.
+if {!$trial} {
+  section "DELAY CELLS BEHIND THE INSTANCE INPUTS"
+  set longest {}
+  set delay_cells {}
+  foreach pin [get_pins -filter "direction == input" u_inst*/*] {
+    if {[string match */clk [get_full_name $pin]]} continue
+    foreach cell [get_fanout -from $pin -only_cells -levels 2] {
+      if {![string match sg13g2_dlygate* [get_property $cell ref_name]]} continue
+      dict set delay_cells [get_full_name $cell] 1
+      foreach edge [get_timing_edges -of_objects $cell] {
+        set delay [tcl::mathfunc::max [get_property $edge delay_max_rise] [get_property $edge delay_max_fall]]
+        if {$longest eq {} || $delay > [lindex $longest 0]} {
+          set longest [list $delay [get_full_name $cell] [get_property $cell ref_name] [get_full_name $pin] \
+            [get_property [get_pins [get_full_name $cell]/A] slew_max]]
+        }
+      }
+    }
+  }
+  if {$longest eq {}} {
+    note "no delay cell within two cells of an instance input"
+  } else {
+    note [format "%d delay cells, the longest %.3f ns: %s (%s) behind %s, transition %.3f ns at its input" \
+      [dict size $delay_cells] {*}$longest]
+  }
 }
 
 # SUMMARY

@@ -24,6 +24,12 @@ RC_FACTORS = {"slow": 1.12, "typ": 1.0, "fast": 0.88}
 RECORD_SHARE = 0.02
 PENDING_KEY = "handoff_views"
 
+# A view may show at most 10 ps more slack than the netlist, and at most
+# 0.145 ns less. The same holds for the top's view-based timing against
+# flat timing on every boundary path.
+OPTIMISM_NS = 0.010
+PESSIMISM_NS = 0.145
+
 
 def fail(message):
     print(f"handoff_check: FAIL, {message}")
@@ -93,18 +99,13 @@ def write_wrapper(ports, design, path):
 # CONSTRAINTS AGAINST THE PORT CLOCK
 # A timing view has no register inside, so its budgets count from the clock
 # edge at the port, and the netlist is timed against the same file for
-# comparison. write_timing_model leaves the derates out of the view's
-# setup, hold and recovery arcs, so the view matches the netlist only
-# without derates. Both pairs are timed, and only the pair without derates
-# is judged.
-def port_clock_sdc(text, design, wrapper, derated):
+# comparison, derates and uncertainty included.
+def port_clock_sdc(text, design, wrapper):
     text, count = re.subn(r" -reference_pin \[get_pins \{[^}]*\}\]", "", text)
     if count == 0:
         fail(f"the SDC of {design} names no reference pin, so the budgets were not resolved")
-    if not derated:
-        text, count = re.subn(r"^set_timing_derate .*\n", "", text, flags=re.M)
-        if count == 0:
-            fail(f"the SDC of {design} sets no derate")
+    if not re.search(r"^set_timing_derate ", text, re.M):
+        fail(f"the SDC of {design} sets no derate")
     if wrapper:
         text, count = re.subn(rf"^current_design {design}$", f"current_design {design}_wrapper", text, flags=re.M)
         if count != 1:
@@ -249,6 +250,8 @@ def main():
     parser.add_argument("--klayout-python", default=os.environ.get("PYTHON_EXE"),
                         help="a Python that has the klayout module")
     parser.add_argument("--pending", default="signoff/pending", help="the pending list")
+    parser.add_argument("--flat-timing", default="build/flat_timing",
+                        help="the output of flow/flat_timing.sh on the sign-off runs")
     parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
 
@@ -293,18 +296,17 @@ def main():
                                   sdc=str(handoff / design / f"{design}_{mode}.sdc"),
                                   result=str(folder / f"signoff_{mode}_{corner}.tsv")))
 
-        # The views are the same in both modes, so they are compared in
-        # function mode alone.
-        text = (handoff / design / f"{design}_func.sdc").read_text()
-        for derated in (True, False):
-            name = "derated" if derated else "nominal"
-            (folder / f"{name}.sdc").write_text(port_clock_sdc(text, design, False, derated))
-            (folder / f"{name}_wrapper.sdc").write_text(port_clock_sdc(text, design, True, derated))
+        # The view against the netlist in each mode at each corner
+        for mode in MODES:
+            text = (handoff / design / f"{design}_{mode}.sdc").read_text()
+            (folder / f"port_{mode}.sdc").write_text(port_clock_sdc(text, design, False))
+            (folder / f"port_{mode}_wrapper.sdc").write_text(port_clock_sdc(text, design, True))
             for corner in CORNERS:
-                tasks.append(dict(common, mode="func", corner=corner, kind="netlist", sdc=str(folder / f"{name}.sdc"),
-                                  result=str(folder / f"netlist_{name}_{corner}.tsv")))
-                tasks.append(dict(common, mode="func", corner=corner, kind="model", wrapper=str(folder / "wrapper.v"),
-                                  sdc=str(folder / f"{name}_wrapper.sdc"), result=str(folder / f"model_{name}_{corner}.tsv")))
+                tasks.append(dict(common, mode=mode, corner=corner, kind="netlist", sdc=str(folder / f"port_{mode}.sdc"),
+                                  result=str(folder / f"netlist_{mode}_{corner}.tsv")))
+                tasks.append(dict(common, mode=mode, corner=corner, kind="model", wrapper=str(folder / "wrapper.v"),
+                                  sdc=str(folder / f"port_{mode}_wrapper.sdc"),
+                                  result=str(folder / f"model_{mode}_{corner}.tsv")))
 
     # A bad input: the instance's function-mode SDC with a shorter period.
     # Its slack must move beyond the tolerance, or the comparison shows
@@ -338,7 +340,7 @@ def main():
         tolerance = RECORD_SHARE * period
         folder = work / design
         figures, source = signoff_figures(signoff[design], design, inputs[design] / "8_final.odb")
-        entry = {"tolerance_ns": tolerance, "signoff_source": source, "timing": [], "ports": [], "liberty": {},
+        entry = {"tolerance_ns": tolerance, "signoff_source": source, "signoff_folder": str(signoff[design]), "timing": [], "ports": [], "liberty": {},
                  "spef": {}}
 
         # NETLIST, SPEF AND SDC AGAINST SIGN-OFF
@@ -358,35 +360,37 @@ def main():
 
         # TIMING VIEW AGAINST NETLIST
         # The view must time every port path that the netlist times, each
-        # within the tolerance, against the delivered constraints. The pair
-        # without derates shows how much of a difference the derates make.
-        excluded = latency_free_ports((handoff / design / f"{design}_func.sdc").read_text())
+        # within the bounds, against the delivered constraints.
+        excluded = set()
+        for mode in MODES:
+            excluded |= latency_free_ports((handoff / design / f"{design}_{mode}.sdc").read_text())
         entry["ports_not_compared"] = sorted(excluded)
-        for name in ("derated", "nominal"):
+        for mode in MODES:
             for corner in CORNERS:
-                _, netlist, _ = read_result(folder / f"netlist_{name}_{corner}.tsv")
-                _, model, _ = read_result(folder / f"model_{name}_{corner}.tsv")
+                _, netlist, _ = read_result(folder / f"netlist_{mode}_{corner}.tsv")
+                _, model, _ = read_result(folder / f"model_{mode}_{corner}.tsv")
                 netlist = {key: value for key, value in netlist.items() if key[0] not in excluded}
                 model = {key: value for key, value in model.items() if key[0] not in excluded}
                 shared = sorted(set(netlist) & set(model))
                 for port, side in sorted(set(netlist) - set(model)):
-                    errors.append(f"{design} {corner}: the view times no {side} path of port {port}")
+                    errors.append(f"{design} {mode} {corner}: the view times no {side} path of port {port}")
                 if not shared:
-                    errors.append(f"{design} {name} {corner}: no port is timed in both the netlist and the view")
+                    errors.append(f"{design} {mode} {corner}: no port is timed in both the netlist and the view")
                     continue
                 optimistic = max(shared, key=lambda key: model[key] - netlist[key])
                 pessimistic = min(shared, key=lambda key: model[key] - netlist[key])
-                item = {"derates": name, "corner": corner, "compared": len(shared),
+                item = {"mode": mode, "corner": corner, "compared": len(shared),
                         "view_only": len(set(model) - set(netlist)),
                         "optimistic": [*optimistic, model[optimistic] - netlist[optimistic]],
                         "pessimistic": [*pessimistic, model[pessimistic] - netlist[pessimistic]]}
                 entry["ports"].append(item)
-                beyond = [key for key in shared if abs(model[key] - netlist[key]) > tolerance]
-                item["beyond_tolerance"] = len(beyond)
-                if name == "derated" and beyond:
-                    misses.append(f"{design} {corner}: {len(beyond)} of {len(shared)} port paths differ by more than "
-                                  f"{tolerance:.3f} ns between view and netlist, the view up to "
-                                  f"{item['optimistic'][2]:+.3f} ns at {optimistic[0]} ({optimistic[1]}) and "
+                beyond = [key for key in shared
+                          if not -PESSIMISM_NS <= model[key] - netlist[key] <= OPTIMISM_NS]
+                item["beyond_bounds"] = len(beyond)
+                if beyond:
+                    misses.append(f"{design} {mode} {corner}: {len(beyond)} of {len(shared)} port paths of the view "
+                                  f"lie outside {-PESSIMISM_NS:+.3f} to {OPTIMISM_NS:+.3f} ns of the netlist, the view "
+                                  f"up to {item['optimistic'][2]:+.3f} ns at {optimistic[0]} ({optimistic[1]}) and "
                                   f"{item['pessimistic'][2]:+.3f} ns at {pessimistic[0]} ({pessimistic[1]})")
 
         # VIEWS AND PARASITICS
@@ -432,6 +436,68 @@ def main():
         if layout.returncode != 0 and not entry["layout"]["errors"]:
             errors.append(f"handoff_layout.py ended with status {layout.returncode} for {design}")
         record["designs"][design] = entry
+
+    # BOUNDARY PATHS
+    # flow/flat_timing.sh set each path across the instance pins in flat
+    # timing beside the top's timing with the views. The views' slack may
+    # lie above the flat slack by the optimism bound and below it by the
+    # pessimism bound. The launch and capture sides of each difference show
+    # where it arises.
+    # A path from a port whose bound ignores clock latency, such as rst_n
+    # in shift mode, where it reaches the instances' reset pins without a
+    # register, cannot be held by a view, whose arcs carry the latency.
+    # Flat timing judges those paths itself.
+    flat_folder = ROOT / arguments.flat_timing
+    record["boundary"] = []
+    beyond_rows = []
+    for mode in MODES:
+        unbounded = latency_free_ports((handoff / "babbitt_mbe" / f"babbitt_mbe_{mode}.sdc").read_text())
+        for corner in CORNERS:
+            path = flat_folder / f"{mode}_{corner}.compare.tsv"
+            if not path.is_file():
+                fail(f"missing {path}: run flow/flat_timing.sh on the sign-off runs first")
+            lines = path.read_text().splitlines()
+            header = lines[0].split("\t") if lines else []
+            if header[:9] != ["direction", "check", "instance", "boundary", "flat_slack", "views_slack", "difference",
+                              "launch_side", "capture_side"]:
+                fail(f"{path} does not begin with the expected header")
+            if "flat_start" not in header:
+                fail(f"{path} has no column flat_start")
+            start = header.index("flat_start")
+            rows = []
+            skipped = 0
+            for line in lines[1:]:
+                fields = line.split("\t")
+                if len(fields) != len(header):
+                    fail(f"{path}: cannot read the line '{line}'")
+                if fields[start] in unbounded:
+                    skipped += 1
+                    continue
+                rows.append(fields)
+            if not rows:
+                fail(f"{path} holds no boundary path")
+            item = {"mode": mode, "corner": corner, "compared": len(rows), "beyond_bounds": 0,
+                    "not_compared": skipped, "unbounded_ports": sorted(unbounded)}
+            above = max(rows, key=lambda row: float(row[5]) - float(row[4]))
+            below = min(rows, key=lambda row: float(row[5]) - float(row[4]))
+            item["optimistic"] = [above[2], above[3], above[1], float(above[5]) - float(above[4])]
+            item["pessimistic"] = [below[2], below[3], below[1], float(below[5]) - float(below[4])]
+            for row in rows:
+                difference = float(row[5]) - float(row[4])
+                if not -PESSIMISM_NS <= difference <= OPTIMISM_NS:
+                    item["beyond_bounds"] += 1
+                    beyond_rows.append([mode, corner] + row[:4] + [f"{difference:+.4f}", row[7], row[8]])
+            record["boundary"].append(item)
+            if item["beyond_bounds"]:
+                misses.append(f"boundary {mode} {corner}: {item['beyond_bounds']} of {len(rows)} paths of the top's "
+                              f"view-based timing lie outside {-PESSIMISM_NS:+.3f} to {OPTIMISM_NS:+.3f} ns of flat "
+                              f"timing, the views up to {item['optimistic'][3]:+.3f} ns ({item['optimistic'][2]} at "
+                              f"{item['optimistic'][1]}) and {item['pessimistic'][3]:+.3f} ns ({item['pessimistic'][2]} "
+                              f"at {item['pessimistic'][1]})")
+    (work / "boundary_beyond.tsv").write_text(
+        "\n".join("\t".join(row) for row in [["mode", "corner", "direction", "check", "instance", "boundary",
+                                              "views_less_flat", "flat_launch_side", "flat_capture_side"]]
+                  + beyond_rows) + "\n")
 
     # BAD INPUTS
     # Each must fail, or its check could not fail either.
@@ -490,8 +556,8 @@ def main():
             print(f"  {item['mode']:5} {item['corner']:4} {item['side']}  read back {item['read_back']:8.4f}  "
                   f"sign-off {item['signoff']:8.4f}  difference {item['difference']:+.4f} ns")
         for item in entry["ports"]:
-            print(f"  view, {item['derates']:7} {item['corner']:4} {item['compared']} port paths, "
-                  f"{item['beyond_tolerance']} beyond tolerance, view at most {item['optimistic'][2]:+.4f} ns "
+            print(f"  view, {item['mode']:5} {item['corner']:4} {item['compared']} port paths, "
+                  f"{item['beyond_bounds']} beyond bounds, view at most {item['optimistic'][2]:+.4f} ns "
                   f"({item['optimistic'][0]} {item['optimistic'][1]}) and at least {item['pessimistic'][2]:+.4f} ns "
                   f"({item['pessimistic'][0]} {item['pessimistic'][1]}) from the netlist")
         if entry["ports_not_compared"]:
@@ -500,6 +566,10 @@ def main():
         print(f"  LEF {layout.get('lef_size_um')} um, {layout.get('lef_pins')} pins "
               f"{layout.get('lef_pin_shapes_by_edge')}; GDS {layout.get('gds_size_um')} um, "
               f"{layout.get('gds_cells')} cells, {layout.get('gds_labels')} labels")
+    for item in record["boundary"]:
+        print(f"boundary, {item['mode']:5} {item['corner']:4} {item['compared']} paths, {item['beyond_bounds']} beyond "
+              f"bounds, views at most {item['optimistic'][3]:+.4f} ns and at least {item['pessimistic'][3]:+.4f} ns "
+              f"from flat timing")
     for bad_input in record["bad_inputs"]:
         print(f"bad input: {bad_input['input']}: {bad_input['result']} "
               f"({'failed, as it must' if bad_input['caught'] else 'NOT CAUGHT'})")

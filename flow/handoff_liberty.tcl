@@ -23,4 +23,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$design.sdc
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib
+# The model's check arcs are replaced by flow/view_liberty.py, from the
+# measurements of flow/view_arcs.tcl.
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(MODEL)

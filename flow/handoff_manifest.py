@@ -58,13 +58,30 @@ def signoff_record(design):
     return f"runs/signoff.csv at commit {commit}: {', '.join(shown) or f'{len(figures)} figures'}"
 
 
+# BUILD-RELATIVE NAMES
+# A build folder may be a link to a folder of the build machine, or a kept
+# copy named on the command line. Every path is written relative to the
+# build folder that holds it, so that no folder of a build machine appears.
+def build_name(path, build_roots):
+    resolved = Path(path).resolve()
+    for root in build_roots:
+        try:
+            return str(Path("build") / resolved.relative_to(root))
+        except ValueError:
+            continue
+    fail(f"{path} lies in no build folder ({', '.join(str(root) for root in build_roots)}), name it with --build-root")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", default="build/handoff")
     parser.add_argument("--readback", default="build/handoff_work/check/readback.json")
     parser.add_argument("--out", default="runs/handoff_manifest.rst")
     parser.add_argument("--source", action="append", default=[], metavar="DESIGN=FOLDER")
+    parser.add_argument("--build-root", action="append", default=[], metavar="FOLDER",
+                        help="a build folder besides the work tree's own, such as that of a release clone")
     arguments = parser.parse_args()
+    build_roots = [(ROOT / "build").resolve()] + [Path(folder).resolve() for folder in arguments.build_root]
 
     handoff = ROOT / arguments.handoff
     readback = json.loads((ROOT / arguments.readback).read_text())
@@ -94,7 +111,7 @@ def main():
         database = ROOT / sources[design] / "8_final.odb"
         if not database.is_file():
             fail(f"missing {database}")
-        rows.append([f"``{design}`` database", f"{sources[design]}/8_final.odb, sha256 {sha256(database)}"])
+        rows.append([f"``{design}`` database", f"{build_name(database, build_roots)}, sha256 {sha256(database)}"])
     lines += table(["item", "value"], rows)
 
     # SIGN-OFF
@@ -134,7 +151,9 @@ def main():
               "within the record tolerance. KLayout read each LEF and GDS.", ""]
     for design in DESIGNS:
         entry = readback["designs"][design]
-        lines += [f"``{design}``, against {entry['signoff_source'].replace(str(ROOT) + '/', '')},",
+        folder = entry["signoff_folder"]
+        source = entry["signoff_source"].replace(folder, build_name(folder, build_roots))
+        lines += [f"``{design}``, against {source},",
                   f"tolerance {entry['tolerance_ns']:.3f} ns:", ""]
         lines += table(["mode", "corner", "check", "read back (ns)", "sign-off (ns)", "difference (ns)"],
                        [[item["mode"], item["corner"], "setup" if item["side"] == "max" else "hold",
@@ -142,12 +161,13 @@ def main():
                         for item in entry["timing"]])
         rows = []
         for item in entry["ports"]:
-            rows.append([item["derates"], item["corner"], str(item["compared"]), str(item["beyond_tolerance"]),
+            rows.append([item["mode"], item["corner"], str(item["compared"]), str(item["beyond_bounds"]),
                          f"{item['optimistic'][2]:+.4f} at ``{item['optimistic'][0]}`` ({item['optimistic'][1]})",
                          f"{item['pessimistic'][2]:+.4f} at ``{item['pessimistic'][0]}`` ({item['pessimistic'][1]})"])
-        lines += [f"The timing view of ``{design}`` against its netlist, port by port, in",
-                  "mode func with every budget counted from the clock port:", ""]
-        lines += table(["derates", "corner", "port paths", "beyond tolerance", "view slack above the netlist's",
+        lines += [f"The timing view of ``{design}`` against its netlist, port by port, with the",
+                  "delivered constraints and every budget counted from the clock port. A view",
+                  "may show up to 0.010 ns more slack than the netlist and up to 0.145 ns less:", ""]
+        lines += table(["mode", "corner", "port paths", "beyond bounds", "view slack above the netlist's",
                         "view slack below the netlist's"], rows)
         if entry["ports_not_compared"]:
             lines += [f"Not compared: {', '.join(f'``{name}``' for name in entry['ports_not_compared'])}, whose",
@@ -163,6 +183,15 @@ def main():
                       "cells and shapes of the instance GDS that the hand-off delivers."]
         lines += [""]
 
+    lines += ["The top's timing with the instance views against flat timing of the routed",
+              "top, on every path across the instance pins (flow/flat_timing.sh), with the",
+              "same bounds:", ""]
+    lines += table(["mode", "corner", "paths", "beyond bounds", "views above flat", "views below flat"],
+                   [[item["mode"], item["corner"], str(item["compared"]), str(item["beyond_bounds"]),
+                     f"{item['optimistic'][3]:+.4f} at ``{item['optimistic'][0]}/{item['optimistic'][1]}`` "
+                     f"({item['optimistic'][2]})",
+                     f"{item['pessimistic'][3]:+.4f} at ``{item['pessimistic'][0]}/{item['pessimistic'][1]}`` "
+                     f"({item['pessimistic'][2]})"] for item in readback["boundary"]])
     lines += ["Each bad input below was made from a hand-off file by the check itself, and",
               "must fail:", ""]
     lines += table(["bad input", "check", "result", "failed"],

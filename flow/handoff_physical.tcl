@@ -6,41 +6,11 @@ if {[$block getName] ne $design} {
   error "$input_dir/8_final.odb holds [$block getName], not $design"
 }
 
-# VIA RESISTANCE
-# The database keeps the via resistances that the flow's setRC.tcl gives
-# for its estimates, 2 ohm a cut on Via1 to Via4. Extraction takes the
-# technology LEF's values instead, as sign-off does.
-set tech [ord::get_db_tech]
-set layer NULL
-set stream [open $platform_dir/lef/sg13g2_tech.lef]
-while {[gets $stream line] >= 0} {
-  if {[regexp {^LAYER (\S+)} $line -> name]} {
-    set layer [$tech findLayer $name]
-  } elseif {[regexp {^END } $line]} {
-    set layer NULL
-  } elseif {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
-    $layer setResistance $ohms
-    puts "via resistance [$layer getName] $ohms ohm"
-  }
-}
-close $stream
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "CUT" && [$layer getResistance] < 1.0} {
-    error "cut layer [$layer getName] has no resistance from the technology LEF"
-  }
-}
-
 # EXTRACTION
-# The kit's rules are nominal only. Maximum and minimum RC take every
-# capacitance times 1.12 and 0.88. The factors of adjust_rc apply to the
-# extracted values, not to the last adjustment.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/${design}_typ.spef
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $out_dir/${design}_slow.spef
-adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $out_dir/${design}_fast.spef
+source flow/rc_corners.tcl
+foreach corner {typ slow fast} {
+  write_corner_spef $corner $out_dir/${design}_$corner.spef
+}
 
 # NETLISTS
 # The timing netlist leaves out every cell without a signal pin (fill and

@@ -74,6 +74,50 @@ foreach inst [$block getInsts] {
       -location [list $x $y] -buffer_name read_buffer_$name -net_name read_data_$name
   }
 }
+# INSTANCE PIN BUFFERS
+# The fill bus, raster timing and coefficients fan out from one register of
+# the strip to all four instances. Each instance input gets a buffer of its
+# own just north of its pin, so that the pin sees one short net and stays
+# within the transition budget that the instance's views state as the
+# pin's max_transition. Repair buffers the wire in front. The clock pins
+# are left to the tree, and pins held by a tie cell need no buffer, nor
+# does test_mode, which the instance does not read. rst_n and scan_en lead
+# into the instance's reset and scan enable trees, whose pins carry up to
+# 42 fF, and get a stronger cell. The buffers go into the first row above
+# the row cut over the instances.
+set pin_buffers 0
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "mbe_instant"} {
+    continue
+  }
+  set top_edge [expr {double([[$inst getBBox] yMax]) / $dbu + 5.0 + $row_height / 2}]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [$mterm getName] in {clk test_mode}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set name [regsub -all {[^A-Za-z0-9]+} "[$inst getName]_[$mterm getName]" _]
+    set cell sg13g2_buf_4
+    if {[$mterm getName] in {rst_n scan_en}} {
+      set cell sg13g2_buf_8
+    }
+    insert_buffer -net [sta::find_net [$net getName]] \
+      -load_pins [list [sta::find_pin "[$inst getName]/[$mterm getName]"]] -buffer_cell $cell \
+      -location [list $x $top_edge] -buffer_name pin_buffer_$name -net_name pin_net_$name
+    incr pin_buffers
+  }
+}
+puts "$pin_buffers instance pin buffers"
+
 # global_connect skips a cell marked do-not-touch, so the supplies are
 # joined before the mark is set.
 global_connect
@@ -84,7 +128,7 @@ foreach inst [$block getInsts] {
     incr kept
   }
 }
-puts "$kept read-data buffers"
+puts "$kept read-data and pin buffers kept from repair"
 
 # REPAIR AND LEGALIZATION
 # Wires are repeated every millimetre at most. The top's broadcast nets
