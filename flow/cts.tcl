@@ -20,15 +20,124 @@ foreach inst [$block getInsts] {
   }
 }
 
+# REGISTER CLUSTERS
+# The tree builder clusters the sinks of a clock net only from 200 sinks
+# up. The top's ungated registers are fewer (75 of clk, 50 of pclk) and lie
+# along the whole strip, so the leaves of their H-tree reached them over
+# up to 2.3 mm of repeated wire. They are clustered here as the tree
+# builder would cluster them, each group under a leaf buffer at its
+# centre. The tree builder skips every net that holds a buffer of its own
+# kind, so the leaf buffers are marked as netlist cells. It then takes
+# each as one of its sinks, and is told to leave the net below alone.
+set cluster_size 8
+set cluster_diameter 50.0
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_center {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Groups of pins, each within the diameter, grown from the westmost pin
+# left over
+proc register_clusters {iterms} {
+  global cluster_size cluster_diameter
+  set left {}
+  foreach iterm $iterms {
+    lappend left [list $iterm {*}[pin_center $iterm]]
+  }
+  set left [lsort -real -index 1 $left]
+  set clusters {}
+  while {[llength $left]} {
+    lassign [lindex $left 0] seed seed_x seed_y
+    set ranked {}
+    foreach entry [lrange $left 1 end] {
+      lassign $entry iterm x y
+      lappend ranked [list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] {*}$entry]
+    }
+    set members [list [lindex $left 0]]
+    set x_min $seed_x
+    set x_max $seed_x
+    set y_min $seed_y
+    set y_max $seed_y
+    foreach entry [lsort -real -index 0 $ranked] {
+      if {[llength $members] >= $cluster_size} {
+        break
+      }
+      lassign $entry distance iterm x y
+      set width [expr {max($x_max, $x) - min($x_min, $x)}]
+      set height [expr {max($y_max, $y) - min($y_min, $y)}]
+      if {$width + $height > $cluster_diameter} {
+        continue
+      }
+      lappend members [lrange $entry 1 end]
+      set x_min [expr {min($x_min, $x)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+    set taken {}
+    foreach member $members {
+      dict set taken [lindex $member 0] 1
+    }
+    set rest {}
+    foreach entry $left {
+      if {![dict exists $taken [lindex $entry 0]]} {
+        lappend rest $entry
+      }
+    }
+    set left $rest
+    lappend clusters $members
+  }
+  return $clusters
+}
+
+set leaf_nets {}
+if {$design eq "babbitt_mbe"} {
+  foreach port {clk pclk} {
+    set net [[$block findBTerm $port] getNet]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isClocked] && ![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    set index 0
+    foreach members [register_clusters $registers] {
+      set loads {}
+      set x 0.0
+      set y 0.0
+      foreach member $members {
+        lassign $member iterm px py
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set x [expr {$x + $px / [llength $members]}]
+        set y [expr {$y + $py / [llength $members]}]
+      }
+      insert_buffer -net [get_nets $port] -load_pins $loads -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        -buffer_name clkbuf_cluster_${port}_$index -net_name clknet_cluster_${port}_$index
+      set leaf_net [[lindex $members 0 0] getNet]
+      [[$leaf_net getFirstOutput] getInst] setSourceType NETLIST
+      lappend leaf_nets [$leaf_net getName]
+      incr index
+    }
+    puts "$port: [llength $registers] ungated registers in $index clusters"
+  }
+}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaves are
 # clustered by eight at most.
+if {[llength $leaf_nets]} {
+  set_cts_config -skip_nets $leaf_nets
+}
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_size $cluster_size \
+  -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers 100 \
   -repair_clock_nets
 
@@ -42,7 +151,6 @@ if {[llength $sram_clock_pins]} {
     lappend load_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
   set port_box [[$block findBTerm clk] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set x [expr {double([$port_box xMin]) / $dbu}]
   set y [expr {double([$core yMax]) / $dbu - 10.0}]

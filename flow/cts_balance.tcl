@@ -1,10 +1,10 @@
 # Port budgets count from the mean clock arrival of all registers, and
 # sign-off holds every register on a port path within 0.5 ns of that mean at
-# each corner. The tree builder balances its branches by estimate and left
-# the ungated registers of the instance 0.55 ns early, and a few registers
-# at the end of long leaf wires of the top 0.7 ns late. Both are mended
-# here, on placement estimates at the slow corner, to within the margins
-# below, since routing moves the arrivals again.
+# each corner. The tree builder balances its branches by estimate. It left
+# the ungated registers of the instance 0.55 ns early, and the branches of
+# the top's clock gates and leaf buffers up to 0.3 ns apart. Both are
+# mended here, on placement estimates at the slow corner, to within the
+# margins below, since routing moves the arrivals again.
 set branch_margin 60e-12
 set register_margin 400e-12
 set feed_reach 1500.0
@@ -99,6 +99,58 @@ foreach clock [sta::all_clocks] {
 }
 set added_buffers 0
 
+# Candidate feeds of a clock: branch and leaf buffers of the tree with room
+# for more loads, up to the given count, as {name {net arrival x y room
+# source}}. The delay chains are left alone.
+proc tree_feeds {clock loads} {
+  global block slow_corner
+  set feeds {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set room [expr {$loads + 1 - [llength [$net getITerms]]}]
+    set pin [sta::find_pin "[$inst getName]/X"]
+    if {$room < 1 || $pin eq "NULL"} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock $slow_corner]} {
+      continue
+    }
+    dict set feeds [$inst getName] [list $net [dict get $times $clock $slow_corner] {*}[inst_center $inst] $room \
+      [clock_source $net]]
+  }
+  return $feeds
+}
+
+# A chain of sg13g2_buf_8 from a tree net towards a register at (rx, ry),
+# link k placed at k / spans of the way. Returns the net at its end. The
+# net must not share the buffer's name, or a SPEF reader takes the net's
+# inner nodes for pins of the buffer.
+proc feed_chain {prefix net fx fy rx ry links spans} {
+  global block dbu added_buffers
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  for {set link 1} {$link <= $links} {incr link} {
+    set name ${prefix}_[incr added_buffers]
+    set buffer [odb::dbInst_create $block $master $name]
+    set feed_net [odb::dbNet_create $block ${name}_clock]
+    $feed_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $feed_net
+    set x [expr {$fx + ($rx - $fx) * $link / $spans}]
+    set y [expr {$fy + ($ry - $fy) * $link / $spans}]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set net $feed_net
+  }
+  return $net
+}
+
 # REGISTER BRANCHES
 # Where a clock reaches registers and clock gates alike, the tree builder
 # gives the registers a branch of their own (clkbuf_regs_0_*). Its root is
@@ -143,6 +195,158 @@ foreach root [$block getInsts] {
       -location [inst_center $root] -buffer_name $name -net_name $name
     incr added_buffers
     estimate_parasitics -placement
+  }
+}
+
+# GATE AND CLUSTER BRANCHES
+# At the top every clock gate and every leaf buffer of the ungated
+# registers starts a branch of its own. The tree builder balanced them on
+# its own estimates, before wire repair put repeaters into its longer nets,
+# and left their means 0.3 ns apart either way. A branch whose registers'
+# mean lies more than the branch margin before the mean of all registers
+# gets whole buffers in front of its root pin. One after it is moved to the
+# tree net above the same gate or port whose arrival, with the wire to the
+# root pin, comes nearest the mean. A tap beyond the reach of one repeated
+# wire feeds the root through a buffer halfway, and the arrival through it
+# is taken as the tap's plus the wire delay and one buffer step. Such a tap
+# must come nearer the mean by half the branch margin than a direct one.
+# Each round is planned on one timing update and then applied.
+set buffer_step 100e-12
+set wire_delay 0.4e-12
+set tap_reach 400.0
+
+proc branch_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?lgcp_} $master]} {
+      return [$inst findITerm CLK]
+    }
+    if {[string match clkbuf_cluster_* [$inst getName]]} {
+      return [$inst findITerm A]
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc pin_arrival {name clock} {
+  global slow_corner
+  set pin [sta::find_pin $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times $clock $slow_corner]} {
+    return ""
+  }
+  return [dict get $times $clock $slow_corner]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+if {$design eq "babbitt_mbe"} {
+  foreach clock $clocks {
+    for {set round 0} {$round < 8} {incr round} {
+      lassign [register_arrivals $clock] arrivals mean
+      set branches {}
+      dict for {pin time} $arrivals {
+        set root [branch_root [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]]
+        if {$root ne "NULL"} {
+          dict lappend branches [iterm_name $root] $time
+        }
+      }
+
+      # Tree nets with room for one more load
+      set taps {}
+      foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set net [output_net $inst]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 8} {
+          continue
+        }
+        set time [pin_arrival [$inst getName]/X $clock]
+        if {$time ne ""} {
+          dict set taps [$net getName] [list $net $time {*}[inst_center $inst] [clock_source $net]]
+        }
+      }
+
+      set delays {}
+      set moves {}
+      dict for {root times} $branches {
+        set offset [expr {[mean_of $times] - $mean}]
+        if {abs($offset) < $branch_margin} {
+          continue
+        }
+        set iterm [[$block findInst [file dirname $root]] findITerm [file tail $root]]
+        if {$offset < 0} {
+          set count [expr {max(1, round(-$offset / $buffer_step))}]
+          lappend delays [list $iterm $count]
+          puts [format "branch %s: %d registers %.3f ns before the mean, %d buffers" \
+            $root [llength $times] [expr {-$offset * 1e9}] $count]
+          continue
+        }
+        lassign [inst_center [$iterm getInst]] rx ry
+        set target [expr {[pin_arrival $root $clock] - $offset}]
+        set source [clock_source [$iterm getNet]]
+        set below [output_net [$iterm getInst]]
+        set best ""
+        set best_error [expr {$offset - $branch_margin / 2}]
+        dict for {name values} $taps {
+          lassign $values net time fx fy tap_source
+          set distance [expr {abs($fx - $rx) + abs($fy - $ry)}]
+          set chain [expr {$distance > $tap_reach}]
+          if {$tap_source ne $source || $distance > 2 * $tap_reach || $net eq [$iterm getNet] || $net eq $below} {
+            continue
+          }
+          set error [expr {abs($time + $distance * $wire_delay + $chain * $buffer_step - $target) + $chain * $branch_margin / 2}]
+          if {$error < $best_error} {
+            set best $name
+            set best_chain $chain
+            set best_error $error
+          }
+        }
+        if {$best eq ""} {
+          puts [format "branch %s: %d registers %.3f ns after the mean, no earlier tree net in reach" \
+            $root [llength $times] [expr {$offset * 1e9}]]
+          continue
+        }
+        lassign [dict get $taps $best] net time fx fy
+        lappend moves [list $iterm $net $fx $fy $best_chain]
+        dict unset taps $best
+        puts [format "branch %s: %d registers %.3f ns after the mean, moved to %s through %d buffers" \
+          $root [llength $times] [expr {$offset * 1e9}] $best $best_chain]
+      }
+
+      foreach delay $delays {
+        lassign $delay iterm count
+        lassign [inst_center [$iterm getInst]] rx ry
+        for {set link 0} {$link < $count} {incr link} {
+          set name branch_delay_[incr added_buffers]
+          insert_buffer -load_pins [list [sta::find_pin [iterm_name $iterm]]] -buffer_cell sg13g2_buf_8 \
+            -location [list $rx [expr {$ry + 5.0}]] -buffer_name $name -net_name ${name}_clock
+          [$iterm getNet] setSigType CLOCK
+        }
+      }
+      foreach move $moves {
+        lassign $move iterm net fx fy chain
+        lassign [inst_center [$iterm getInst]] rx ry
+        set net [feed_chain branch_feed $net $fx $fy $rx $ry $chain [expr {$chain + 1}]]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      if {![llength $delays] && ![llength $moves]} {
+        break
+      }
+      estimate_parasitics -placement
+    }
   }
 }
 
@@ -230,7 +434,6 @@ puts "[dict size $port_registers] port registers"
 # A port register clocked early gets a buffer in front of its clock pin,
 # shared with the early registers of its leaf. One clocked late is fed from
 # a tree net below the same clock gate that arrives earlier.
-set feed_master [[ord::get_db] findMaster sg13g2_buf_8]
 for {set round 0} {$round < 6} {incr round} {
   set changed 0
   foreach clock $clocks {
@@ -267,28 +470,7 @@ for {set round 0} {$round < 6} {incr round} {
     }
 
     if {[llength $late]} {
-      # Candidate feeds: branch and leaf buffers of the tree with room for
-      # more loads. The delay chains are left alone.
-      set feeds {}
-      foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} {
-          continue
-        }
-        set net [output_net $inst]
-        if {$net eq "NULL"} {
-          continue
-        }
-        set room [expr {9 - [llength [$net getITerms]]}]
-        set pin [sta::find_pin "[$inst getName]/X"]
-        if {$room < 1 || $pin eq "NULL"} {
-          continue
-        }
-        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-        if {![dict exists $times $clock $slow_corner]} {
-          continue
-        }
-        dict set feeds [$inst getName] [list $net [dict get $times $clock $slow_corner] {*}[inst_center $inst] $room [clock_source $net]]
-      }
+      set feeds [tree_feeds $clock 8]
       # The new buffers stand in a chain from the feed to the register, one
       # for every 400 um at least. The arrival through them is taken as the
       # feed's plus 0.4 ns for each millimetre of wire and 120 ps for each
@@ -320,21 +502,7 @@ for {set round 0} {$round < 6} {incr round} {
         lassign $best feed chain
         lassign [dict get $feeds $feed] net time fx fy room feed_source
         dict set feeds $feed [list $net $time $fx $fy [expr {$room - 1}] $feed_source]
-        for {set link 1} {$link <= $chain} {incr link} {
-          # The net must not share the buffer's name, or a SPEF reader takes
-          # the net's inner nodes for pins of the buffer.
-          set name skew_feed_[incr added_buffers]
-          set buffer [odb::dbInst_create $block $feed_master $name]
-          set feed_net [odb::dbNet_create $block ${name}_clock]
-          $feed_net setSigType CLOCK
-          [$buffer findITerm A] connect $net
-          [$buffer findITerm X] connect $feed_net
-          set x [expr {$fx + ($rx - $fx) * $link / $chain}]
-          set y [expr {$fy + ($ry - $fy) * $link / $chain}]
-          $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-          $buffer setPlacementStatus PLACED
-          set net $feed_net
-        }
+        set feed_net [feed_chain skew_feed $net $fx $fy $rx $ry $chain $chain]
         $clock_pin disconnect
         $clock_pin connect $feed_net
         incr changed

@@ -47,7 +47,6 @@ proc input_register_times {} {
 # chain of buffers from an earlier tree net below the same clock source.
 # The arrival through the chain is estimated as in cts_balance.tcl, 0.4 ns
 # for each millimetre of wire and 120 ps for each buffer.
-set feed_master [[ord::get_db] findMaster sg13g2_buf_8]
 set moved 0
 for {set round 0} {$round < 4} {incr round} {
   lassign [input_register_times] times mean
@@ -86,27 +85,7 @@ for {set round 0} {$round < 4} {incr round} {
       -location [list $x $y] -buffer_name $name -net_name ${name}_clock
   }
 
-  set feeds {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} {
-      continue
-    }
-    set net [output_net $inst]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set room [expr {8 - [llength [$net getITerms]]}]
-    set pin [sta::find_pin "[$inst getName]/X"]
-    if {$room < 1 || $pin eq "NULL"} {
-      continue
-    }
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $arrival clk $slow_corner]} {
-      continue
-    }
-    dict set feeds [$inst getName] [list $net [dict get $arrival clk $slow_corner] {*}[inst_center $inst] $room \
-      [clock_source $net]]
-  }
+  set feeds [tree_feeds clk 7]
 
   dict for {leaf pins} $late {
     set rx 0.0
@@ -141,19 +120,7 @@ for {set round 0} {$round < 4} {incr round} {
     lassign $best feed chain
     lassign [dict get $feeds $feed] net time fx fy room feed_source
     dict set feeds $feed [list $net $time $fx $fy [expr {$room - 1}] $feed_source]
-    for {set link 1} {$link <= $chain} {incr link} {
-      set name input_feed_[incr added_buffers]
-      set buffer [odb::dbInst_create $block $feed_master $name]
-      set feed_net [odb::dbNet_create $block ${name}_clock]
-      $feed_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $feed_net
-      set x [expr {$fx + ($rx - $fx) * $link / $chain}]
-      set y [expr {$fy + ($ry - $fy) * $link / $chain}]
-      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $buffer setPlacementStatus PLACED
-      set net $feed_net
-    }
+    set feed_net [feed_chain input_feed $net $fx $fy $rx $ry $chain $chain]
     foreach pin $pins {
       set iterm [[$block findInst [file dirname $pin]] findITerm [file tail $pin]]
       $iterm disconnect
