@@ -506,8 +506,17 @@ Clock tree
 Port budgets count from the mean clock arrival of a clock's registers, and
 every register on a port path must lie within 0.5 ns of that mean at each
 corner (3% of the period or 500 ps, with macros). The flow builds each tree
-with the tree builder and then balances it in three steps, on placement
-estimates at the slow corner:
+with the tree builder and then balances it in the steps below, on placement
+estimates at the slow corner.
+
+At the top, the ungated registers of ``clk`` (75) and ``pclk`` (50) lie
+along the whole strip. The tree builder clusters a net's sinks only from
+200 sinks up, so it gave them no leaf buffers, and leaf nets of up to
+2.3 mm with eight repeaters reached them. Before the tree builder runs, the
+flow therefore clusters them by eight at most within 50 um, each cluster
+under an sg13g2_buf_8 at its centre, and the tree builder takes each of
+these leaf buffers as one sink and leaves the net below it alone.
+
 
 * **Register branch.** Where a clock reaches registers and clock gates
   alike, the tree builder gives the ungated registers a branch of their
@@ -515,14 +524,23 @@ estimates at the slow corner:
   them) came 0.556 ns before the gated registers. The flow delays the
   branch's root by whole sg13g2_buf_16 until its mean arrival lies within
   60 ps of the mean of the other registers. That took six buffers.
+* **Gate and cluster branches.** At the top, every clock gate and every
+  cluster's leaf buffer starts a branch. The tree builder sets its delay
+  chains before the long wires are repeated, and the branch means then
+  spread from 0.23 ns before to 0.41 ns after the mean. A branch more than
+  60 ps early gets whole buffers in front of it. A branch more than 60 ps
+  late moves to a net above the same gate or port whose arrival, with the
+  wire to it, comes nearest the mean, within 400 um, or within 800 um
+  through one buffer.
 * **Instance clock pins.** At the top, an instance's registers are clocked
   at the arrival A at its ``clk`` pin plus the instance's own mean latency L
   from that pin. The Liberty view carries only the earliest and the latest
   latency (``min_clock_tree_path``, ``max_clock_tree_path``), and the tree
   builder balances the pin against the latest. The views stage therefore
-  writes L beside each view, and the flow puts buffers in front of each
-  ``clk`` pin until A + L lies within 60 ps of the mean M of the top's own
-  registers.
+  writes L beside each view, at three clock transitions at the pin, and the
+  flow takes L at each pin's own transition. It puts buffers in front of
+  each ``clk`` pin until A + L lies within 60 ps of the mean M of the top's
+  own registers.
 * **Port registers.** A port register more than 0.4 ns before the mean gets
   a buffer in front of its clock pin. One more than 0.4 ns after it is fed
   from an earlier net of the tree below the same clock gate, through a
@@ -537,12 +555,17 @@ estimates at the slow corner:
 A path from a top register to an instance port register is then launched at
 M + d_top and captured at A + L + d_inst, where d_top and d_inst are the two
 registers' offsets from their own level's mean. Its clock skew is
-(A + L - M) + d_inst - d_top. The first term is held to 60 ps by the second
-step, and the offsets to 0.4 ns by the third, so the skew of any boundary
-path stays within about 0.86 ns and is centred on zero. The hold margin that
-it leaves at the boundary is repaired by the flow with every sign-off corner
-loaded. The figures of the routed levels are in the run record *Clock tree
-balance*.
+(A + L - M) + d_inst - d_top. The first term is held to 60 ps on placement
+estimates by the instance pin step, and routing moved it by up to 0.13 ns
+in release 1.0. The top's registers lie within about 0.15 ns of their mean
+after the cluster and branch steps. An instance's input registers lie 0.22
+to 0.40 ns before its mean, and its other port registers within 0.4 ns of
+it. A path into an instance's input register therefore sees a skew of
+about -0.6 to 0 ns, which costs setup and gives hold, and a path out of an
+instance stays within about 0.7 ns and is centred on zero. The hold margin
+that these leave at the boundary is repaired by the flow with every
+sign-off corner loaded. The figures of the routed levels are in the run
+record *Clock tree balance*.
 
 Scan
 ----

@@ -251,3 +251,69 @@ Notes of the tool
   the release the bench gained checks that kill three of them, and the run
   record *Mutants*, section Release 1.0 survivors, gives the reasons why
   the other six stand.
+
+Release 1.1
+===========
+
+Baseline
+--------
+
+Before any change of release 1.1 we cloned commit 7561a93, the last commit
+of release 1.0, into a fresh folder with an empty build folder and ran
+``make -j 3 -k signoff``. The instance ended with SIGNOFF PASS (30 checks).
+The top failed only its record check, because two of its figures came out
+as in the top build before release 1.0 and not as in the release itself:
+
+::
+
+   fail excepted_endpoints: 8850, recorded as 8860 (within 0.02)
+   fail setup_slack_ns: 0.35638, recorded as 0.14696 (within 0.145)
+
+The same pair of figures appears in the first failed release run above, so
+two builds of the same inputs on this machine can end in either of two
+routed tops. We did not trace which step differs. Make then left out flat
+timing and the current density check, which wait for both sign-off runs,
+and we ran them by hand on the two sign-off folders with the scripts of
+release 1.1, since those add the typical corner, the delay cells behind the
+instance inputs and the bounds of the read-back. The figures of this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - made by
+   * - boundary paths of flat timing more than 20 ps from the views, func
+     - slow 1,563 of 1,585, typical 1,346 of 1,584, fast 1,254 of 1,585
+     - ``flow/flat_timing.sh``
+   * - boundary paths outside -0.145 to +0.010 ns, views less flat, func
+     - slow 1,431 (up to +0.405 ns), typical 1,422 (+0.244 ns), fast 1,396
+       (+0.157 ns)
+     - the same comparison
+   * - the same in shift mode, where ``rst_n`` reaches the instances unregistered
+     - slow 1,427 (up to +2.652 ns), typical 1,418, fast 1,392
+     - the same comparison
+   * - boundary skew of flat timing, func
+     - 1.472 ns slow, 0.935 ns typical, 0.654 ns fast
+     - ``flow/flat_timing.sh``
+   * - delay cells within two cells of an instance input
+     - 672, 168 in each instance; the longest 0.904 ns at the slow corner,
+       ``u_inst1/hold14738`` behind ``u_inst1/fw_pix[11]``
+     - ``flow/flat_timing.sh``
+   * - worst transition at an instance input
+     - 1.168 ns slow, 0.695 ns typical, 0.409 ns fast, at ``u_inst1/scan_en``
+       from ``place10543`` (sg13g2_buf_1); 574 of 708 inputs above 0.15 ns
+       at the slow corner
+     - ``flow/instance_pins.tcl`` on the top's sign-off parasitics
+   * - port skew, ``clock_skew_ns`` and clock slew of the top
+     - 0.250 ns, 1.269 ns, 84.7 ps (release 1.0 itself: 0.479 ns and 1.42 ns)
+     - the top's ``signoff`` run
+   * - current density, worst use of the limit
+     - instance Metal1 25.7%, TopMetal1 0.0000 mA/um; top Metal1 37.7%,
+       TopVia2 1.0%, TopMetal2 0.0000 mA/um
+     - ``flow/check_current_density.py`` on both sign-off folders
+
+The top's clock tree before the change, the longest leaf net and the
+arrival span of its registers are in the run record *Clock tree balance*,
+section Release 1.1, and the views' comparison with their netlists in the
+run record *Timing views*.
