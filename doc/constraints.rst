@@ -464,11 +464,11 @@ instance's 2 and the top's 12 (run record *Release 1.0*).
 
 These are open:
 
-* The top's port skew at ``clk`` is 0.479 ns against its 0.5 ns limit, at
-  ``u_coef.cf_load[3]``. It was 0.250 ns in the top built before the ECO
-  stage's slew margin. The register's leaf net runs about 1.3 mm from its
-  leaf buffer through four repeaters (run record *Release 1.0*), and why
-  the tree clustered it there has not been traced.
+* In release 1.1 the top's port skew at ``clk`` is 0.073 ns, and the views
+  agree with the netlists within the bounds of section Timing views of the
+  instance. 28 boundary paths out of ``u_inst2`` at the fast corner read up
+  to 0.013 ns more slack with the views than flat, and stay listed as
+  ``handoff_views`` (run record *Timing views*).
 * We have not checked that a read of the file after the tree replaces the
   reference pins of an earlier read rather than adding to them. Sign-off
   reads the file once in each session.

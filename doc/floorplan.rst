@@ -450,12 +450,15 @@ These are open:
 * The top's TopMetal2 supply straps stop 20.16 um inside the west and east
   edges. The hand-off abstract cuts its TopMetal2 obstruction back to the
   straps' extent, so the processor's straps can meet them in the margins
-  (the notes *Babbitt-MBE integration*, section Power). The drop along the
-  straps when they are fed only at their ends has not been judged.
-* The current that runs from the top's TopVia2 along an instance's TopMetal1
-  straps down to its stacks is judged at neither level, since the
-  instance's IR analysis feeds its straps ideally and the top's sees the
-  instance only at its pins.
+  (the notes *Babbitt-MBE integration*, section Power). Since release 1.1
+  the top's IR analysis feeds the straps at these ends alone, and the
+  instance's at the TopVia2 arrays where the top's straps cross its own,
+  both generated from ``flow/pdn_straps.tcl``, which the grid reads too.
+  The top's run still puts each instance's whole current into its pins
+  where the analysis joins them, so its TopMetal1 and TopVia2 currents are
+  upper figures, and the instance's run holds every landing point at one
+  voltage, while at the top they differ by up to about 0.7 mV across one
+  instance.
 * The fault of ``check_power_grid`` at a strap pitch of 75.6 um has not been
   reduced to a small case, and may show again when the grid or the
   instances' positions change.

@@ -200,7 +200,14 @@ grid*, section Power grid).
 
 The specification allows a static IR drop of 3% on each rail and splits it
 between the two levels (*Babbitt-MBE specification*, section Power grid).
-At 1.2 V the shares are:
+Each level is judged as the processor feeds it. The top's analysis takes
+its current from the west and east ends of the TopMetal2 straps alone, and
+the instance's from the TopVia2 arrays where the top's straps cross its
+TopMetal1 straps, 837 points on VDD and 896 on VSS. Both lists are written
+from ``flow/pdn_straps.tcl``, which the grid itself reads. The figures are
+those of release 1.1 (run record *Release 1.1*), at the typical corner of
+the ``ir`` check and, in runs of their own, at the slow corner's 1.08 V and
+the fast corner's 1.32 V:
 
 .. list-table::
    :header-rows: 1
@@ -208,28 +215,32 @@ At 1.2 V the shares are:
    * - level
      - share of each rail
      - at 1.2 V
-     - measured static drop
+     - typical, VDD / VSS
+     - slow, worst rail
+     - fast, worst rail
    * - instance
      - 2.0%
      - 24 mV
-     - VDD 0.60 mV (0.050%), VSS 0.63 mV (0.053%), run record *Release 1.0*
+     - 0.60 mV (0.050%) / 0.71 mV (0.060%)
+     - 0.64 mV (0.059%)
+     - 0.80 mV (0.061%)
    * - top logic
      - 1.0%
      - 12 mV
-     - VDD 1.05 mV (0.088%), VSS 0.84 mV (0.070%), run record *Release 1.0*
+     - 4.06 mV (0.338%) / 4.03 mV (0.336%)
+     - 3.72 mV (0.345%)
+     - 4.51 mV (0.342%)
    * - block
      - 3.0%
      - 36 mV
+     - at most 4.8 mV
+     -
      -
 
-Both levels were judged with every strap fed ideally along its length, at
-the typical corner of the ``ir`` check (run record *Current density of the
-supply grids*, section Not checked). The specification names no corner for
-the budget, so we give no figure at the slow corner's 1.08 V. The two
-shares take the whole 3%, and the specification leaves none of it to the
-processor's grid. That grid must feed every strap of both nets, and the
-drop that it adds up to the strap ends lies outside the block's 36 mV, in
-the processor's own supply budget.
+The two shares take the whole 3%, and the specification leaves none of it
+to the processor's grid. The drop that the processor's grid adds up to the
+strap ends lies outside the block's 36 mV, in the processor's own supply
+budget.
 
 The straps stop 20.16 um short of the west and east edges. The hand-off
 abstract cuts its TopMetal2 obstruction back to the extent of the supply
@@ -238,13 +249,56 @@ from x = 20.16 um to 4295.04 um of the 4315.20 um die. TopMetal2 is
 therefore open in both 20.16 um margins, and the processor's straps can run
 in from the west and the east and meet the strap ends there, at the heights
 that the abstract gives for the pins. TopMetal2 is the kit's last metal, so
-the ends are the only place where a grid can join the straps. A hand-off
-written before this cut still carries the obstruction over the whole width.
+the ends are the only place where a grid can join the straps.
 
-Fed at their ends only, the straps carry the block's current along their
-length to the cells below. That drop lies inside the block, on the top
-level's metal, but no run has judged it, since every run fed the straps
-along their whole length (see Open items).
+The processor's grid must deliver the currents below at the strap ends
+(``flow/strap_currents.py`` on the runs above). The block draws 117.5 mW in
+the workload of the typical corner, 96.2 mW at the slow and 145.1 mW at the
+fast corner, and the west ends carry slightly more, since the strip's
+logic lies nearer the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - net
+     - west ends
+     - east ends
+     - one strap end
+     - drop along a strap, end to its lowest point
+   * - typical
+     - VDD
+     - 49.38 mA
+     - 48.52 mA
+     - 0.65 to 4.31 mA
+     - 2.89 to 3.65 mV
+   * - typical
+     - VSS
+     - 49.40 mA
+     - 48.50 mA
+     - 0.61 to 3.90 mA
+     - 2.75 to 3.48 mV
+   * - slow
+     - VDD
+     - 44.96 mA
+     - 44.06 mA
+     - 0.59 to 3.92 mA
+     - 2.62 to 3.32 mV
+   * - fast
+     - VDD
+     - 55.43 mA
+     - 54.52 mA
+     - 0.73 to 4.85 mA
+     - 3.25 to 4.10 mV
+
+There are 42 VDD straps and 43 VSS straps, 4.0 um wide at a pitch of
+50 um. The lowest point of each strap lies near the middle of the die
+(x = 2175 to 2415 um). The largest strap currents and drops are on the
+straps through the instances' middle row, because the top's analysis
+feeds each instance's current into its pins where the analysis joins them,
+which is that row. The per-side totals do not depend on this, but the
+figures for one strap end are upper figures. The densities in TopMetal2
+and TopVia2 stay below 7% of the kit's DC limits.
 
 Placement
 ---------
@@ -717,9 +771,9 @@ runs/handoff_manifest.rst.
 Open items
 ----------
 
-Both levels are signed off. In release 1.0, built from a clean checkout,
+Both levels are signed off. In release 1.1, built from a clean checkout,
 each level's sign-off run and its release run ended with SIGNOFF PASS (run
-record *Release 1.0*).
+record *Release 1.0*, section Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -736,20 +790,17 @@ record *Release 1.0*).
 
 These items stay open outside the sign-off.
 
-* The timing views leave the 5% derates out of their check arcs. The
-  pending list holds this as ``handoff_views``, where the read-back of the
-  hand-off found up to 173 of 412 instance and 343 of 540 top port paths
-  more than 0.145 ns from the netlist at the slow corner, up to +0.411 ns at
-  ``apb_paddr[1]`` (see Checks of the views). Inside the block, flat
-  timing is the check of the instance boundary (run record *Flat timing
-  across the instance boundary*).
-* The drop along the TopMetal2 straps when they are fed only at their ends
-  has not been judged (see Power). Nor has the current that runs from the
-  top's TopVia2 along an instance's TopMetal1 straps, which neither level's
-  analysis sees (*Babbitt-MBE floorplan and power grid*, section Status).
+* The pending list holds ``handoff_views``: 28 setup paths out of
+  ``u_inst2`` at the fast corner, each with more than 4.6 ns of slack, read
+  up to 0.013 ns more slack with the views than in flat timing, 3 ps beyond
+  the bound of Checks of the views. Every port path of both views is
+  within the bounds.
+* The top's analysis of the drop puts each instance's current into its
+  pins where it joins them, so the currents given for one strap end are
+  upper figures (see Power).
 * Both levels exceed the plan's cell estimates, with 22,041 synthesized
   cells in the instance against about 18,000 and 25,309 at the top against
-  about 15,000 (run record *Release 1.0*). RECIP_BITS 16 is the lowest value that keeps every integer
+  about 15,000. RECIP_BITS 16 is the lowest value that keeps every integer
   sample position exact (*Babbitt-MBE specification*, section Sizes).
 * Chain 11, with 1,942 ``pclk`` flops, is 30% longer than the average chain
   and sets the shift time (run record *Scan shift simulation*, section Chain
@@ -761,9 +812,8 @@ These items stay open outside the sign-off.
 Present hand-off
 ----------------
 
-The present hand-off is release 1.0. Its files were written from the
-databases of the clean-checkout build that the run record *Release 1.0*
-describes, on which both levels ended with SIGNOFF PASS, and
-runs/handoff_manifest.rst lists them with their checksums. Its abstract
-carries the cut-back TopMetal2 obstruction of section Power. The Liberty
-views keep the miss given under Checks of the views.
+The present hand-off is release 1.1. Its files were written from the
+databases of the clean-checkout build of commit 7f2455f, on which both
+levels ended with SIGNOFF PASS, and runs/handoff_manifest.rst lists them
+with their checksums. The clock insertion delays of section Clocks are
+those of release 1.0, and the manifest gives the present ones.

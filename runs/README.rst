@@ -183,3 +183,40 @@ router's markers at the end of its run.
      - 0
      - drc PASS
      - SIGNOFF PASS twice, 81.2%
+   * - Release 1.0, section Release 1.1
+     - instance
+     - sign-off, release
+     - +0.301
+     - 0
+     - +0.033
+     - 0
+     - drc PASS
+     - 52.3% with SRAMs
+   * - Release 1.0, section Release 1.1
+     - top
+     - sign-off, release
+     - +0.328
+     - 0
+     - +0.021
+     - 0
+     - drc PASS
+     - 81.7% with the instances
+   * - Timing views
+     - both
+     - hand-off read-back
+     -
+     -
+     -
+     -
+     -
+     - views within +0.010 / -0.145 ns; 28 boundary paths up to +0.013 ns
+   * - Clock tree balance, section Release 1.1
+     - top
+     - clock tree, sign-off
+     - +0.328
+     - 0
+     - +0.021
+     -
+     -
+     - clk span 0.368 ns, port skew 0.073 ns
+

@@ -89,3 +89,96 @@ the register branch, instance pins and port registers, three-corner ECO").
 
 The routed figures at each corner are those of the sign-off runs, in the
 run records *Instance sign-off* and *Top sign-off*.
+
+Release 1.1
+-----------
+
+The top's ``clk`` registers arrived over 1.269 ns in the rebuild of release
+1.0 (run record *Release 1.0*, section Release 1.1 baseline), and its port
+skew at ``clk`` was 0.479 ns in release 1.0 itself. ``flow/clock_report.tcl``
+reads a routed top with its SPEF at one corner and gives, for each clock,
+the arrival span and insertion delay over the top's own registers, the
+offset of each instance's registers from the top's mean, the longest leaf
+net with its repeaters, and the earliest and latest registers. It fails on
+a missing database or SPEF and on a database whose clocks reach no
+register. On the rebuild of release 1.0:
+
+::
+
+   clk    arrival span 1.269 ns, insertion delay 4.022 / 4.392 / 5.291 ns
+   longest leaf: clknet_4_10_0_clk_regs from clkbuf_4_10_0_clk_regs at 2109,1601 um,
+     2670 um of pin spans, farthest sink 2266 um away, 5 sinks, 8 repeaters
+   +0.454  u_fill.fw_en[3]$_DFF_PN0_/CLK   (fast corner, from the mean)
+
+Two causes, from the tree builder's own lines in the clock tree stage:
+
+* **No leaf buffers for the ungated registers.** The tree builder clusters
+  a net's sinks only from 200 sinks up, and the top's ungated registers are
+  75 on ``clk`` and 50 on ``pclk``, spread along the strip. Each leaf of
+  their tree drove about five registers across a region of 923 x 126 um,
+  and the repair of long clock wires then put repeaters into those nets::
+
+     [INFO CTS-0011]  Clock net "clk_regs" for registers has 75 sinks.
+     [INFO CTS-0098] Clock net "clk_regs"  Sinks 82  Leaf buffers 0  Average sink wire length 2077.16 um
+
+* **Gate branches balanced before the wires were repeated.** The clock gates
+  and instance pins are the tree's macro sinks, clustered by four over
+  3145 um. The tree builder sets its delay chains on its own estimates, and
+  the repeaters added after it moved the branches' means from 0.234 ns
+  before to 0.407 ns after the mean, with no step of ours to bring them
+  back::
+
+     [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 3145.0 um.
+
+The fix, in ``flow/cts.tcl`` and ``flow/cts_balance.tcl``, clusters the
+ungated registers under leaf buffers before the tree builder runs and
+balances every gate and cluster branch to the mean (specification,
+section Clock tree). We judged it first on the release 1.0 placement and
+instance views, taken to a routed top by the flow's route and ECO stages
+and timed by ``signoff run --only clocks,slack,electrical``. Three trials
+came before it: leaf buffers that the tree builder took for its own
+skipped the whole clock (``CTS-0105``), moves planned while the netlist
+changed stopped the timer (``EST-0104``), and direct taps within 400 um
+alone left four late clusters without a tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner, func
+     - rebuild of release 1.0
+     - fix on the release 1.0 placement
+   * - ``clk`` arrival span, clock tree stage
+     - 1.282 ns
+     - 0.315 ns
+   * - ``clk`` arrival span, routed
+     - 1.269 ns
+     - 0.274 ns
+   * - ``clk`` insertion delay, routed, least / mean / most
+     - 4.022 / 4.392 / 5.291 ns
+     - 4.364 / 4.522 / 4.638 ns
+   * - ``pclk`` arrival span, routed
+     - 0.488 ns
+     - 0.350 ns
+   * - instances' registers from the top's mean, routed
+     - +0.035, +0.032, +0.007, -0.134 ns
+     - +0.037, +0.011, -0.085, -0.118 ns
+   * - longest leaf net, routed
+     - 2670 um of pin spans, 8 repeaters
+     - 634 um, no repeater
+   * - port skew ``clk``, slow / typical / fast
+     - 0.250 / 0.160 / 0.112 ns
+     - 0.145 / 0.096 / 0.054 ns
+   * - port skew ``pclk``, slow / typical / fast
+     - 0.158 / 0.105 / 0.060 ns
+     - 0.110 / 0.064 / 0.040 ns
+   * - ``clock_skew_ns`` of sign-off
+     - 1.269
+     - 0.350, set by ``pclk``
+   * - setup / hold slack of sign-off
+     - +0.356 / +0.002 ns
+     - +0.191 / +0.023 ns
+
+The instances' registers stay up to 0.13 ns from the top's mean after
+routing, against the 60 ps that the instance pin step holds on placement
+estimates, and no step corrects them on the routed database. The figures
+of release 1.1 itself, on its own placement and views, follow.

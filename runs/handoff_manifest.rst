@@ -16,15 +16,15 @@ Source
    * - item
      - value
    * - commit
-     - b4520d5de8ef (Top sign-off record: the slew miss closed in release 1.0)
+     - 7f2455f91297 (Specification: clock tree steps of release 1.1; release record: release 1.1 baseline from a rebuild of 7561a93)
    * - changed files
-     - none
+     - runs/signoff.csv
    * - files not in the commit
      - none
    * - ``mbe_instant`` database
-     - /var/cache/babbitt-release-build/mbe_instant/8_final.odb, sha256 33520dbec10223abe920602bdb2d3931303b49614b57a1ef5dabbca4b03e6ec6
+     - build/mbe_instant/8_final.odb, sha256 9704e0312b8a427f07fc474b34b9f7c1844e9f247f57a0472011aea01191b96c
    * - ``babbitt_mbe`` database
-     - /var/cache/babbitt-release-build/babbitt_mbe/8_final.odb, sha256 e6116fb70d9776802d0e4556bd1a7ca91ad273a76f1bca97824625d2ef538528
+     - build/babbitt_mbe/8_final.odb, sha256 a6f196d3c19c6de19ce014168073b8349e1cc30787d0803bb869e41a61512b30
 
 Sign-off
 --------
@@ -35,9 +35,9 @@ Sign-off
    * - design
      - sign-off run that judged it
    * - ``mbe_instant``
-     - runs/signoff.csv at commit a103338: setup_slack_ns 0.404259, hold_slack_ns 0.039425, period_ns 7.2727
+     - runs/signoff.csv at commit a103338: setup_slack_ns 0.30141, hold_slack_ns 0.032863, period_ns 7.2727
    * - ``babbitt_mbe``
-     - runs/signoff.csv at commit a103338: setup_slack_ns 0.146956, hold_slack_ns 0.022557, period_ns 7.2727
+     - runs/signoff.csv at commit a103338: setup_slack_ns 0.327799, hold_slack_ns 0.021342, period_ns 7.2727
 
 Files
 -----
@@ -49,80 +49,80 @@ Files
      - bytes
      - sha256
    * - ``babbitt_mbe/babbitt_mbe.gds``
-     - 85,066,488
-     - ``d8f380f3ec32a056b8277671d010dd856099d3e2529caad80fabc78479b19515``
+     - 86,964,582
+     - ``d6c4b5bea15530431d0d25b39bcffd5c7c6fe423e8243e5dc4bab7fdb7acdbc1``
    * - ``babbitt_mbe/babbitt_mbe.lef``
      - 47,976
      - ``f9d630de6a4582eb0f0ecc030a32b73af8d2a2922bf562a1725fac29bca40697``
    * - ``babbitt_mbe/babbitt_mbe.v``
-     - 4,525,487
-     - ``23d8dba4f6f1daa9e426a0bb0adcf652eaa22a5faa7405a4e9d1f1b0b8993a20``
+     - 4,850,201
+     - ``cae8234fb37db943d6dd3798c6b08ca6ef5972799280bf8948a312fb303ab029``
    * - ``babbitt_mbe/babbitt_mbe_fast.lib``
-     - 197,164
-     - ``9e7a5cf36d9ec1252d0ebb6a76671bf007b947d0aed970a57b267b7ee62e5e0c``
+     - 460,547
+     - ``f223b7fcf05fc815eaecaa004c5725329ebe41386c4f99e5372cef089b93a009``
    * - ``babbitt_mbe/babbitt_mbe_fast.spef``
-     - 36,737,794
-     - ``e7b45be29cb5972e21f223d48f727ba093d70e33f5d07214fa85510ecfb4faff``
+     - 38,503,059
+     - ``895c07352dc811b1c6e092f770d1111d853a026140fb930d49d75bed1a14f1e8``
    * - ``babbitt_mbe/babbitt_mbe_func.sdc``
-     - 804,250
-     - ``bb1d8de0b6e5046893a6b3e6aa4c1fd94590f1d9f74c219ad34b192e7828a8b7``
+     - 803,664
+     - ``73ed9c68b1635fe0402d40e18d226a67d755d3cd30fba0e991ce47fdb2d3f40e``
    * - ``babbitt_mbe/babbitt_mbe_pg.v``
-     - 5,620,979
-     - ``f5661f9f0307ca75cd967b161696ec4f3377753d48f65e70cb00c07e5752cece``
+     - 6,038,933
+     - ``cfbbf5e2ff0a026a6532621770a0b38a1f4ee7f851596244a19361ab71f8a5f7``
    * - ``babbitt_mbe/babbitt_mbe_shift.sdc``
-     - 804,252
-     - ``0e91c2652491ed803a9e1e2dbe2679af946d72c3785ab8031e529a2652f9978f``
+     - 803,666
+     - ``4df8744fc9f09efb0d894a1966fea9e124a74e80e356933be8c3987262ebce7b``
    * - ``babbitt_mbe/babbitt_mbe_slow.lib``
-     - 197,154
-     - ``41420b0d5e40260160a42967a0f0dbd7d0be212811ed3654e0f34801a67fe575``
+     - 460,384
+     - ``ab8194bc054a9cbf0eb96a45f20505875307fcad92c47ec080ded6133e6f1a28``
    * - ``babbitt_mbe/babbitt_mbe_slow.spef``
-     - 36,714,673
-     - ``008d5469f771bd05b4dd81ada50c14c00149ea77ba6b7ed6b308f3c7156910a4``
+     - 38,478,412
+     - ``0ead1cb9c340488804243bd33cf077a139ea0f22dbe7022471f9fe7f1faccd2a``
    * - ``babbitt_mbe/babbitt_mbe_typ.lib``
-     - 197,162
-     - ``0d873788cb50bb6d35ea65fbc1d85485e3bd1606046de24cebf5e3e3182f26e6``
+     - 460,467
+     - ``a6d0523a824ae231ed96848dd2eb24241e2dd7e3d0de15326816766c7fd11932``
    * - ``babbitt_mbe/babbitt_mbe_typ.spef``
-     - 36,724,463
-     - ``fa9768c0a72ca5fc20f194300ef2f326ee7878a6e46b060e1167fda9fcb12422``
+     - 38,488,075
+     - ``53a1836848b624da6f6c799b3afce76781ef31601c2553f699a1f3bf15d035e7``
    * - ``integration.rst``
-     - 29,719
-     - ``e3cce65b70692b33f2ede71f72069cf5ab191575b693674f821b690d29ffad21``
+     - 30,081
+     - ``4fff6f058f93b6176481d4f6b73bbea4a241cacb5953b11c79ab0ea64b6634d4``
    * - ``mbe_instant/mbe_instant.gds``
-     - 35,585,348
-     - ``cd7f62c50c25b49ff5e815d4a2f5cf1bf0ca33f30dc76a46f41a57f8c4c320de``
+     - 35,670,798
+     - ``25ce426ce3edb89ab8b12a127f0c68a05375256b4302b85ac30dcae51c7c432c``
    * - ``mbe_instant/mbe_instant.lef``
      - 35,843
-     - ``19dc31f0685338a7030eff9799734e620e1c302774ca4d5ed48b5c4d106ee3b0``
+     - ``297ceba10c2e664e3e3f87ce2df338eb196fd31cdcbcc404bac660e28dd28f4f``
    * - ``mbe_instant/mbe_instant.v``
-     - 3,468,436
-     - ``b536a9c6f1aee6b579fc20a3786c2a47e6758c5b049124b4979496b0fd316da1``
+     - 3,487,989
+     - ``fe549bd1c87d932248767ed31086a4180c214116a0dbb4e576f9597655ed4d90``
    * - ``mbe_instant/mbe_instant_fast.lib``
-     - 134,328
-     - ``5693b1790dab154189838a6adba078419aee401f9577b10a7a7f4d10fde73c89``
+     - 316,032
+     - ``b98708821287bafc046947b8b9bb0e752bb4a637504264ec1095001aeb55cf63``
    * - ``mbe_instant/mbe_instant_fast.spef``
-     - 28,334,569
-     - ``ae80190ee7251b8aa6b21ba0d5e4f65604243e15cd8d47ed9944b213a274b14d``
+     - 28,404,501
+     - ``7ff22edc5d0dc5e1623d12d5fed10d168597fdaa58fb33b2d524082cd8a99985``
    * - ``mbe_instant/mbe_instant_func.sdc``
-     - 87,313
-     - ``654965b5874ff032329a30fe544962b011a370e031c1668d26a1c8ae7d98ad4a``
+     - 88,961
+     - ``2817a62c9c922d4f621f5f4ab392d8441fb13c58366da6b879f6916ec4640dea``
    * - ``mbe_instant/mbe_instant_pg.v``
-     - 4,387,614
-     - ``b7cda0e805b52af5293ea19b9a42dad4171d55400ab013e17923ff6b17ed6ca5``
+     - 4,411,907
+     - ``c9d40bf2c8bb5690808c7651b2f7ed82ec987186e2f1b00fb314b3fb76906db8``
    * - ``mbe_instant/mbe_instant_shift.sdc``
-     - 87,319
-     - ``ea79b6e32a5a4fe4c0119257343dcbdadb96f6a15fd24d03822bdabedbffba38``
+     - 88,967
+     - ``573e9ddd2a649a4295a288b1ecabaea1e95fb2e30edda23ab8dc72c7abd3dc8d``
    * - ``mbe_instant/mbe_instant_slow.lib``
-     - 134,327
-     - ``2036faacb8cb17628153aad70aeb9aebe253f8ce8d1cf178280c90455e64115c``
+     - 316,032
+     - ``a63366b46f91fd0855c3568b44df25a40fc817065e87c7fcbfb4214f27c2f84b``
    * - ``mbe_instant/mbe_instant_slow.spef``
-     - 28,317,639
-     - ``4627056924da2ec67eff38de9ce42d355e3f1d467fc88cc8a0402c2ff915eb57``
+     - 28,387,098
+     - ``19042344e092f3f13f90b85f813e2e5e9e11aa35ea9b637b5434b7ab680a8686``
    * - ``mbe_instant/mbe_instant_typ.lib``
-     - 134,325
-     - ``f329af6f5266fc054d8b42f6976296f4eae08deec20717046381ef75b9676e6f``
+     - 316,030
+     - ``a5032881ae628969c2d75b7c3aa707b3bafe98091f8263e84496153a3658166d``
    * - ``mbe_instant/mbe_instant_typ.spef``
-     - 28,324,241
-     - ``4220f70268b22341566dac29c337d6e0d1a96c1086371dc8f7d87d9fcb7efb34``
+     - 28,393,608
+     - ``5bbdb5cf682ae9c488063a6f089871ff12fc05d821f1912f7863de90ca43b19d``
    * - ``rtl/ihp/mbe_cg.sv``
      - 310
      - ``38c81e499f6051d08bbabbf94f625ec8825f2f2cddcbb42923d49b1ed55e49b2``
@@ -161,57 +161,57 @@ the mean arrival.
    * - ``mbe_instant``
      - ``clk``
      - slow
-     - 0.913
-     - 2.708
-     - 2.467
+     - 1.013
+     - 2.980
+     - 2.534
    * - ``mbe_instant``
      - ``clk``
      - typ
-     - 0.586
-     - 1.740
-     - 1.565
+     - 0.635
+     - 1.882
+     - 1.607
    * - ``mbe_instant``
      - ``clk``
      - fast
-     - 0.410
-     - 1.221
-     - 1.068
+     - 0.433
+     - 1.280
+     - 1.094
    * - ``babbitt_mbe``
      - ``clk``
      - slow
-     - 1.880
-     - 5.324
-     - 4.500
+     - 2.174
+     - 2.246
+     - 4.808
    * - ``babbitt_mbe``
      - ``clk``
      - typ
-     - 1.199
-     - 3.387
-     - 2.858
+     - 1.391
+     - 1.444
+     - 3.071
    * - ``babbitt_mbe``
      - ``clk``
      - fast
-     - 0.833
-     - 2.360
-     - 1.969
+     - 0.972
+     - 1.015
+     - 2.136
    * - ``babbitt_mbe``
      - ``pclk``
      - slow
-     - 1.807
-     - 2.164
-     - 2.128
+     - 2.000
+     - 2.306
+     - 2.278
    * - ``babbitt_mbe``
      - ``pclk``
      - typ
-     - 1.158
-     - 1.382
-     - 1.359
+     - 1.285
+     - 1.476
+     - 1.451
    * - ``babbitt_mbe``
      - ``pclk``
      - fast
-     - 0.807
-     - 0.960
-     - 0.931
+     - 0.891
+     - 1.023
+     - 0.996
 
 Read-back
 ---------
@@ -221,7 +221,7 @@ its SPEF, its SDC and, at the top, the instance's Liberty, one mode and
 corner a session, and its worst slack is compared with the sign-off run
 within the record tolerance. KLayout read each LEF and GDS.
 
-``mbe_instant``, against /var/cache/babbitt-release-build/signoff/mbe_instant/report.json, verdict PASS, on the same database and constraints (sha256),
+``mbe_instant``, against build/signoff/mbe_instant/report.json, verdict PASS, on the same database and constraints (sha256),
 tolerance 0.145 ns:
 
 .. list-table::
@@ -236,130 +236,131 @@ tolerance 0.145 ns:
    * - func
      - slow
      - setup
-     - 0.4043
-     - 0.4043
-     - +0.0000
+     - 0.3014
+     - 0.3014
+     - -0.0000
    * - func
      - slow
      - hold
-     - 0.2007
-     - 0.2007
-     - +0.0000
+     - 0.1952
+     - 0.1960
+     - -0.0008
    * - func
      - typ
      - setup
-     - 1.0153
-     - 1.0160
-     - -0.0007
+     - 1.1833
+     - 1.1841
+     - -0.0008
    * - func
      - typ
      - hold
-     - 0.1134
-     - 0.1134
-     - +0.0000
+     - 0.1059
+     - 0.1051
+     - +0.0008
    * - func
      - fast
      - setup
-     - 1.3609
-     - 1.3602
-     - +0.0007
+     - 1.4371
+     - 1.4367
+     - +0.0004
    * - func
      - fast
      - hold
-     - 0.0394
-     - 0.0394
+     - 0.0329
+     - 0.0329
      - +0.0000
    * - shift
      - slow
      - setup
-     - 22.3427
-     - 22.3422
-     - +0.0005
+     - 22.4716
+     - 22.4725
+     - -0.0009
    * - shift
      - slow
      - hold
-     - 0.2009
-     - 0.2009
-     - +0.0000
+     - 0.1952
+     - 0.1960
+     - -0.0008
    * - shift
      - typ
      - setup
-     - 22.8886
-     - 22.8893
-     - -0.0007
+     - 22.9625
+     - 22.9634
+     - -0.0008
    * - shift
      - typ
      - hold
-     - 0.1134
-     - 0.1134
-     - +0.0000
+     - 0.1059
+     - 0.1051
+     - +0.0008
    * - shift
      - fast
      - setup
-     - 23.2104
-     - 23.2097
-     - +0.0007
+     - 23.2290
+     - 23.2285
+     - +0.0004
    * - shift
      - fast
      - hold
-     - 0.0394
-     - 0.0394
+     - 0.0329
+     - 0.0329
      - +0.0000
 
-The timing view of ``mbe_instant`` against its netlist, port by port, in
-mode func with every budget counted from the clock port:
+The timing view of ``mbe_instant`` against its netlist, port by port, with the
+delivered constraints and every budget counted from the clock port. A view
+may show up to 0.010 ns more slack than the netlist and up to 0.145 ns less:
 
 .. list-table::
    :header-rows: 1
 
-   * - derates
+   * - mode
      - corner
      - port paths
-     - beyond tolerance
+     - beyond bounds
      - view slack above the netlist's
      - view slack below the netlist's
-   * - derated
-     - slow
-     - 412
-     - 173
-     - +0.2494 at ``fw_pix[24]`` (min)
-     - -0.1043 at ``scan_out[1]`` (min)
-   * - derated
-     - typ
-     - 412
-     - 1
-     - +0.1462 at ``rst_n`` (min)
-     - -0.0161 at ``smp_miss`` (min)
-   * - derated
-     - fast
-     - 412
-     - 0
-     - +0.1010 at ``rst_n`` (min)
-     - -0.0344 at ``scan_out[1]`` (max)
-   * - nominal
+   * - func
      - slow
      - 412
      - 0
-     - +0.1159 at ``scan_out[1]`` (max)
-     - -0.1098 at ``scan_out[1]`` (min)
-   * - nominal
+     - +0.0028 at ``smp_pix[15]`` (min)
+     - -0.0028 at ``smp_pix[10]`` (max)
+   * - func
      - typ
      - 412
      - 0
-     - +0.0583 at ``rst_n`` (min)
-     - -0.0583 at ``rst_n`` (max)
-   * - nominal
+     - +0.0019 at ``smp_pix[2]`` (min)
+     - -0.0021 at ``smp_pix[0]`` (max)
+   * - func
      - fast
      - 412
      - 0
-     - +0.0406 at ``rst_n`` (min)
-     - -0.0748 at ``rst_n`` (max)
+     - +0.0013 at ``smp_pix[15]`` (min)
+     - -0.0015 at ``smp_pix[16]`` (max)
+   * - shift
+     - slow
+     - 412
+     - 0
+     - +0.0026 at ``smp_pix[15]`` (min)
+     - -0.0028 at ``smp_pix[17]`` (max)
+   * - shift
+     - typ
+     - 412
+     - 0
+     - +0.0019 at ``smp_valid`` (min)
+     - -0.0021 at ``smp_miss`` (max)
+   * - shift
+     - fast
+     - 412
+     - 0
+     - +0.0013 at ``smp_pix[17]`` (min)
+     - -0.0014 at ``smp_pix[11]`` (max)
 
 KLayout read the LEF as a 1053.60 x 1572.48 um block with 211 pins (pin shapes by
 edge: north 209) and the GDS with 236 cells and 211 pin
 labels, of the same size.
 
-``babbitt_mbe``, against /var/cache/babbitt-release-build/signoff/babbitt_mbe/report.json, verdict PASS, on the same database and constraints (sha256),
+``babbitt_mbe``, against build/signoff/babbitt_mbe/report.json, verdict PASS, on the same database and constraints (sha256),
 tolerance 0.145 ns:
 
 .. list-table::
@@ -374,133 +375,184 @@ tolerance 0.145 ns:
    * - func
      - slow
      - setup
-     - 0.1470
-     - 0.1470
-     - +0.0000
-   * - func
-     - slow
-     - hold
-     - 0.1931
-     - 0.1931
+     - 0.3278
+     - 0.3278
      - -0.0000
    * - func
+     - slow
+     - hold
+     - 0.1878
+     - 0.1878
+     - +0.0000
+   * - func
      - typ
      - setup
-     - 1.8506
-     - 1.8513
-     - -0.0007
+     - 1.7681
+     - 1.7684
+     - -0.0003
    * - func
      - typ
      - hold
-     - 0.0961
-     - 0.0961
+     - 0.1046
+     - 0.1046
      - +0.0000
    * - func
      - fast
      - setup
-     - 2.2852
-     - 2.2829
-     - +0.0023
+     - 2.2122
+     - 2.2118
+     - +0.0004
    * - func
      - fast
      - hold
-     - 0.0226
-     - 0.0226
+     - 0.0213
+     - 0.0213
      - +0.0000
    * - shift
      - slow
      - setup
-     - 2.6633
-     - 2.6633
+     - 2.2809
+     - 2.2809
      - +0.0000
    * - shift
      - slow
      - hold
-     - 0.1931
-     - 0.1931
-     - -0.0000
+     - 0.1878
+     - 0.1878
+     - +0.0000
    * - shift
      - typ
      - setup
-     - 4.5224
-     - 4.5224
+     - 4.2860
+     - 4.2860
      - +0.0000
    * - shift
      - typ
      - hold
-     - 0.0961
-     - 0.0961
+     - 0.1046
+     - 0.1046
      - +0.0000
    * - shift
      - fast
      - setup
-     - 5.5723
-     - 5.5723
+     - 5.4409
+     - 5.4409
      - +0.0000
    * - shift
      - fast
      - hold
-     - 0.0226
-     - 0.0226
+     - 0.0213
+     - 0.0213
      - +0.0000
 
-The timing view of ``babbitt_mbe`` against its netlist, port by port, in
-mode func with every budget counted from the clock port:
+The timing view of ``babbitt_mbe`` against its netlist, port by port, with the
+delivered constraints and every budget counted from the clock port. A view
+may show up to 0.010 ns more slack than the netlist and up to 0.145 ns less:
 
 .. list-table::
    :header-rows: 1
 
-   * - derates
+   * - mode
      - corner
      - port paths
-     - beyond tolerance
+     - beyond bounds
      - view slack above the netlist's
      - view slack below the netlist's
-   * - derated
-     - slow
-     - 540
-     - 343
-     - +0.4111 at ``apb_paddr[1]`` (max)
-     - -0.0511 at ``apb_prdata[17]`` (min)
-   * - derated
-     - typ
-     - 540
-     - 166
-     - +0.2457 at ``apb_paddr[10]`` (max)
-     - -0.0266 at ``apb_pslverr`` (min)
-   * - derated
-     - fast
-     - 540
-     - 12
-     - +0.1604 at ``apb_paddr[10]`` (max)
-     - -0.0099 at ``apb_pslverr`` (min)
-   * - nominal
+   * - func
      - slow
      - 540
      - 0
-     - +0.1320 at ``apb_pwdata[14]`` (min)
-     - -0.1416 at ``apb_pwdata[14]`` (max)
-   * - nominal
+     - +0.0097 at ``scan_out[10]`` (min)
+     - -0.0104 at ``fill_ready`` (max)
+   * - func
      - typ
      - 540
      - 0
-     - +0.0723 at ``apb_pwdata[14]`` (min)
-     - -0.0792 at ``apb_pwdata[14]`` (max)
-   * - nominal
+     - +0.0082 at ``px_data[18]`` (min)
+     - -0.0091 at ``px_data[24]`` (max)
+   * - func
      - fast
      - 540
      - 0
-     - +0.0379 at ``apb_pwdata[14]`` (min)
-     - -0.0417 at ``apb_pwdata[14]`` (max)
+     - +0.0073 at ``scan_out[10]`` (min)
+     - -0.0080 at ``scan_out[10]`` (max)
+   * - shift
+     - slow
+     - 540
+     - 0
+     - +0.0094 at ``px_data[16]`` (min)
+     - -0.0104 at ``px_data[26]`` (max)
+   * - shift
+     - typ
+     - 540
+     - 0
+     - +0.0083 at ``scan_out[9]`` (min)
+     - -0.0091 at ``scan_out[9]`` (max)
+   * - shift
+     - fast
+     - 540
+     - 0
+     - +0.0073 at ``scan_out[10]`` (min)
+     - -0.0081 at ``px_data[22]`` (max)
 
 Not compared: ``apb_pready``, ``presetn``, ``rst_n``, whose
 bound ignores clock latency, which a view cannot do.
 
 KLayout read the LEF as a 4315.20 x 2158.38 um block with 279 pins (pin shapes by
-edge: north 111, east 31, west 135) and the GDS with 240 cells and 279 pin
+edge: north 111, east 31, west 135) and the GDS with 239 cells and 279 pin
 labels, of the same size.
 The top's GDS places ``mbe_instant`` 4 times, with the outline,
 cells and shapes of the instance GDS that the hand-off delivers.
+
+The top's timing with the instance views against flat timing of the routed
+top, on every path across the instance pins (flow/flat_timing.sh), with the
+same bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - paths
+     - beyond bounds
+     - views above flat
+     - views below flat
+   * - func
+     - slow
+     - 1550
+     - 0
+     - +0.0071 at ``u_inst2/_23402_/A0`` (hold)
+     - -0.0103 at ``u_inst1/_23433_/A0`` (hold)
+   * - func
+     - typ
+     - 1552
+     - 0
+     - +0.0079 at ``u_inst2/_23381_/A`` (setup)
+     - -0.0161 at ``u_inst1/_23433_/A0`` (hold)
+   * - func
+     - fast
+     - 1552
+     - 28
+     - +0.0132 at ``u_inst2/_23381_/A`` (setup)
+     - -0.0136 at ``u_inst1/_23433_/A0`` (hold)
+   * - shift
+     - slow
+     - 1542
+     - 0
+     - +0.0069 at ``u_inst2/_23402_/A0`` (hold)
+     - -0.0105 at ``u_inst1/_23433_/A0`` (hold)
+   * - shift
+     - typ
+     - 1544
+     - 0
+     - +0.0079 at ``u_inst2/_23381_/A`` (setup)
+     - -0.0160 at ``u_inst1/_23433_/A0`` (hold)
+   * - shift
+     - fast
+     - 1544
+     - 28
+     - +0.0132 at ``u_inst2/_23381_/A`` (setup)
+     - -0.0135 at ``u_inst1/_23433_/A0`` (hold)
 
 Each bad input below was made from a hand-off file by the check itself, and
 must fail:
@@ -514,7 +566,7 @@ must fail:
      - failed
    * - instance SDC, clk period 6.5 ns for 7.2727 ns
      - slack against sign-off
-     - setup slack -0.3684 ns against 0.4043 ns
+     - setup slack -0.4713 ns against 0.3014 ns
      - yes
    * - instance LEF without pin smp_valid
      - layout read-back
@@ -522,13 +574,10 @@ must fail:
      - yes
    * - instance GDS cut to half its length
      - layout read-back
-     - GDS: build/handoff_work/check/bad_inputs/half.gds cannot be read: Unexpected end-of-file (position=17792674, record number=1770850, cell=mbe_instant), in file: build/handoff_work/check/bad_inputs/half.gds in Layout.read
+     - GDS: build/handoff_work/check/bad_inputs/half.gds cannot be read: Unexpected end-of-file (position=17835398, record number=1775721, cell=mbe_instant), in file: build/handoff_work/check/bad_inputs/half.gds in Layout.read
      - yes
 
 Listed misses, which signoff/pending carries under ``handoff_views``:
 
-* mbe_instant slow: 173 of 412 port paths differ by more than 0.145 ns between view and netlist, the view up to +0.249 ns at fw_pix[24] (min) and -0.104 ns at scan_out[1] (min)
-* mbe_instant typ: 1 of 412 port paths differ by more than 0.145 ns between view and netlist, the view up to +0.146 ns at rst_n (min) and -0.016 ns at smp_miss (min)
-* babbitt_mbe slow: 343 of 540 port paths differ by more than 0.145 ns between view and netlist, the view up to +0.411 ns at apb_paddr[1] (max) and -0.051 ns at apb_prdata[17] (min)
-* babbitt_mbe typ: 166 of 540 port paths differ by more than 0.145 ns between view and netlist, the view up to +0.246 ns at apb_paddr[10] (max) and -0.027 ns at apb_pslverr (min)
-* babbitt_mbe fast: 12 of 540 port paths differ by more than 0.145 ns between view and netlist, the view up to +0.160 ns at apb_paddr[10] (max) and -0.010 ns at apb_pslverr (min)
+* boundary func fast: 28 of 1552 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.013 ns (setup at _23381_/A) and -0.014 ns (hold at _23433_/A0)
+* boundary shift fast: 28 of 1544 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.013 ns (setup at _23381_/A) and -0.014 ns (hold at _23433_/A0)

@@ -317,3 +317,92 @@ The top's clock tree before the change, the longest leaf net and the
 arrival span of its registers are in the run record *Clock tree balance*,
 section Release 1.1, and the views' comparison with their netlists in the
 run record *Timing views*.
+
+Runs
+----
+
+Release 1.1 is the build of commit 7f2455f. We cloned that commit into a
+fresh folder with an empty build folder and ran ``make -j 3 -k signoff
+SIGNOFF_FLAGS=--record``, which took 115 minutes and gave no error. Once
+each level's sign-off run had written its record rows, its release run
+(``signoff run --release`` into build/release/NAME, the command of ``make
+release-instance`` and ``make release-top``) was started beside the rest of
+the build, and ``make handoff`` followed flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``mbe_instant``, sign-off with ``--record``
+     - SIGNOFF PASS, 29 checks passed
+   * - ``babbitt_mbe``, sign-off with ``--record``
+     - SIGNOFF PASS, 30 checks passed
+   * - ``mbe_instant``, ``--release``
+     - SIGNOFF PASS, 30 checks passed
+   * - ``babbitt_mbe``, ``--release``
+     - SIGNOFF PASS, 31 checks passed
+   * - own checks: scan shift (14 chains), four-state, sky130 netlist and
+       gate-level bench (12 of 12), floorplan check, flat timing at three
+       corners, current density, drop at the slow and fast corners, feed
+       points against the top's database
+     - all passed
+   * - ``make handoff``
+     - every view read back, ``handoff_check: OPEN, 2 listed misses``
+
+Figures of the release runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - instance
+     - top
+   * - setup, func, slow / typical / fast (ns)
+     - +0.301 / +1.184 / +1.437
+     - +0.328 / +1.768 / +2.212
+   * - hold, func, slow / typical / fast (ns)
+     - +0.196 / +0.105 / +0.033
+     - +0.188 / +0.105 / +0.021
+   * - port skew at ``clk``, slow / typical / fast (ns)
+     - 0.387 at the slow corner
+     - 0.073 / 0.038 / 0.034, ``pclk`` 0.086 / 0.051 / 0.034
+   * - ``clock_skew_ns``, clock slew
+     - 0.822 ns, 84.8 ps
+     - 0.368 ns, 67.4 ps
+   * - ``clk`` arrival span over the top's registers, slow (``flow/clock_report.tcl``)
+     -
+     - 0.368 ns, insertion 4.638 / 4.808 / 5.005 ns; ``pclk`` 0.306 ns
+   * - longest clock leaf net of the top
+     -
+     - 695 um of pin spans, farthest sink 382 um, one repeater
+   * - instances' registers from the top's mean, slow
+     -
+     - +0.005, +0.043, +0.008, -0.031 ns
+   * - worst transition at an instance input, slow
+     -
+     - 0.061 ns at ``u_inst0/fw_pix[71]``, 0 of 708 above the budget
+   * - delay cells within two cells of an instance input
+     - one, behind ``rst_n``
+     - 4 in all, the longest 1.065 ns behind ``u_inst0/rst_n``
+   * - static drop, typical, VDD / VSS
+     - 0.60 / 0.71 mV
+     - 4.06 / 4.03 mV
+   * - static drop, worst rail, slow / fast
+     - 0.059% / 0.061%
+     - 0.345% / 0.342%
+   * - current density, worst use
+     - 23.3% (Metal1)
+     - 49.6% (Metal1), TopMetal2 6.7%, TopVia2 6.4%
+   * - power of the workload
+     - 22.94 mW
+     - 117.48 mW
+   * - utilization
+     - 52.3%
+     - 81.7%
+
+Flat timing passed in both modes at all three corners, with a least setup
+slack of +0.301 ns and a least hold slack of +0.021 ns, and no boundary
+path differs from the views by more than 20 ps in function mode. The
+read-back of the hand-off and its two listed misses are in the run record
+*Timing views*, section Release 1.1.

@@ -114,3 +114,57 @@ Every output therefore gets one arc for each side.
 These trials were sessions by hand on copies of the databases, not make
 targets, and only the slow corner in function mode was run. The release
 1.1 results below come from ``make handoff``.
+
+Release 1.1
+-----------
+
+``make handoff`` on the release 1.1 databases (run record *Release 1.0*,
+section Release 1.1) read every view back. Every netlist, SPEF and SDC gave
+the sign-off slack within 1 ps. Both views agreed with their netlists
+within the bounds on every port path, in both modes at all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - port paths
+     - view less netlist, slow / typical / fast, func (ns)
+   * - ``mbe_instant``
+     - 412
+     - -0.0028 to +0.0028 / -0.0021 to +0.0019 / -0.0015 to +0.0013
+   * - ``babbitt_mbe``
+     - 540
+     - -0.0104 to +0.0097 / -0.0091 to +0.0082 / -0.0080 to +0.0073
+
+Before, at the slow corner, 173 of 412 and 343 of 540 port paths were more
+than 0.145 ns apart. ``rst_n``, ``presetn`` and ``apb_pready`` are not
+compared, since their bounds ignore clock latency.
+
+On the paths across the instance pins, the top's timing with the views
+against flat timing:
+
+::
+
+   boundary, func  slow 1550 paths, 0 beyond bounds, views at most +0.0071 ns and at least -0.0103 ns from flat timing
+   boundary, func  typ  1552 paths, 0 beyond bounds, views at most +0.0079 ns and at least -0.0161 ns from flat timing
+   boundary, func  fast 1552 paths, 28 beyond bounds, views at most +0.0132 ns and at least -0.0136 ns from flat timing
+
+The shift mode gave the same. Before, 1,431 of 1,585 paths lay outside the
+bounds at the slow corner in function mode. The 28 paths beyond the bound
+are setup paths out of ``u_inst2`` at the fast corner, with more than
+4.6 ns of slack, between +0.0106 and +0.0132 ns. Flat timing reaches the
+top's pin after the instance's output 7.6 ps later than the view's arc
+gives, and the capture side adds 3 ps. We have not traced why this one
+instance's outputs differ at the fast corner alone. The views of the three
+attempts above agree with the instance's own netlist within 1.5 ps there.
+The paths stay in the pending list as ``handoff_views``.
+
+The delay cells behind the instance inputs fell from 168 in each instance
+to one, behind ``rst_n``. Its removal checks reach every register of the
+instance, and the latest of them is clocked after the mean from which the
+hold budget of ``rst_n`` counts, so this cell stays. Hold repair also
+buffered some paths behind the input registers, inside the instance,
+which we did not count.
+
+Not checked: the views were not compared for edges beyond the budgets, and
+the top's views state no budget of their own.

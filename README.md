@@ -11,57 +11,84 @@ synthesized for sky130 as a reference.
 
 ![Top after routing](runs/route_top.png)
 
-The picture shows the routed top of release 1.0: the four instances as
+The picture shows the routed top of release 1.1: the four instances as
 their abstracts along the south edge, with the top's TopMetal2 supply
 straps across them, and the routed strip of top logic above. The layout
 pictures are made by `make pictures` (flow/layout_image.py) and the unit
 picture of the instance, runs/place_units.png, by `make unit-image`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the build of commit 8d5637b, and it is signed off. A clean
+Release 1.1 is the build of commit 7f2455f, and it is signed off. A clean
 checkout of that commit with an empty build folder ran `make -k signoff`
-once, and both levels ended with SIGNOFF PASS. The release runs,
-`signoff run --release` at each level, then passed as well, and every own
-check passed. The run record *Release 1.0* (runs/release.rst) gives the
-runs, the two that failed before them and every figure below. Later
-commits add records, pictures and notes, and bench checks for the mutants
-that survived the release, and change no input of the databases. The hand-off of this release is listed in
-runs/handoff_manifest.rst.
+with `SIGNOFF_FLAGS=--record` once, both levels ended with SIGNOFF PASS,
+and every own check passed. The release runs, `signoff run --release` at
+each level, passed as well, and `make handoff` read back every view. The
+run record *Release 1.1* (runs/release.rst, section Release 1.1) gives the
+runs and every figure below, and runs/handoff_manifest.rst lists the
+hand-off.
 
-Only SIGNOFF PASS is signed off. One item of our own stays open outside
-it, as listed below.
+What changed since release 1.0:
+
+* **Instance boundary and timing views.** The instance's pins carry
+  transition budgets, and the top drives every instance input from a buffer
+  of its own beside the pin (worst pin 0.061 ns against 1.168 ns). The
+  instance's input registers are clocked ahead of the mean, so that their
+  hold needs no delay cell (one per instance is left, behind `rst_n`,
+  against 168). The views are extracted at the sign-off RC corners, and
+  their checks and clock-to-output arcs are measured on the derated netlist
+  (run record *Timing views*).
+* **The top's clock tree.** The ungated registers get leaf buffers of their
+  own, and every gate and cluster branch is balanced to the mean. The
+  `clk` registers now arrive over 0.368 ns, against 1.269 ns, and port skew
+  at `clk` is 0.073 ns (run record *Clock tree balance*, section Release
+  1.1).
+* **The supply as the processor feeds it.** Both levels' IR analysis feeds
+  the top at its strap ends and each instance at the TopVia2 arrays where
+  the top's straps cross its own, from one definition of the straps. The
+  drop is judged at all three corners, and the current at each strap end is
+  given in the integration notes.
+* **Hand-off record.** The manifest names every database and report
+  relative to the build folder.
+
+Release 1.0 is the build of commit 8d5637b and stays buildable from it. Its
+record is runs/release.rst, section Release 1.0.
+
+Only SIGNOFF PASS is signed off. The items of our own that stay open are
+listed below.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.0 | 8d5637b |
-| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.0 | 8d5637b |
-| instance sign-off, both modes | SIGNOFF PASS | PASS, and PASS with `--release` | release 1.0 | 8d5637b |
-| top sign-off, both modes | SIGNOFF PASS | PASS, and PASS with `--release` | release 1.0 | 8d5637b |
-| instance cells | about 18,000 | 22,041 synthesized, 22,037 without buffers and ties | release 1.0 | 8d5637b |
-| top cells | about 15,000 | 25,309 synthesized, 25,241 without buffers and ties | release 1.0 | 8d5637b |
-| unique cells | about 33,000 | 47,350 synthesized | release 1.0 | 8d5637b |
-| all cells, four instances and top | about 87,000 | 113,389 without buffers and ties | release 1.0 | 8d5637b |
-| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.0 | 8d5637b |
-| instance utilization | 52% with its SRAMs | 52.2% | release 1.0 | 8d5637b |
-| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.0 | 8d5637b |
-| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.0 | 8d5637b |
-| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.0 | 8d5637b |
-| static IR drop, instance | 2.0% of each rail, the instance's share of 3% | VDD 0.050%, VSS 0.053% | release 1.0 | 8d5637b |
-| static IR drop, top | 1.0% of each rail, the top's share of 3% | VDD 0.088%, VSS 0.070% | release 1.0 | 8d5637b |
-| current density | within the kit's DC limits | worst 25.7% of its limit in the instance, 31.6% at the top | own check, release 1.0 | 8d5637b |
-| setup, func, slow / typical / fast | met | instance +0.404 / +1.016 / +1.360 ns, top +0.147 / +1.851 / +2.283 ns | release 1.0 | 8d5637b |
-| hold, func, slow / typical / fast | met | instance +0.201 / +0.113 / +0.039 ns, top +0.193 / +0.096 / +0.023 ns | release 1.0 | 8d5637b |
-| setup, shift, slow / typical / fast | met | instance +22.342 / +22.889 / +23.210 ns, top +2.663 / +4.522 / +5.572 ns | release 1.0 | 8d5637b |
-| hold, shift, slow / typical / fast | met | instance +0.201 / +0.113 / +0.039 ns, top +0.193 / +0.096 / +0.023 ns | release 1.0 | 8d5637b |
-| flat timing of the top, func and shift, slow and fast | met, every driver annotated | setup +0.147 ns, hold +0.017 ns | own check, release 1.0 | 8d5637b |
-| port skew at `clk` | 0.5 ns | instance 0.356 ns, top 0.479 ns | release 1.0 | 8d5637b |
-| clock slew | 150 ps | instance 84.9 ps, top 76.2 ps | release 1.0 | 8d5637b |
-| DRC, LVS, antennas | no violation | 0 at both levels | release 1.0 | 8d5637b |
-| coverage, lines and branches | 90% at each level | instance 100% and 100%, top 100% and 99.4% | release 1.0 | 8d5637b |
-| mutants caught, all and control | 85% and 70% | instance 90% and 90%, top 93.3% and 90% | release 1.0 | 8d5637b |
-| scan shift, every chain | passes | 14 chains, chain 11 the longest at 1,942 flops | own check, release 1.0 | 8d5637b |
-| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 73 kit clock gates, 12 of 12 runs | own check, release 1.0, cell and area figures estimates | 8d5637b |
+| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.1 | 7f2455f |
+| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.1 | 7f2455f |
+| instance sign-off, both modes | SIGNOFF PASS | PASS, and PASS with `--release` | release 1.1 | 7f2455f |
+| top sign-off, both modes | SIGNOFF PASS | PASS, and PASS with `--release` | release 1.1 | 7f2455f |
+| instance cells | about 18,000 | 22,041 synthesized, 22,037 without buffers and ties | release 1.1 | 7f2455f |
+| top cells | about 15,000 | 25,309 synthesized, 25,241 without buffers and ties | release 1.1 | 7f2455f |
+| unique cells | about 33,000 | 47,350 synthesized | release 1.1 | 7f2455f |
+| all cells, four instances and top | about 87,000 | 113,389 without buffers and ties | release 1.1 | 7f2455f |
+| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.1 | 7f2455f |
+| instance utilization | 52% with its SRAMs | 52.3% | release 1.1 | 7f2455f |
+| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.1 | 7f2455f |
+| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.1 | 7f2455f |
+| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.1 | 7f2455f |
+| static IR drop, instance, fed at the TopVia2 arrays | 2.0% of each rail, the instance's share of 3% | VDD 0.050%, VSS 0.060% at the typical corner; 0.059% at the slow and 0.061% at the fast corner, worst rail | release 1.1 | 7f2455f |
+| static IR drop, top, fed at the strap ends | 1.0% of each rail, the top's share of 3% | VDD 0.338%, VSS 0.336% at the typical corner; 0.345% at the slow and 0.342% at the fast corner, worst rail | release 1.1 | 7f2455f |
+| current density | within the kit's DC limits | worst 23.3% of its limit in the instance, 49.6% at the top; TopMetal2 6.7%, TopVia2 6.4% | own check, release 1.1 | 7f2455f |
+| setup, func, slow / typical / fast | met | instance +0.301 / +1.184 / +1.437 ns, top +0.328 / +1.768 / +2.212 ns | release 1.1 | 7f2455f |
+| hold, func, slow / typical / fast | met | instance +0.196 / +0.105 / +0.033 ns, top +0.188 / +0.105 / +0.021 ns | release 1.1 | 7f2455f |
+| setup, shift, slow / typical / fast | met | instance +22.472 / +22.963 / +23.229 ns, top +2.281 / +4.286 / +5.441 ns | release 1.1 | 7f2455f |
+| hold, shift, slow / typical / fast | met | instance +0.196 / +0.105 / +0.033 ns, top +0.188 / +0.105 / +0.021 ns | release 1.1 | 7f2455f |
+| flat timing of the top, func and shift, three corners | met, every driver annotated | setup +0.301 ns, hold +0.021 ns | own check, release 1.1 | 7f2455f |
+| port skew at `clk` | 0.5 ns (own goal at the top 0.4 ns) | instance 0.387 ns, top 0.073 ns | release 1.1 | 7f2455f |
+| `clk` arrival span over the top's registers, func, slow | own goal 0.5 ns | 0.368 ns | `flow/clock_report.tcl`, release 1.1 | 7f2455f |
+| clock slew | 150 ps | instance 84.8 ps, top 67.4 ps | release 1.1 | 7f2455f |
+| timing views against netlists and flat timing | own bounds, +0.010 to -0.145 ns | views: every port path within +0.010 / -0.145 ns, both levels, both modes, three corners; boundary paths: all within but 28 setup paths out of `u_inst2` at the fast corner, up to +0.013 ns (listed) | `make handoff`, release 1.1 | 7f2455f |
+| DRC, LVS, antennas | no violation | 0 at both levels | release 1.1 | 7f2455f |
+| coverage, lines and branches | 90% at each level | instance 100% and 100%, top 100% and 99.4% | release 1.1 | 7f2455f |
+| mutants caught, all and control | 85% and 70% | instance 100% and 90%, top 93.3% and 90% | release 1.1 | 7f2455f |
+| scan shift, every chain | passes | 14 chains, chain 11 the longest at 1,942 flops | own check, release 1.1 | 7f2455f |
+| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 73 kit clock gates, 12 of 12 runs | own check, release 1.1, cell and area figures estimates | 7f2455f |
 
 The run column names the run record in runs/, with the table of runs in
 runs/README.rst, and the commit is the one whose build inputs the figure
@@ -76,42 +103,43 @@ What is closed:
 * the reference model, generated cases and the self-checking top-level
   testbench, with the coverage and mutant bars met at both levels;
 * our own flow from synthesis to GDS at both levels: scan, floorplan, power
-  grid, placement with port and read-data buffers, a clock tree balanced
-  across the levels (specification, Clock tree), global and detailed
-  routing with antenna repair, an ECO stage on extracted parasitics with
-  every sign-off corner and a slew margin, fill and GDS;
-* sign-off of both levels in release 1.0, and own checks on its databases:
-  flat timing, the scan shift simulation through all 14 chains, current
-  density, the floorplan and scan check, the four-state simulation, and the
-  sky130 netlist check and gate-level bench;
-* the hand-off views of both levels, each read back once, with the
-  TopMetal2 obstruction of the top's abstract cut back so that the
-  processor's straps can meet the block's.
+  grid, placement with port, read-data and instance pin buffers, a clock
+  tree balanced across the levels (specification, Clock tree), global and
+  detailed routing with antenna repair, an ECO stage on extracted
+  parasitics with every sign-off corner and a slew margin, fill and GDS;
+* sign-off of both levels in release 1.1, and own checks on its databases:
+  flat timing at three corners, the scan shift simulation through all 14
+  chains, current density, the drop at the slow and fast corners, the feed
+  points against the top's database, the floorplan and scan check, the
+  four-state simulation, and the sky130 netlist check and gate-level bench;
+* the hand-off views of both levels, each read back once.
 
 What is open:
 
-* `handoff_views` in signoff/pending, an item of our own. The timing views
-  leave the 5% derates out of their check arcs, so at the slow corner they
-  show up to 0.411 ns more slack than the netlist at port paths. With
-  nominal delays on both sides every path agrees within 0.145 ns. Flat
-  timing is the check of the instance boundary, and the integration notes
-  ask the processor's timing to read the netlists with their SPEF.
-* The top's port skew at `clk` is 0.479 ns against 0.5 ns, at one register
-  of `u_coef` whose leaf net runs 1.3 mm through four repeaters. Why the
-  tree clustered it so far from its leaf buffer is not traced.
-* The drop along the TopMetal2 straps fed only at their ends, and the
-  current from the top's TopVia2 along an instance's TopMetal1 straps, are
-  judged at neither level.
+* `handoff_views` in signoff/pending, an item of our own. Both timing views
+  now agree with their netlists within the bounds on every port path. Of
+  the paths across the instance pins, 28 setup paths out of `u_inst2` at the
+  fast corner, each with more than 4.6 ns of slack, read up to 0.013 ns more
+  slack with the views than flat timing, 3 ps beyond the bound. Their
+  cause is not traced (run record *Timing views*).
+* One delay cell per instance is left behind `rst_n`, whose removal checks
+  reach every register of the instance (run record *Timing views*).
+* The instances' registers stand up to 0.043 ns from the top's mean after
+  routing, and no step corrects the offset on the routed database.
+* The top's IR analysis puts each instance's current into its pins where
+  the analysis joins them, so its figures for one strap end are upper
+  figures (integration notes, section Power).
+* Two builds of the same inputs on this machine ended in different routed
+  tops in release 1.0 (run record *Release 1.0*, section Release 1.1
+  baseline). The cause is not traced.
 * Both levels exceed the plan's cell estimates. RECIP_BITS 16 is the lowest
   value that keeps integer sample positions exact.
 * Chain 11 (1,942 `pclk` flops) is 30% longer than the average chain, the
   SRAM read data that scan captures is not defined in test mode, and no
   ATPG has been run.
-* Six mutants that survived the release stand, each argued equivalent or
+* Six mutants that survived release 1.0 stand, each argued equivalent or
   out of reach of a short run, and none of these arguments is a tool's
-  proof. Bench checks added after the release kill the other three, which
-  raises the instance's catch to 30 of 30 over all modules (run record
-  *Mutants*, section Release 1.0 survivors).
+  proof (run record *Mutants*, section Release 1.0 survivors).
 
 ## Use
 
