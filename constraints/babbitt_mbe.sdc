@@ -39,8 +39,8 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Shift mode selects the scan inputs and lets the reset pins act directly
-  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode lets the reset pins act directly and leaves scan_en free, so
+  # that the shift and the capture cycle are both timed
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -83,9 +83,10 @@ set_output_delay {*}$pclk_outside -max 8.0 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
 
 # SCAN, NORTH
-# Chains 0 to 10 shift on clk and chain 11 on pclk. Outside the block a scan
-# port takes 20% of its clock's period in every mode. The instance allows 40%
-# outside its own scan pins, which leaves the top 20% for the wire between.
+# Chains 0 to 10 shift on clk and chains 11 and 12 on pclk. Outside the
+# block a scan port takes 20% of its clock's period in every mode. The
+# instance allows 40% outside its own scan pins, which leaves the top 20% for
+# the wire between.
 set clk_scan_in [get_ports {
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
@@ -98,10 +99,23 @@ set_input_delay {*}$clk_outside -max [expr {0.2 * $clk_period}] $clk_scan_in
 set_input_delay {*}$clk_outside -min 0.0 $clk_scan_in
 set_output_delay {*}$clk_outside -max [expr {0.2 * $clk_period}] $clk_scan_out
 set_output_delay {*}$clk_outside -min 0.0 $clk_scan_out
-set_input_delay {*}$pclk_outside -max [expr {0.2 * $pclk_period}] [get_ports {scan_in[11]}]
-set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[11]}]
-set_output_delay {*}$pclk_outside -max [expr {0.2 * $pclk_period}] [get_ports {scan_out[11]}]
-set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[11]}]
+set pclk_scan_in [get_ports {scan_in[11] scan_in[12]}]
+set pclk_scan_out [get_ports {scan_out[11] scan_out[12]}]
+set_input_delay {*}$pclk_outside -max [expr {0.2 * $pclk_period}] $pclk_scan_in
+set_input_delay {*}$pclk_outside -min 0.0 $pclk_scan_in
+set_output_delay {*}$pclk_outside -max [expr {0.2 * $pclk_period}] $pclk_scan_out
+set_output_delay {*}$pclk_outside -min 0.0 $pclk_scan_out
+
+# SCAN ENABLE IN SHIFT MODE
+# scan_en reaches registers of both clocks, so it is constrained against
+# each of them. The crossing bounds below then cover its paths from one
+# clock's delay to the other clock's registers.
+if {$mode eq "shift"} {
+  set_input_delay {*}$clk_outside -max [expr {0.2 * $clk_period}] [get_ports scan_en]
+  set_input_delay {*}$clk_outside -min 0.0 [get_ports scan_en]
+  set_input_delay {*}$pclk_outside -max [expr {0.2 * $pclk_period}] -add_delay [get_ports scan_en]
+  set_input_delay {*}$pclk_outside -min 0.0 -add_delay [get_ports scan_en]
+}
 
 # TEST CONTROLS IN THE FLOW
 # The flow leaves scan_en and test_mode free so that shift paths are timed
@@ -134,13 +148,14 @@ set_min_delay -ignore_clock_latency 0.0 -from [get_ports presetn] -to [get_ports
 # Configuration transfer register, commit request and status acknowledge
 # into clk. The core copies the transfer register only after the request has
 # passed both stages of mbe_sync, so a bound of one clk period has every bit
-# of the word settled at least one clk cycle before it is taken.
-set_max_delay -ignore_clock_latency 7.2727 -from [get_clocks pclk] -to [get_clocks clk]
+# of the word settled at least one clk cycle before it is taken. In shift
+# mode the bound follows clk to the 40 ns shift period.
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Status holding register, status request and commit acknowledge into pclk.
 # The single bits pass mbe_sync, and the pclk side copies the holding
 # register only after the request has passed it, so the same bound of one
 # clk period keeps that word settled before it is taken.
-set_max_delay -ignore_clock_latency 7.2727 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

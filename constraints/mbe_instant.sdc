@@ -35,8 +35,8 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-  # Shift mode selects the scan inputs
-  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode leaves scan_en free, so that the shift and the capture cycle
+  # are both timed
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -95,6 +95,9 @@ set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 # Outside the pins a scan port takes 40% of the period: 20% beyond the top's
 # scan ports and 20% for the top's wire between them and the instance.
 set scan_inputs [get_ports {scan_in*}]
+if {$mode eq "shift"} {
+  set scan_inputs [get_ports {scan_in* scan_en}]
+}
 set scan_outputs [get_ports {scan_out*}]
 set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs

@@ -31,12 +31,23 @@ Modes
      - sign-off
      - 40 ns
      - 40 ns
-     - 1, by case analysis
+     - ``test_mode`` 1 by case analysis, ``scan_en`` free with the scan
+       ports' budget
    * - ``flow``
      - every flow stage and the timing views
      - 7.2727 ns
      - 20 ns
      - free, timed as ``clk`` inputs with 0 ns outside and bounded by 40 ns
+
+Mode ``shift`` leaves ``scan_en`` free, so that sign-off times the shift and
+the capture cycle of a scan pattern together, setup and hold, at the shift
+clock. Before release 1.2 it held ``scan_en`` at 1 and timed the shift alone.
+Its ``scan_en`` takes the scan ports' budget, 20% of the shift period outside
+the top's pin and 40% outside the instance's. At the top the port is
+constrained against both clocks, since it reaches registers of both, and the
+crossing bounds (section Exceptions) cover its paths from one clock's delay to
+the other clock's registers. Those bounds are one ``clk`` period in each mode,
+7.2727 ns in ``func`` and 40 ns in ``shift``.
 
 In mode ``flow`` both settings of the scan flops' input select are timed at
 once, so hold repair covers the shift paths as well as the functional ones.
@@ -130,7 +141,7 @@ output, with T the period, U the setup uncertainty and D the external delay.
      - ``pclk``
      - 8.0 / 0 ns
      - 10.42 ns
-   * - ``scan_in``, ``scan_out`` (chain 11 on ``pclk``)
+   * - ``scan_in``, ``scan_out`` (chains 11 and 12 on ``pclk``), and ``scan_en`` in mode ``shift``
      - ``clk``, ``pclk``
      - 20% of the period / 0 ns
      -
@@ -355,9 +366,9 @@ exceptions.
    * - case analysis 0 on ``scan_en``, ``test_mode``
      - func
      - function mode holds scan shift and the reset bypass off
-   * - case analysis 1 on ``scan_en``, ``test_mode``
+   * - case analysis 1 on ``test_mode``
      - shift
-     - shift mode selects the scan inputs and lets the reset pins act directly
+     - shift mode lets the reset pins act directly and leaves ``scan_en`` free, so that shift and capture are timed together
    * - ``set_max_delay`` 40 ns from ``scan_en``, ``test_mode``
      - flow
      - both change only while the clocks run at the 40 ns shift rate. The hold check stays, against their 0 ns input delay
@@ -370,7 +381,7 @@ exceptions.
    * - ``set_max_delay -ignore_clock_latency`` 20 ns and ``set_min_delay -ignore_clock_latency`` 0 ns from ``presetn`` to ``apb_pready``
      - all (the path exists in shift and flow only)
      - outside function mode ``apb_pready`` follows ``presetn`` through the bypass of the APB reset synchronizer, with no register between. The pin-to-pin path keeps a setup bound of one ``pclk`` period less the 8 ns output delay and a hold bound at the output's 0 ns minimum delay, so no false path covers it
-   * - ``set_max_delay -ignore_clock_latency`` 7.2727 ns and ``set_false_path -hold`` from ``pclk`` to ``clk``
+   * - ``set_max_delay -ignore_clock_latency`` of one ``clk`` period (7.2727 ns, 40 ns in shift) and ``set_false_path -hold`` from ``pclk`` to ``clk``
      - all
      - configuration transfer register, commit request and status acknowledge. The core copies the word only after the request has passed both stages of ``mbe_sync``, so one ``clk`` period keeps every bit settled a cycle before it is taken
    * - the same from ``clk`` to ``pclk``
@@ -382,7 +393,8 @@ because the receiving side takes a word at least one of its own cycles after
 the request has left the second synchronizer stage.
 
 The instance has only its case analysis and the same 40 ns bound on
-``scan_en`` and ``test_mode`` in mode ``flow``. Its ``rst_n`` is a timed
+``scan_en`` and ``test_mode`` in mode ``flow``. In mode ``shift`` its
+``scan_en`` is timed as a scan input. Its ``rst_n`` is a timed
 ``clk`` input and needs no exception.
 
 Scan chains

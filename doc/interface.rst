@@ -41,18 +41,24 @@ Top-level ports
      - async
      - north
      - APB reset, active low
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk`` and ``pclk`` in test
+     - north
+     - 0 in function, 1 to shift and 0 to capture in test
+   * - ``test_mode``
      - in
      - 1
      - static
      - north
-     - 0 in function, 1 in scan shift
+     - 0 in function, 1 in test
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12
+     - 13
      - ``clk`` or ``pclk``
      - north
-     - scan chains (chain 11 in ``pclk``)
+     - scan chains (chains 11 and 12 in ``pclk``)
    * - ``fill_valid``
      - in
      - 1
@@ -379,3 +385,46 @@ The instance follows these rules at its ports, cycles counted there:
 * ``smp_miss`` is high only with ``smp_valid``. ``smp_pix`` is zero on a
   miss, holds while ``smp_valid`` is low and has no reset.
 
+
+Scan and test
+-------------
+
+With ``test_mode`` high the block is in test. ``scan_en`` high shifts every
+chain by one bit at each edge of its clock, and ``scan_en`` low for one
+cycle captures. Both clock ports then carry the 40 ns shift clock. The
+chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - flops each
+   * - top
+     - 0 to 7, chain 2k + j through chain j of ``u_instk``
+     - ``clk``
+     - 1,510 (j = 0) and 1,511 (j = 1)
+   * - top
+     - 8, 9, 10
+     - ``clk``
+     - 1,320, 1,321 and 1,321
+   * - top
+     - 11, 12
+     - ``pclk``
+     - 971
+   * - instance
+     - 0, 1
+     - ``clk``
+     - 1,510 and 1,511
+
+One load of the block takes 1,511 shift cycles, set by the instances' chain
+1, and one load of an instance the same. The lengths are those that the
+scan stage printed for the working tree of release 1.2 (run record *Scan
+shift simulation*).
+
+In test mode each bank returns its write data XORed with its read address
+in place of the macro's read data (*Babbitt-MBE specification*, section
+Cache, Test-mode read), and ``scan_en`` high holds the banks disabled. The
+capture flops of the read data therefore take values that the loaded
+pattern sets.

@@ -188,6 +188,34 @@ is::
 Its four pixels lie in four different banks, so the footprint is read in one
 cycle.
 
+Test-mode read
+~~~~~~~~~~~~~~
+
+While ``test_mode`` is high, each bank wrapper ``mbe_sram_2p`` returns its
+write data XORed with its read address in place of the macro's read data::
+
+    read_data = write_data ^ {4{read_address}}
+
+Both operands come straight from scan flops. The write data is bank b's
+fill write register ``write_pix[b]`` with bits 31:30 zero, and the read
+address is bank b's stage 14 register ``read_address[b]``. At a rising edge
+of ``pipe_clk`` with ``test_mode`` high, the read-data capture flops of bank b
+therefore take::
+
+    capture_pix[b] = write_pix[b] ^ {read_address[b][5:0], {3{read_address[b]}}}
+
+The wrapper also holds both of the macro's ports disabled while ``scan_en``
+is high, so that a shift neither writes nor reads a bank. With
+``test_mode`` low the read data is the macro's and the function is
+unchanged.
+
+The rule costs the functional read path one 2:1 multiplexer between the
+macro's ``B_DOUT`` and the capture flop, and the enables one AND gate each.
+The XOR leg hangs off the functional path. What stays unobserved is the
+macro itself: its array, its read path and its input pins as the macro sees
+them. Scan observes only the flops that drive those pins, and the design has
+no memory test access (the macros' BIST ports are tied off).
+
 Bilinear filter
 ~~~~~~~~~~~~~~~
 
@@ -484,8 +512,11 @@ Clocks and modes
      - APB slave, shadow, transfer and status registers
 
 The clocks are asynchronous. In mode ``func`` scan_en = 0 and test_mode = 0.
-In mode ``shift`` scan_en = 1, test_mode = 1 and both clock ports carry the
-25 MHz shift clock (40 ns). Every register group with a common enable is
+In mode ``shift`` test_mode = 1, scan_en is free and both clock ports carry
+the 25 MHz shift clock (40 ns), so that sign-off times the shift and the
+capture cycle of a scan pattern, setup and hold. A capture pulses one clock at
+a time, or the pattern masks the receivers of the crossings, since the paths
+between ``clk`` and ``pclk`` keep no hold check. Every register group with a common enable is
 gated by an ``mbe_cg`` (IHP sg13g2_slgcp_1, sky130 sky130_fd_sc_hd__sdlclkp_1)
 whose test enable is ``scan_en``. In the instance, for example, the fill
 write registers at the macros are clocked only while the stage 3 copy of
@@ -570,18 +601,24 @@ record *Clock tree balance*.
 Scan
 ----
 
-Every flop is a scan flop. The top has 12 chains. Chains 0 to 7 pass through
+Every flop is a scan flop. The top has 13 chains. Chains 0 to 7 pass through
 the instances (chain 2k + j through chain j of ``u_instk``), chains 8 to 10
-cover the top's own ``clk`` flops and chain 11 its ``pclk`` flops. The scan
-ports are declared in the RTL with the outputs tied low, and the flow's scan
-stage stitches the chains after global placement. Each clock's flops are
+cover the top's own ``clk`` flops and chains 11 and 12 its ``pclk`` flops. The
+scan ports are declared in the RTL with the outputs tied low, and the flow's
+scan stage stitches the chains after global placement. Each clock's flops are
 ordered in a serpentine by location and cut into chains of equal length.
 No chain mixes the clocks, so no lockup latch is needed, and no chain ends on
 a synchronizer's first stage.
 
+Release 1.1 had 12 chains, with all 1,942 ``pclk`` flops on chain 11. That
+chain set the shift time of a pattern 30% above the average chain. Release
+1.2 splits the ``pclk`` flops over chains 11 and 12, so that the longest chain
+of the block is an instance chain and no chain exceeds 1,541 flops (the
+instances' longest chain of 1,511 plus 2%).
+
 The lengths follow the flop count of each clock, so they differ between the
-clocks. In the run record *Scan shift simulation*, on the placed databases,
-they were:
+clocks. In the run record *Scan shift simulation*, on the placed databases of
+release 1.1, they were:
 
 .. list-table::
    :header-rows: 1
@@ -595,11 +632,12 @@ they were:
    * - top 8, 9, 10
      - ``clk``
      - 1,320, 1,321 and 1,321
-   * - top 11
+   * - top 11 and 12 (release 1.2)
      - ``pclk``
-     - 1,942
+     - 971 each, from 1,942 on chain 11 in release 1.1
 
-Chain 11 is the longest and sets the number of shift cycles.
+An instance chain of 1,511 flops is the longest and sets the number of shift
+cycles of one load.
 
 Floorplan
 ---------
@@ -742,6 +780,27 @@ The top is four instances, three channels and two margins wide, and half
 as high, rounded to whole rows. Its strip above the instances is then
 548.10 um high. The routed runs recorded before the freeze used the earlier
 instance core of 1025.28 x 1534.68 um, which the cells filled to 54%.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the RTL for test, with the outlines, RECIP_BITS, the
+clocks, the modes and every port other than the scan ports kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - test-mode read data in ``mbe_sram_2p`` of both kits, and the banks'
+       enables held off while ``scan_en`` is high (section Cache)
+     - the integration notes of release 1.1 asked pattern generation to mask
+       the 480 flops that capture SRAM read data, since they took the
+       macros' unknown output in a capture
+   * - ``TOP_CHAINS`` 13, with one more ``scan_in`` and ``scan_out`` pair
+       (section Scan)
+     - chain 11 of release 1.1 (1,942 ``pclk`` flops) set the shift time
+       30% above the average chain
 
 Verification
 ------------

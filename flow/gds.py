@@ -64,5 +64,9 @@ if errors:
     print("%d errors, no GDS written" % len(errors))
     sys.exit(1)
 
-merged.write(args.out)
+# The writer stamps the time into each structure unless told not to, and
+# two GDS files of one database must compare equal.
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(args.out, save_options)
 print("wrote %s: %d cells, %d via cells" % (args.out, merged.cells(), len(via_cells)))

@@ -40,4 +40,6 @@ proc write_corner_spef {corner path} {
   global rc_factor
   adjust_rc -cc_factor $rc_factor($corner) -gndc_factor $rc_factor($corner)
   write_spef $path
+  # The writer stamps the date, which would make two equal extractions differ
+  exec sed -i {s/^\*DATE .*/*DATE ""/} $path
 }

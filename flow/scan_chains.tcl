@@ -433,7 +433,7 @@ proc stitch_scan_chains {own_chains} {
 set block [ord::get_db_block]
 set plans {
   mbe_instant {clk {0 1}}
-  babbitt_mbe {clk {8 9 10} pclk {11}}
+  babbitt_mbe {clk {8 9 10} pclk {11 12}}
 }
 if {![dict exists $plans [$block getName]]} {
   error "scan chains: no chain plan for [$block getName]"

@@ -6,6 +6,8 @@ module mbe_cache
   input  logic                            pipe_clk,
   input  logic                            fill_clk,
   input  logic                            rst_n,
+  input  logic                            test_mode,
+  input  logic                            scan_en,
 
   input  logic                            fill_en,       // stage 3
   input  logic [WORD_ADDR_BITS-1:0]       fill_addr,
@@ -111,6 +113,8 @@ module mbe_cache
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     mbe_sram_2p u_sram (
       .clk           (clk),
+      .test_mode     (test_mode),
+      .scan_en       (scan_en),
       .write_enable  (write_enable),
       .write_address (write_address),
       .write_data    ({2'b00, write_pix[b]}),

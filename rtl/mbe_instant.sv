@@ -28,8 +28,8 @@ module mbe_instant
 
   // SCAN
   // The chains are stitched by the scan stage of the flow. The reset comes
-  // synchronized from the top, which bypasses its synchronizer in test mode,
-  // so test_mode has no load here.
+  // synchronized from the top, which bypasses its synchronizer in test mode.
+  // Here test_mode selects the banks' test-mode read data.
   assign scan_out = '0;
 
   // CLOCK GATES
@@ -140,6 +140,8 @@ module mbe_instant
     .pipe_clk      (pipe_clk),
     .fill_clk      (fill_clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .fill_en       (fw_en_q),
     .fill_addr     (fw_addr_q),
     .fill_pix      (fw_pix_q),

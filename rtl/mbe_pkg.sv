@@ -24,7 +24,7 @@ package mbe_pkg;
   parameter int FILL_BITS = BANKS * PIX_BITS;    // one 2x2 quad
 
   // SCAN
-  parameter int TOP_CHAINS = 12;
+  parameter int TOP_CHAINS = 13;
   parameter int INSTANCE_CHAINS = 2;
 
   // PIPELINE

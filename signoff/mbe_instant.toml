@@ -68,8 +68,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and are stitched after global placement, and the RTL ties scan_out low"
-
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the instance takes its reset already synchronized by the top, so test mode has nothing to bypass there; the port stays for the interface"
