@@ -38,7 +38,9 @@ IHP_KIT := \
   $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
   $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib \
-  $(PLATFORM_DIR)/setRC.tcl
+  $(PLATFORM_DIR)/setRC.tcl \
+  $(PLATFORM_DIR)/rcx_patterns.rules \
+  /opt/signoff/sdc.tcl
 
 SKY130_SYNTH_KIT := \
   $(SKY130_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -242,7 +244,8 @@ build/$(1)/8_final.spef: build/$(1)/8_final.odb flow/extract.tcl flow/instance_p
 	sed -i 's/^\*DATE .*/*DATE ""/' $$@
 	test -s $$@
 
-build/$(1)/8_final.gds: build/$(1)/8_final.def flow/gds.py $$(GDS_INPUTS_$(1))
+build/$(1)/8_final.gds: build/$(1)/8_final.def flow/gds.py $$(GDS_INPUTS_$(1)) \
+  $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map
 	$$(KLAYOUT_PYTHON) flow/gds.py --design $(1) --def $$< --out $$@ \
 	  $$(addprefix --lef ,$$(LEF_INPUTS_$(1))) $$(addprefix --gds ,$$(GDS_INPUTS_$(1))) \
 	  >build/$(1)/logs/8_gds.log 2>&1 || { tail -n 20 build/$(1)/logs/8_gds.log; exit 1; }

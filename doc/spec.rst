@@ -204,6 +204,11 @@ therefore take::
 
     capture_pix[b] = write_pix[b] ^ {read_address[b][5:0], {3{read_address[b]}}}
 
+The read address is a stage 14 register and the capture flops are stage 16,
+so at the edge that takes a sample into stage 16 the address register already
+holds the next cycle's address. In a run of back-to-back samples the capture
+flops of one sample therefore carry the read address of the sample after it.
+
 The wrapper also holds both of the macro's ports disabled while ``scan_en``
 is high, so that a shift neither writes nor reads a bank. With
 ``test_mode`` low the read data is the macro's and the function is

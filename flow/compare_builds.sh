@@ -12,13 +12,15 @@ mkdir -p "$out"
 out=$(realpath "$out")
 
 stages=(2_floorplan 3_pdn 4_place 5_cts 6_grt 7_route 8_final)
-files=(1_synth.v 4_place.def 7_route.spef 8_final.def 8_final.v 8_final.spef 8_final.gds)
+files=(1_synth.v 4_place.def 6_grt.guide 7_route.spef 8_final.def 8_final.v 8_final.spef 8_final.gds)
 view_files=(mbe_instant.lef mbe_instant_slow.lib mbe_instant_fast.lib mbe_instant_typ.lib
   mbe_instant_slow_clock.tcl mbe_instant_fast_clock.tcl mbe_instant_typ_clock.tcl)
 
 # DATABASES AS TEXT
-# An .odb can differ in bytes that no DEF or netlist shows, so each stage's
-# database is written out as DEF and Verilog and those are compared.
+# Each stage's database is also written out as DEF and Verilog, which show
+# where two databases differ in content. DEF and Verilog are written in name
+# order, so only the databases themselves show a difference in the order of
+# their objects, which the router follows.
 write_text() {
   local build=$1
   local side=$2
@@ -79,6 +81,7 @@ compare() {
 for design in mbe_instant babbitt_mbe; do
   compare "$design/1_synth.v" "$first/$design/1_synth.v" "$second/$design/1_synth.v"
   for stage in "${stages[@]}"; do
+    compare "$design/$stage.odb" "$first/$design/$stage.odb" "$second/$design/$stage.odb"
     compare "$design/$stage.odb as DEF" "$out/first/$design/$stage.def" "$out/second/$design/$stage.def"
     compare "$design/$stage.odb as Verilog" "$out/first/$design/$stage.v" "$out/second/$design/$stage.v"
   done
@@ -86,6 +89,7 @@ for design in mbe_instant babbitt_mbe; do
     compare "$design/$file" "$first/$design/$file" "$second/$design/$file"
   done
 done
+compare "babbitt_mbe/1_synth_sky130.v" "$first/babbitt_mbe/1_synth_sky130.v" "$second/babbitt_mbe/1_synth_sky130.v"
 for file in "${view_files[@]}"; do
   compare "mbe_instant/views/$file" "$first/mbe_instant/views/$file" "$second/mbe_instant/views/$file"
 done

@@ -80,11 +80,10 @@ foreach inst [$block getInsts] {
 # own just north of its pin, so that the pin sees one short net and stays
 # within the transition budget that the instance's views state as the
 # pin's max_transition. Repair buffers the wire in front. The clock pins
-# are left to the tree, and pins held by a tie cell need no buffer, nor
-# does test_mode, which the instance does not read. rst_n and scan_en lead
-# into the instance's reset and scan enable trees, whose pins carry up to
-# 42 fF, and get a stronger cell. The buffers go into the first row above
-# the row cut over the instances.
+# are left to the tree, and pins held by a tie cell need no buffer. rst_n
+# and scan_en lead into the instance's reset and scan enable trees, whose
+# pins carry up to 42 fF, and get a stronger cell. The buffers go into the
+# first row above the row cut over the instances.
 set pin_buffers 0
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 foreach inst [$block getInsts] {
@@ -96,7 +95,7 @@ foreach inst [$block getInsts] {
     set mterm [$iterm getMTerm]
     set net [$iterm getNet]
     if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" || $net eq "NULL"
-        || [$mterm getName] in {clk test_mode}} {
+        || [$mterm getName] eq "clk"} {
       continue
     }
     set driver [$net getFirstOutput]

@@ -244,6 +244,11 @@ proc check_scan_chains {own_chains} {
       if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
         lappend problems "$clock chains differ by more than one flop: $counts"
       }
+      # The specification bounds every chain by the instances' longest
+      # chain plus 2%.
+      if {[tcl::mathfunc::max {*}$counts] > 1541} {
+        lappend problems "$clock chains exceed 1,541 flops: $counts"
+      }
     }
   }
 
@@ -392,8 +397,18 @@ proc stitch_scan_chains {own_chains} {
 
   # CLEAN UP TIES
   # Tie cells and buffers whose outputs no longer reach a load are removed,
-  # and so are their nets.
-  set old_nets [lsort -unique $old_nets]
+  # and so are their nets. The nets are taken in name order. A handle names
+  # the object's address, so sorting the handles would remove them in an
+  # order that changes from run to run, and the database reuses the freed
+  # slots in that order.
+  set names {}
+  foreach net $old_nets {
+    lappend names [$net getName]
+  }
+  set old_nets {}
+  foreach name [lsort -unique $names] {
+    lappend old_nets [$block findNet $name]
+  }
   while {[llength $old_nets]} {
     set net [lindex $old_nets 0]
     set old_nets [lrange $old_nets 1 end]

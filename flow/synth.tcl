@@ -98,7 +98,9 @@ opt
 
 # LOGIC
 setundef -zero
-set constraints $build_dir/abc.constr
+# Each kit writes a file of its own, since make runs the IHP and sky130
+# syntheses of the top side by side in one build folder.
+set constraints $build_dir/abc_$kit.constr
 set file [open $constraints w]
 puts $file "set_driving_cell $driver"
 puts $file "set_load $load_ff"
