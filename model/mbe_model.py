@@ -190,6 +190,22 @@ def quad_of(row, column):
     return ((row >> 1) << 4) | (column >> 1), 2 * (row & 1) + (column & 1)
 
 
+def bank_words(u, v):
+    """Word address that each bank reads for the footprint at (u, v)."""
+    ui, vi = u >> 8, v >> 8
+    words = []
+    for bank in range(4):
+        row = vi if (vi & 1) == bank >> 1 else (vi + 1) % TILE
+        column = ui if (ui & 1) == bank & 1 else (ui + 1) % TILE
+        words.append(quad_of(row, column)[0])
+    return words
+
+
+def test_mode_read(write_word, read_address):
+    """Read data of a bank in test mode: the 32-bit write word XORed with the read address in every byte."""
+    return write_word ^ (read_address * 0x0101_0101)
+
+
 # ACCUMULATOR
 
 def accumulate(samples, misses, settings):

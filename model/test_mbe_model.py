@@ -5,8 +5,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from mbe_model import (IDENTITY, ONE, TILE, Engine, Reciprocal, Settings, accumulate, bilinear, coefficients, fold,
-                       homogeneous, interpolate, pack, recip_bits_of, tile_miss, unpack)
+from mbe_model import (IDENTITY, ONE, TILE, Engine, Reciprocal, Settings, accumulate, bank_words, bilinear, coefficients,
+                       fold, homogeneous, interpolate, pack, quad_of, recip_bits_of, test_mode_read, tile_miss, unpack)
 from mbe_pins import Field, count_raster, strobes
 
 
@@ -80,6 +80,25 @@ class Tile(unittest.TestCase):
             for x in range(TILE):
                 value, flags, _ = engine.pixel([tile] * 4, x, y)
                 self.assertEqual((value, flags), (tile[y][x], 0), f"({x}, {y})")
+
+
+    def test_each_footprint_pixel_comes_from_its_own_bank(self):
+        for vi in range(TILE):
+            for ui in range(TILE):
+                words = bank_words(ui << 8, vi << 8)
+                for row in (vi, (vi + 1) % TILE):
+                    for column in (ui, (ui + 1) % TILE):
+                        address, bank = quad_of(row, column)
+                        self.assertEqual(words[bank], address, f"({ui}, {vi}) bank {bank}")
+
+    def test_test_mode_read_of_the_capture_flops(self):
+        # capture_pix = write_pix ^ {read_address[5:0], {3{read_address}}}, written out bit by bit
+        chooser = random.Random(11)
+        for _ in range(500):
+            pixel, address = chooser.getrandbits(30), chooser.randrange(256)
+            pattern = sum(((address >> (bit % 8)) & 1) << bit for bit in range(30))
+            self.assertEqual(test_mode_read(pixel, address) & 0x3FFF_FFFF, pixel ^ pattern)
+            self.assertEqual(test_mode_read(pixel, address) >> 30, address >> 6)
 
 
 class Coefficients(unittest.TestCase):

@@ -2,8 +2,9 @@ sky130 reference at gate level
 ==============================
 
 We check the sky130 netlist of the top level that ``make sky130`` writes and
-simulate it under the top-level testbench. Every run below was made on
-commit 17ccab7 ("Specification and floorplan notes follow the upright bank
+simulate it under the top-level testbench. Every run of the sections
+Netlist check, Gate-level simulation and SRAM model was made on commit
+17ccab7 ("Specification and floorplan notes follow the upright bank
 row and the instance grid at 37.8 um"), whose RTL is the frozen RTL,
 exported with ``git archive`` into a folder of its own, where ``make
 sky130`` synthesized the netlist again in 224 s with Yosys 0.69.
@@ -157,6 +158,135 @@ model, which prints a warning for each. The workload run printed 30 and the
 bypass run 95. The RTL answers these samples from its registered bypass, and
 both runs pass, so no run depends on the model's choice of edges.
 
+Test-mode read data
+-------------------
+
+Release 1.2 changes both bank wrappers. With ``test_mode`` high the read
+data is the write data XORed with the read address, and while ``scan_en`` is
+high both ports of the macro are disabled (*Babbitt-MBE specification*,
+section Cache, Test-mode read). In the sky130 wrapper the multiplexer stands
+between ``dout1`` and the capture flops, and ``csb0``, ``web0`` and ``csb1``
+take the gated enables.
+
+We made these runs on commit d786fbb ("Test-mode read data from the bank
+wrappers of both kits ..."), in a clone with a build folder of its own:
+
+.. code-block:: sh
+
+   make sky130
+   make sky130-check
+   make sky130-gates
+
+For the figures before the change, ``make sky130`` and
+``tests/sky130/check_netlist.py`` ran on commit dfde5bd, exported with
+``git archive``. Both used Yosys 0.69. The netlist of d786fbb is byte for
+byte that of an earlier run on dfde5bd with the change not yet committed
+(sha256 ``73b4337a4263``). The machine was shared with other runs, so the
+times are only a guide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - dfde5bd
+     - with the test-mode change
+   * - kit cells, as check_netlist counts them
+     - 118,642 of 106 types
+     - 119,450 of 111 types
+   * - standard cells
+     - 118,626
+     - 119,434
+   * - standard-cell area
+     - 871,027 um2
+     - 877,592 um2
+   * - with the 16 SRAM macros
+     - 3.92 mm2
+     - 3.93 mm2
+   * - standard cells of each instance
+     - 22,838 to 23,163
+     - 23,111 to 23,371
+   * - standard cells of the top's own logic
+     - 26,759
+     - 26,500
+   * - clock gates
+     - 73 ``sdlclkp_1``
+     - 73 ``sdlclkp_1``
+   * - synthesis time
+     - 135 s
+     - 164 s
+
+These are estimates, for the reason given above. The netlist before the
+change has the cell count and area of the run on commit 17ccab7. The
+instances grew by 167 to 352 cells each, 1,067 cells and 7,273 um2 in all,
+or about 67 cells for each of the 16 banks, where the RTL adds a 30-bit
+multiplexer, a 30-bit XOR and two enable gates. The top's own logic, whose
+RTL only gained a tied scan output, came out 259 cells and 707 um2 smaller,
+so a change of a few hundred cells is within the spread of the mapping. The
+check passed::
+
+   netlist build/babbitt_mbe/1_synth_sky130.v: 119450 kit cells of 111 types in 5 modules
+   16 sky130_sram_1kbyte_1rw1r_32x256_8 macros, 73 clock gates (73 sky130_fd_sc_hd__sdlclkp_1)
+   RTL wrappers: 89 SRAM and clock-gate instances, all compared by path
+   clock pins by clock port: clk 16117, pclk 1976
+   check_netlist: PASS
+
+Every memory and clock gate is still a kit cell at its wrapper's path, and
+the test-mode logic added no clock pin. The flop primitives agreed with the
+kit's over 200,000 steps, and every run of the design file passed on the
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - seconds
+     - latency
+   * - ``test=workload``
+     - PASS, 1,000 pixels per kilocycle
+     - 1.9
+     - 26
+   * - ``test=bypass``
+     - PASS
+     - 0.7
+     - 26
+   * - ``test=misses``
+     - PASS
+     - 12.0
+     - 26
+   * - ``test=boundary``
+     - PASS
+     - 1.0
+     - 26
+   * - ``test=apb``
+     - PASS
+     - 7.8
+     - 26
+   * - ``test=resets``, seeds 1 to 6
+     - PASS
+     - 1.9 to 3.0
+     - 26
+   * - ``test=range``
+     - PASS
+     - 5.1
+     - 26
+
+The build took 315 s and the whole of run.sh 383 s, with 4 Verilator jobs.
+
+These runs keep ``test_mode`` low except at the end of ``test=apb``, so
+they check that the change leaves the function alone. The test-mode read
+itself was checked by the test-mode testbench (run record *Test-mode
+bench*) on the same netlist. We built it as run.sh builds the top's bench,
+with ``babbitt_mbe_test_mode_tb`` as the top and the same kit models, from a
+command line and not from a script of the repository::
+
+   run test_mode: 8192 pixels out, 8184 checked, 480 of 480 capture registers seen at 0 and at 1
+   BENCH PASS
+
+It built in 286 s and ran in 1.7 s. So in the sky130 netlist as well, every
+capture flop of every bank takes the write data XORed with the read address
+in test mode, and is seen at 0 and at 1.
+
 Not run
 -------
 
@@ -165,5 +295,6 @@ Not run
 * Unknown values. Verilator is two-state and starts every flop at zero, as
   in the RTL runs.
 * Scan shift, which the testbench does not drive. The sky130 netlist has
-  no scan chains.
+  no scan chains, so the enables held off while ``scan_en`` is high are not
+  simulated either.
 * The IHP netlists at gate level.

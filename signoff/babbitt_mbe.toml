@@ -108,3 +108,10 @@ reason = "four-phase request and acknowledge of the configuration and status cro
 scheme = "qualified"
 from = ["u_cfg_cdc.transfer", "u_stat_cdc.holding"]
 reason = "transfer and holding registers stay unchanged while a transfer is pending, and the receiver copies them on its synchronized request"
+
+# TEST-MODE BENCH
+# The bank capture registers in test mode, seen through the pixel output
+[[extra_bench]]
+top = "babbitt_mbe_test_mode_tb"
+files = ["tb/babbitt_mbe_test_mode_tb.sv"]
+plusargs = ["+test=test_mode"]

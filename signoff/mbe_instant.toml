@@ -68,3 +68,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and are stitched after global placement, and the RTL ties scan_out low"
+
+# TEST-MODE BENCH
+# The bank capture registers in test mode, seen through the top's pixel
+# output with the instance at dut.u_inst0, as in the design's bench
+[[extra_bench]]
+top = "babbitt_mbe_test_mode_tb"
+files = [
+  "rtl/mbe_sync.sv",
+  "rtl/mbe_rst_sync.sv",
+  "rtl/mbe_apb.sv",
+  "rtl/mbe_cfg_cdc.sv",
+  "rtl/mbe_stat_cdc.sv",
+  "rtl/mbe_coef.sv",
+  "rtl/mbe_fill.sv",
+  "rtl/mbe_acc.sv",
+  "rtl/babbitt_mbe.sv",
+  "tb/babbitt_mbe_test_mode_tb.sv"
+]
+plusargs = ["+test=test_mode"]

@@ -25,3 +25,5 @@ Samples of each kind under the first set listed for every field, which is the re
 | apb | 0 | 10240 | 3040 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | resets | 0 | 12288 | 3648 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | range | 0 | 13732 | 285 | 220 | 19 | 29 | 85 | 26 | 41 | 0 |
+
+The test-mode bench reads the test_mode files: 8 passes of a 32x32 raster in test mode, 3 fill beats before each, and the expected pixels from the test-mode read rule.
