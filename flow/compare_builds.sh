@@ -72,7 +72,7 @@ compare() {
     printf '%-36s same     %s\n' "$label" "$sum_a"
   else
     local where
-    where=$(cmp "$a" "$b" 2>&1 | head -n 1 | sed 's/.*differ: //')
+    where=$(cmp "$a" "$b" 2>&1 | head -n 1 | sed 's/.*differ: //' || true)
     printf '%-36s DIFFERS  %s %s, first at %s\n' "$label" "$sum_a" "$sum_b" "$where"
     differences=$((differences + 1))
   fi

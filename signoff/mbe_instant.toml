@@ -64,7 +64,7 @@ name = "test_mode"
 driver = "sg13g2_buf_4"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and are stitched after global placement, and the RTL ties scan_out low"
