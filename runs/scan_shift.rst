@@ -215,3 +215,326 @@ average and 431 more than the instance chains. Chains 8 to 10 are 12% under
 the average. Since no chain may mix the clocks, a thirteenth chain that
 splits the ``pclk`` flops (971 each) would make the instance chains the
 longest and cut the shift cycles by 22%.
+
+Test-mode read and thirteen chains
+----------------------------------
+
+While ``test_mode`` is high, each bank wrapper now returns its write data
+XORed with its read address in place of the macro's read data. While
+``scan_en`` is high, it holds the macro's enables off (specification, section
+Cache, Test-mode read). The 120 read-data capture flops of an instance
+(``u_cache.capture_pix``, 30 bits in each of four banks) therefore take
+known values at the capture edge. We now check those values, not only that
+they are known. The top has a thirteenth chain, and its ``pclk`` flops are
+split over chains 11 and 12.
+
+SRAM model
+~~~~~~~~~~
+
+The stub that drove 0 is gone. The banks are simulated with the four-state
+SRAM model of the four-state simulation (``tests/fourstate``). In that model a
+word that has not been written since power-up reads unknown, and so does a
+read that meets a write to its word at the same edge. An unknown enable or
+address spoils everything that the access might touch.
+
+Before either level is simulated, ``tests/scan/run.sh`` checks the model's
+ports against the macro's Liberty and runs ``tests/scan/sram_bench.v``. That
+bench reads an unwritten word, a written word, a word in the cycle of its
+write, the same word one cycle later, and an unwritten word beside a write.
+The run stops unless the model returns unknown and data exactly where the
+macro does. We ran the kit's functional model through the same bench. It
+returns the old word for a read in the cycle of a write, so it does not meet
+the rule and is not used. ``SRAM_MODEL`` names another model file.
+
+Prediction
+~~~~~~~~~~
+
+For each ``mbe_instant`` in a level, ``tests/scan/scan_chains.py`` finds the
+capture flops and their operands by register name in the netlist. It then
+predicts each flop's value from the bits loaded by the last shift before the
+capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - capture edge reaches the flop
+     - predicted ``capture_pix[b][i]``
+   * - yes
+     - ``write_pix[b][i] ^ read_address[b][i mod 8]``
+   * - no
+     - its own loaded value
+
+Banks b and b ^ 1 read the same quad row (address bits 7:4), and banks b and
+b ^ 2 read the same quad column (bits 3:0). Synthesis therefore keeps one
+register for each shared half of a read address and names it after either
+bank. Where ``read_address[b][j]`` has no flop of its own, the script takes
+the register of the bank that shares it. In each instance, 60 of the 120
+address operands were found that way.
+
+Take a chain of L flops with the capture edge in cycle C, and a flop at
+position k from ``scan_in``. Before the capture edge that flop holds the
+stimulus bit of cycle C - 1 - k, and the value that it captures leaves
+``scan_out`` in cycle C + L - k. At the top, positions count through the
+instance chains that a top chain passes.
+
+Whether the capture edge reaches a flop is decided from the loaded state,
+not by watching the flop's clock pin in the simulation. The script follows
+the flop's clock back to its port through buffers and clock gates. At each
+sg13g2_slgcp_1 on the way, it evaluates GATE and SCE on the loaded flops
+with the cells' Liberty functions and ``scan_en`` low, and the edge passes if
+either is high. This predicts from the pattern alone, as a pattern generator
+would, and the simulated gate and its latch are then held to the prediction.
+Watching the pin would accept whatever pulse the simulation made. The
+decision takes the netlist's own enable logic as given, so that logic is
+left to equivalence checking. In every run below, each capture flop was
+clocked, because the pipeline gate's enable is the OR of about twenty
+stage-valid flops.
+
+The prediction stops the run on a missing capture flop or operand, on an
+enable that cannot be evaluated (a cell without a function, a latch, or a
+port other than the held controls) and on a broken chain. The check fails
+on any captured bit that is unknown or differs from its prediction. It gives
+one line for each bank of each instance.
+
+Netlists
+~~~~~~~~
+
+All four databases are from one development build of the change before it
+was committed as "Test-mode read data from the bank wrappers of both kits
+and banks held off while shifting; thirteen chains ...". Its RTL,
+constraints and flow scripts are those of that commit, except for the time
+stamp of written SPEF files, which enters no database. We ran on copies of
+the databases. A separate placement of the same tree gave an instance
+``4_place.odb`` with the same sha256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - database
+     - sha256
+   * - instance, placed
+     - ``build/mbe_instant/4_place.odb``
+     - ``6e3b23aa4a02``
+   * - top, placed
+     - ``build/babbitt_mbe/4_place.odb``
+     - ``11ee3dc3d56e``
+   * - instance, routed
+     - ``build/mbe_instant/8_final.odb``
+     - ``234bc37c15aa``
+   * - top, routed
+     - ``build/babbitt_mbe/8_final.odb``
+     - ``58e4e3bf083c``
+
+Results
+~~~~~~~
+
+.. code-block:: sh
+
+   tests/scan/run.sh inputs/mbe_instant_4_place.odb inputs/babbitt_mbe_4_place.odb
+   tests/scan/run.sh inputs/mbe_instant_8_final.odb inputs/babbitt_mbe_8_final.odb
+
+Here ``inputs/`` holds the copies. ``LEVELS`` runs a subset of the levels,
+and such a run ends with ``PASS scan shift simulation of mbe_instant only``
+rather than the full pass line.
+
+On the placed databases, both levels ran side by side with one thread each:
+
+::
+
+   predict mbe_instant: 120 read-data capture flops in 1 mbe_instant, 120 clocked at the capture edge, 60 address operands taken from the shared register of the neighbouring bank
+   PASS capture mbe_instant: 120 read-data flops
+   PASS scan shift mbe_instant: 2 chains, 4662 cycles, capture at cycle 3086
+   predict babbitt_mbe: 480 read-data capture flops in 4 mbe_instant, 480 clocked at the capture edge, 240 address operands taken from the shared register of the neighbouring bank
+   simulation of babbitt_mbe: 1027 s
+   PASS capture babbitt_mbe: 480 read-data flops
+   PASS scan shift babbitt_mbe: 13 chains, 4662 cycles, capture at cycle 3086
+   scan shift run: 1061 s
+   PASS scan shift simulation
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - traced flops
+     - shift
+     - capture
+   * - instance
+     - 0, 1
+     - ``clk``
+     - 1,510 and 1,511
+     - PASS
+     - PASS, 120 flops, 4 banks
+   * - top
+     - 0, 2, 4, 6 (chain 0 of ``u_inst0`` to ``u_inst3``)
+     - ``clk``
+     - 1,510
+     - PASS
+     - PASS, 480 flops, 16 banks
+   * - top
+     - 1, 3, 5, 7 (chain 1 of ``u_inst0`` to ``u_inst3``)
+     - ``clk``
+     - 1,511
+     - PASS
+     -
+   * - top
+     - 8
+     - ``clk``
+     - 1,320
+     - PASS
+     -
+   * - top
+     - 9, 10
+     - ``clk``
+     - 1,321
+     - PASS
+     -
+   * - top
+     - 11, 12
+     - ``pclk``
+     - 971
+     - PASS
+     -
+
+The traced lengths are those that ``flow/scan_chains.tcl`` printed when it
+stitched the chains. Of the 120 capture flops of an instance, 119 lie on
+its chain 1 and one on its chain 0.
+Chain 1 of the instance, at 1,511 flops, is now the longest at both levels,
+so the top shifts 4,662 cycles instead of 5,955. Its simulation took
+1,027 s, against 1,533 s with 12 chains, while other jobs loaded the machine.
+The instance took 154 s.
+
+The routed databases passed in the same way, with the same chain lengths
+and every capture flop clocked through the clock tree's buffers. The
+simulations took 156 s and 1,099 s, and the whole run 1,124 s:
+
+::
+
+   PASS capture mbe_instant: 120 read-data flops
+   PASS scan shift mbe_instant: 2 chains, 4662 cycles, capture at cycle 3086
+   PASS capture babbitt_mbe: 480 read-data flops
+   PASS scan shift babbitt_mbe: 13 chains, 4662 cycles, capture at cycle 3086
+   scan shift run: 1124 s
+   PASS scan shift simulation
+
+Seen failing
+~~~~~~~~~~~~
+
+We built three broken instances, each placed by the flow from a scratch copy
+of the same tree with one line changed. We also made two broken netlists by
+editing the netlist text of the placed instance above. Each was run at the
+instance level only, with ``LEVELS=mbe_instant``. None of them is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - change
+     - result
+   * - constant
+     - the wrapper returns 0 in test mode
+     - capture fails in all four banks, shifts pass
+   * - swap
+     - banks 1 and 2 take each other's ``write_pix`` in ``mbe_cache``
+     - capture fails in banks 1 and 2 only
+   * - leak
+     - the wrapper XORs the test data onto the macro's read data instead of
+       replacing it
+     - 120 unknown bits, in capture and in the shift check of chain 1
+   * - leak, zero stub
+     - the leak instance with the old stub that drives 0
+     - passes, wrongly, see below
+   * - renamed operand
+     - flop ``u_cache.write_pix[2][7]`` renamed in the netlist
+     - prediction stops the run
+   * - pipeline gate held
+     - GATE of ``u_pipe_cg`` tied low in the netlist
+     - passes with every capture flop predicted unclocked, and fails with a
+       clock gate model that passes every pulse
+
+The constant wrapper:
+
+::
+
+   FAIL capture mbe_instant bank 0: 30 flops, 30 clocked, 18 differ from the prediction, first u_cache.capture_pix[0][0]$_SDFF_PP0_ (chain 1, cycle 3265, expected 1)
+   FAIL capture mbe_instant bank 1: 30 flops, 30 clocked, 19 differ from the prediction, first u_cache.capture_pix[1][0]$_SDFF_PP0_ (chain 1, cycle 3142, expected 1)
+   FAIL capture mbe_instant bank 2: 30 flops, 30 clocked, 11 differ from the prediction, first u_cache.capture_pix[2][0]$_SDFF_PP0_ (chain 1, cycle 3425, expected 1)
+   FAIL capture mbe_instant bank 3: 30 flops, 30 clocked, 15 differ from the prediction, first u_cache.capture_pix[3][2]$_SDFF_PP0_ (chain 1, cycle 3200, expected 1)
+   FAIL capture mbe_instant: 120 read-data flops
+   FAIL scan shift simulation
+
+The swapped banks:
+
+::
+
+   PASS capture mbe_instant bank 0: 30 flops, 30 clocked
+   FAIL capture mbe_instant bank 1: 30 flops, 30 clocked, 20 differ from the prediction, first u_cache.capture_pix[1][0]$_DFF_P_ (chain 1, cycle 3134, expected 0)
+   FAIL capture mbe_instant bank 2: 30 flops, 30 clocked, 20 differ from the prediction, first u_cache.capture_pix[2][0]$_DFF_P_ (chain 1, cycle 3365, expected 1)
+   PASS capture mbe_instant bank 3: 30 flops, 30 clocked
+   FAIL scan shift simulation
+
+The leak:
+
+::
+
+   FAIL shift mbe_instant chain  1: clock clk, traced 1511 flops, 120 unknown bits after capture from cycle 3120, scan_out follows scan_in after 1511 cycles
+   FAIL capture mbe_instant bank 0: 30 flops, 30 clocked, 30 unknown, first u_cache.capture_pix[0][0]$_DFF_P_
+   FAIL capture mbe_instant: 120 read-data flops
+   FAIL scan shift simulation
+
+The leak is the case in which the unknown model matters. A wrapper that
+XORs the test data onto the macro's output, to save the multiplexer, gives
+the prediction exactly when the macro reads 0, and an unknown on silicon.
+With ``SRAM_MODEL`` set to the old zero stub, ``run.sh`` stops at the model
+bench:
+
+::
+
+   FAIL sram model: a word not written since power-up returns 00000000, expected xxxxxxxx
+   FAIL sram model: a read in the cycle of a write to its word returns 00000000, expected xxxxxxxx
+   FAIL SRAM model does not return unknown where the macro does
+
+With the stub put in by hand and the script's steps run one by one, the
+leak instance passes every check (``PASS capture mbe_instant: 120 read-data
+flops``). The zero stub would have let this fault through.
+
+The renamed operand:
+
+::
+
+   FAIL predict mbe_instant: mbe_instant has no flop u_cache.write_pix[2][7]
+
+With the pipeline gate's enable tied low, the prediction says that no
+capture flop is clocked. With the hand model of the clock gate, the unload
+matches (``PASS capture mbe_instant bank 0: 30 flops, 0 clocked``). With a
+gate model that passes every pulse, it does not:
+
+::
+
+   FAIL capture mbe_instant bank 0: 30 flops, 0 clocked, 18 differ from the prediction, first u_cache.capture_pix[0][0]$_DFF_P_ (chain 1, cycle 3335, expected 0)
+
+While the script was written, a Liberty reader that missed quoted pin
+directions stopped the prediction with ``FAIL predict mbe_instant:
+pipe_enable is driven by sg13g2_nand4_1 _36189_, which has no function``.
+An enable that cannot be evaluated therefore fails the run and is not
+skipped.
+
+Still not checked
+~~~~~~~~~~~~~~~~~
+
+* Only the read-data capture flops are predicted. Every other flop's
+  captured bit is checked only for being known.
+* The branch for a capture flop that is not clocked ran only on the edited
+  netlist with the gate held. Random patterns always opened the pipeline
+  gate.
+* The prediction takes the netlist's enable logic as given. A netlist whose
+  pipeline gate never opens would pass, as the held-gate case shows.
+* The macro itself is not observed, as the specification states.
+* The broken inputs were run at the instance level only.
+* The capture pulses ``clk`` and ``pclk`` together, which the
+  specification allows only with the receivers of the crossings masked.
+  Without delays the crossings cannot race here, and their receivers'
+  captured bits are checked only for being known.
+* One seed was run, and the resets stayed released throughout.

@@ -236,8 +236,10 @@ def read_models(paths):
     for path in paths:
         text = Path(path).read_text()
         for match in re.finditer(r"^\s*module\s+(\S+?)\s*[(;#](.*?)^\s*endmodule", text, re.S | re.M):
+            # The arguments of tasks and functions are not ports
+            body = re.sub(r"\b(task|function)\b.*?\bend\1\b", "", match.group(2), flags=re.S)
             ports = {}
-            for port in MODEL_PORT.finditer(match.group(2)):
+            for port in MODEL_PORT.finditer(body):
                 direction, msb, lsb, name = port.groups()
                 ports[name] = (direction, None if msb is None else int(msb), None if lsb is None else int(lsb))
             library[match.group(1)] = ports
@@ -325,6 +327,7 @@ class Chain:
         self.index = index
         self.flops = []
         self.inner = []
+        self.elements = []       # flops and inner chains from scan_in on, each with its polarity there
         self.through = []
         self.latches = 0
         self.inverted = False
@@ -428,6 +431,7 @@ class Tracer:
                     break
                 visited.add(target.name)
                 chain.flops.append(target)
+                chain.elements.append(("flop", target, inverted))
                 try:
                     chain.clocks.add(self.clock_root(design, target.pins.get("CLK")))
                 except NetlistError as error:
@@ -445,6 +449,7 @@ class Tracer:
             visited.add((instance.name, pin))
             inner = self.block_chain(instance, pin)
             chain.inner.append(inner)
+            chain.elements.append(("block", instance, inner, inverted))
             chain.through.append(f"{display(instance.name)}/{pin}")
             if inner.problems:
                 chain.problems.append(f"chain {inner.index} of {instance.cell} is broken")
@@ -493,6 +498,273 @@ def trace_level(designs, top):
         if plain:
             problems.append(f"{len(plain)} flops of {name} without scan, first {plain[0]}")
     return chains, problems
+
+
+# CELL FUNCTIONS
+# Output functions of the Liberty's cells, for the clock gate enables.
+
+def read_functions(liberty):
+    text = Path(liberty).read_text()
+    functions = {}
+    for cell in re.split(r"\n\s*cell\s*\(", text)[1:]:
+        name = re.match(r'\s*"?([^")\s]+)"?\s*\)', cell).group(1)
+        for pin in re.split(r"\bpin\s*\(", cell)[1:]:
+            pin_name = re.match(r'\s*"?([^")\s]+)"?\s*\)', pin).group(1)
+            function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin)
+            if re.search(r'\bdirection\s*:\s*"?output\b', pin) and function:
+                functions.setdefault(name, {})[pin_name] = function.group(1)
+    return functions
+
+
+def evaluate(function, value_of):
+    """A Liberty function on 0/1 values: ! before ^ before * (or &) before + (or |)."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!^*&+|()]", function)
+    if "".join(tokens) != re.sub(r"\s+", "", function):
+        raise NetlistError(f"cannot read the function '{function}'")
+    position = 0
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def operand():
+        token = take()
+        if token == "!":
+            return 1 - operand()
+        if token == "(":
+            value = either()
+            if take() != ")":
+                raise NetlistError(f"unbalanced '{function}'")
+            return value
+        if token in ("0", "1"):
+            return int(token)
+        return value_of(token)
+
+    def exclusive():
+        value = operand()
+        while peek() == "^":
+            take()
+            value ^= operand()
+        return value
+
+    def both():
+        value = exclusive()
+        while peek() in ("*", "&"):
+            take()
+            value &= exclusive()
+        return value
+
+    def either():
+        value = both()
+        while peek() in ("+", "|"):
+            take()
+            value |= both()
+        return value
+
+    value = either()
+    if peek() is not None:
+        raise NetlistError(f"cannot read the function '{function}'")
+    return value
+
+
+# CAPTURE PREDICTION
+# In test mode each bank returns its write data XORed with its read address,
+# so the read-data capture flops of bank b take
+# write_pix[b][i] ^ read_address[b][i % 8] when the capture edge reaches them.
+CACHE_MODULE = "mbe_instant"
+BANKS = 4
+PIXEL_BITS = 30
+ADDRESS_BITS = 8
+REGISTER_BIT = re.compile(r"u_cache\.(capture_pix|write_pix|read_address)\[(\d+)\]\[(\d+)\](\$\S*)?")
+
+
+def shared_bank(bank, bit):
+    """Banks b and b ^ 1 read the same quad row (address bits 7:4), banks b and
+    b ^ 2 the same quad column (bits 3:0), so synthesis keeps one register of
+    each pair and names it after either bank."""
+    return bank ^ 1 if bit >= ADDRESS_BITS // 2 else bank ^ 2
+
+
+def cache_registers(design):
+    found = {}
+    for flop in design.instances_of("scan flop"):
+        match = REGISTER_BIT.fullmatch(display(flop.name))
+        if match:
+            key = (match.group(1), int(match.group(2)), int(match.group(3)))
+            if key in found:
+                raise NetlistError(f"{design.module.name}: two flops for u_cache.{key[0]}[{key[1]}][{key[2]}]")
+            found[key] = flop
+    return found
+
+
+def hierarchy(designs, top):
+    """Every instance path of a level from the top down, with its design and its instance."""
+    paths = {(): (designs[top], None)}
+    pending = [()]
+    while pending:
+        path = pending.pop(0)
+        for block in paths[path][0].instances_of("block"):
+            paths[path + (block.name,)] = (designs[block.cell], block)
+            pending.append(path + (block.name,))
+    return paths
+
+
+def flatten(chain, path, inverted):
+    for element in chain.elements:
+        if element[0] == "flop":
+            yield path, element[1], inverted ^ element[2]
+        else:
+            yield from flatten(element[2], path + (element[1].name,), inverted ^ element[3])
+
+
+def loaded_state(chains, stimulus, capture):
+    """What every flop holds before the capture edge, and the cycle whose
+    scan_out sample shows what it took at that edge."""
+    width = len(chains)
+    state = {}
+    for chain in chains:
+        column = width - 1 - chain.index
+        for position, (path, flop, inverted) in enumerate(flatten(chain, (), False)):
+            state[(path, flop.name)] = {
+                "value": int(stimulus[capture - 1 - position][column]) ^ inverted,
+                "chain": chain.index,
+                "cycle": capture + chain.length - position,
+                "inverted": inverted ^ chain.inverted,
+            }
+    return state
+
+
+class Evaluator:
+    """Net values in the low phase before the capture edge, with scan_en low."""
+
+    def __init__(self, paths, state, functions):
+        self.paths = paths
+        self.state = state
+        self.functions = functions
+        self.values = {}
+
+    def net(self, path, net, depth=0):
+        if net in ("1'b0", "1'b1"):
+            return int(net[-1])
+        if (path, net) in self.values:
+            return self.values[(path, net)]
+        if depth > 500:
+            raise NetlistError(f"{display(net)} is more than 500 cells deep")
+        design, block = self.paths[path]
+        driver = design.drivers.get(net)
+        if driver is None:
+            raise NetlistError(f"{design.module.name}: {display(net)} has no driver")
+        instance, pin = driver
+        if instance == "port" and path:
+            if pin not in block.pins:
+                raise NetlistError(f"{display(block.name)}/{pin} is not connected")
+            value = self.net(path[:-1], block.pins[pin], depth + 1)
+        elif instance == "port":
+            if pin.startswith(("scan_in", "clk", "pclk")):
+                raise NetlistError(f"an enable depends on the port {pin}")
+            value = int(pin.split("[")[0] in HELD_HIGH)
+        else:
+            kind = design.kinds[instance.name]
+            if kind == "scan flop":
+                stored = self.state.get((path, instance.name))
+                if stored is None:
+                    raise NetlistError(f"{display(instance.name)} is on no chain")
+                value = stored["value"] ^ (pin == "Q_N")
+            elif kind == "buffer":
+                value = self.net(path, instance.pins["A"], depth + 1)
+            elif kind == "inverter":
+                value = 1 - self.net(path, instance.pins["A"], depth + 1)
+            elif kind == "block":
+                value = self.net(path + (instance.name,), pin, depth + 1)
+            elif kind == "logic" and pin in self.functions.get(instance.cell, {}):
+                value = evaluate(self.functions[instance.cell][pin],
+                                 lambda name: self.net(path, self.pin(instance, name), depth + 1))
+            else:
+                raise NetlistError(f"{display(net)} is driven by {instance.cell} {display(instance.name)}, which has no function")
+        self.values[(path, net)] = value
+        return value
+
+    def pin(self, instance, name):
+        if name not in instance.pins:
+            raise NetlistError(f"{display(instance.name)}/{name} is not connected")
+        return instance.pins[name]
+
+    def clocked(self, path, flop):
+        """Whether the capture edge reaches a flop. Each clock gate on the way
+        passes it if GATE or SCE is high while its latch is open."""
+        net = self.pin(flop, "CLK")
+        gates = []
+        while True:
+            design, block = self.paths[path]
+            driver = design.drivers.get(net)
+            if driver is None:
+                raise NetlistError(f"clock net {display(net)} has no driver")
+            instance, pin = driver
+            if instance == "port" and path:
+                net = self.pin(block, pin)
+                path = path[:-1]
+                continue
+            if instance == "port":
+                return all(gates), pin
+            kind = design.kinds[instance.name]
+            if kind == "buffer":
+                net = self.pin(instance, "A")
+            elif instance.cell == CLOCK_GATE:
+                gates.append(self.net(path, self.pin(instance, "GATE")) | self.net(path, self.pin(instance, "SCE")))
+                net = self.pin(instance, "CLK")
+            else:
+                raise NetlistError(f"clock of {display(flop.name)} passes {instance.cell} {display(instance.name)}")
+
+
+def predict_capture(designs, top, chains, stimulus, capture, functions):
+    paths = hierarchy(designs, top)
+    evaluator = Evaluator(paths, loaded_state(chains, stimulus, capture), functions)
+    predictions = []
+    shared = 0
+    for path, (design, _) in paths.items():
+        if design.module.name != CACHE_MODULE:
+            continue
+        registers = cache_registers(design)
+        expected = {(bank, bit) for bank in range(BANKS) for bit in range(PIXEL_BITS)}
+        found = {(bank, bit) for name, bank, bit in registers if name == "capture_pix"}
+        if found != expected:
+            raise NetlistError(f"{design.module.name} has {len(found & expected)} of the {len(expected)} flops "
+                               f"u_cache.capture_pix[0:{BANKS - 1}][0:{PIXEL_BITS - 1}] and {len(found - expected)} others")
+        for bank, bit in sorted(expected):
+            capture_flop = registers[("capture_pix", bank, bit)]
+            write_flop = registers.get(("write_pix", bank, bit))
+            if write_flop is None:
+                raise NetlistError(f"{design.module.name} has no flop u_cache.write_pix[{bank}][{bit}]")
+            address_bit = bit % ADDRESS_BITS
+            address_flop = registers.get(("read_address", bank, address_bit))
+            if address_flop is None:
+                address_flop = registers.get(("read_address", shared_bank(bank, address_bit), address_bit))
+                shared += 1
+            if address_flop is None:
+                raise NetlistError(f"{design.module.name} has no flop u_cache.read_address[{bank}][{address_bit}] "
+                                   f"nor [{shared_bank(bank, address_bit)}][{address_bit}]")
+            clocked, clock = evaluator.clocked(path, capture_flop)
+            if clock != "clk":
+                raise NetlistError(f"{display(capture_flop.name)} is clocked from {clock}")
+            loaded = [evaluator.state[(path, flop.name)]["value"] for flop in (capture_flop, write_flop, address_flop)]
+            where = evaluator.state[(path, capture_flop.name)]
+            predictions.append({
+                "instance": "/".join(display(name) for name in path) or top,
+                "flop": display(capture_flop.name),
+                "bank": bank,
+                "chain": where["chain"],
+                "cycle": where["cycle"],
+                "inverted": where["inverted"],
+                "clocked": clocked,
+                "expected": loaded[1] ^ loaded[2] if clocked else loaded[0],
+            })
+    if not predictions:
+        raise NetlistError(f"{top} holds no {CACHE_MODULE}")
+    return predictions, shared
 
 
 # STIMULUS AND TESTBENCH
@@ -578,7 +850,7 @@ def write_bench(design, chains, directory, seed):
 # COMMANDS
 
 def command_models(arguments):
-    """Check the clock gate's Liberty function against its hand model, and stub the SRAM."""
+    """Check the clock gate's Liberty function against its hand model, and the SRAM model's ports."""
     text = Path(arguments.liberty).read_text()
     match = re.search(r"cell\s*\(\s*\"?%s\"?\s*\)\s*\{" % CLOCK_GATE, text)
     if not match:
@@ -596,25 +868,16 @@ def command_models(arguments):
         if item not in flat:
             sys.exit(f"FAIL {CLOCK_GATE} in the Liberty differs from tests/scan/clock_gates.v: no '{item}'")
 
-    library = read_models([arguments.blackbox])
-    if arguments.sram not in library:
+    ports = read_models([arguments.blackbox]).get(arguments.sram)
+    if ports is None:
         sys.exit(f"FAIL {arguments.sram} is not in {arguments.blackbox}")
-    ports = library[arguments.sram]
-    outputs = [name for name, (direction, _, _) in ports.items() if direction == "output"]
-    if not outputs:
-        sys.exit(f"FAIL {arguments.sram} has no outputs in {arguments.blackbox}")
-    lines = [f"module {arguments.sram} ("]
-    declarations = []
-    for name, (direction, msb, lsb) in ports.items():
-        declared = "" if msb is None else f"[{msb}:{lsb}] "
-        declarations.append(f"  {direction} wire {declared}{name}")
-    lines.append(",\n".join(declarations))
-    lines.append(");")
-    lines += [f"  assign {name} = '0;" for name in outputs]
-    lines.append("endmodule")
-    Path(arguments.out).write_text(f"// Stub of {arguments.sram}, written by tests/scan/scan_chains.py from the macro's Liberty.\n"
-                                   + "\n".join(lines) + "\n")
-    print(f"models: {CLOCK_GATE} matches its hand model, {arguments.sram} stubbed with {len(outputs)} outputs at 0")
+    model = read_models([arguments.sram_model]).get(arguments.sram)
+    if model is None:
+        sys.exit(f"FAIL {arguments.sram} is not in {arguments.sram_model}")
+    if model != ports:
+        differ = sorted(name for name in set(ports) | set(model) if ports.get(name) != model.get(name))
+        sys.exit(f"FAIL the ports of {arguments.sram_model} differ from the Liberty's: {', '.join(differ[:8])}")
+    print(f"models: {CLOCK_GATE} matches its hand model, {arguments.sram_model} has the {len(ports)} ports of the Liberty")
 
 
 def load(netlists, models):
@@ -667,9 +930,29 @@ def command_prepare(arguments):
             print(f"FAIL trace {arguments.top} chain {chain.index}: {problem}")
     for problem in problems:
         print(f"FAIL trace {arguments.top}: {problem}")
-    summary = {"top": arguments.top, "netlists": arguments.netlist, "chains": records, "problems": problems, **bench}
+
+    # READ-DATA CAPTURE
+    predictions = None
+    if any(chain.problems for chain in chains):
+        print(f"FAIL predict {arguments.top}: a chain is broken, so the capture is not predicted")
+    else:
+        stimulus = (directory / "stimulus.txt").read_text().split()
+        try:
+            predictions, shared = predict_capture(designs, arguments.top, chains, stimulus, bench["capture"],
+                                                  read_functions(arguments.liberty))
+        except NetlistError as error:
+            print(f"FAIL predict {arguments.top}: {error}")
+        else:
+            instances = sorted({item["instance"] for item in predictions})
+            clocked = sum(item["clocked"] for item in predictions)
+            print(f"predict {arguments.top}: {len(predictions)} read-data capture flops in {len(instances)} "
+                  f"{CACHE_MODULE}, {clocked} clocked at the capture edge, {shared} address operands "
+                  f"taken from the shared register of the neighbouring bank")
+
+    summary = {"top": arguments.top, "netlists": arguments.netlist, "chains": records, "problems": problems,
+               "predictions": predictions, **bench}
     (directory / "chains.json").write_text(json.dumps(summary, indent=1) + "\n")
-    return 1 if problems or any(chain.problems for chain in chains) else 0
+    return 1 if problems or predictions is None or any(chain.problems for chain in chains) else 0
 
 
 def command_check(arguments):
@@ -717,8 +1000,47 @@ def command_check(arguments):
             detail += f", {observed_delay(sent, seen, capture)}"
         print(f"{result} shift {top} chain {record['chain']:2d}: clock {record['clock']}, "
               f"traced {length if length is not None else '-'} flops{detail}")
+    if not check_capture(summary, response):
+        failed = True
     print(f"{'FAIL' if failed else 'PASS'} scan shift {top}: {width} chains, {total} cycles, capture at cycle {capture}")
     return 1 if failed else 0
+
+
+def check_capture(summary, response):
+    """Each read-data capture flop, as the unload shows it, against its prediction."""
+    top = summary["top"]
+    predictions = summary["predictions"]
+    if not predictions:
+        print(f"FAIL capture {top}: no prediction")
+        return False
+    width = len(summary["chains"])
+    banks = {}
+    for item in predictions:
+        banks.setdefault((item["instance"], item["bank"]), []).append(item)
+    passed = True
+    for (instance, bank), items in sorted(banks.items()):
+        differ = []
+        unknown = []
+        for item in items:
+            seen = response[item["cycle"]][width - 1 - item["chain"]]
+            if seen not in "01":
+                unknown.append(item)
+            elif int(seen) ^ item["inverted"] != item["expected"]:
+                differ.append(item)
+        clocked = sum(item["clocked"] for item in items)
+        detail = f"{len(items)} flops, {clocked} clocked"
+        if differ:
+            first = differ[0]
+            detail += (f", {len(differ)} differ from the prediction, first {first['flop']} "
+                       f"(chain {first['chain']}, cycle {first['cycle']}, expected {first['expected']})")
+        if unknown:
+            detail += f", {len(unknown)} unknown, first {unknown[0]['flop']}"
+        if differ or unknown:
+            passed = False
+        where = "" if instance == top else f" {instance}"
+        print(f"{'FAIL' if differ or unknown else 'PASS'} capture {top}{where} bank {bank}: {detail}")
+    print(f"{'PASS' if passed else 'FAIL'} capture {top}: {len(predictions)} read-data flops")
+    return passed
 
 
 def observed_delay(sent, seen, capture):
@@ -741,12 +1063,13 @@ def main():
     models.add_argument("--liberty", required=True)
     models.add_argument("--blackbox", required=True)
     models.add_argument("--sram", required=True)
-    models.add_argument("--out", required=True)
+    models.add_argument("--sram-model", required=True)
 
     prepare = commands.add_parser("prepare")
     prepare.add_argument("--top", required=True)
     prepare.add_argument("--netlist", action="append", required=True)
     prepare.add_argument("--models", nargs="+", required=True)
+    prepare.add_argument("--liberty", required=True)
     prepare.add_argument("--seed", type=int, default=1)
     prepare.add_argument("--out", required=True)
 
