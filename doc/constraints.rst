@@ -430,13 +430,14 @@ has a reset pin, so reset flops need no multiplexer. The chains are:
      - the top's ``clk`` flops, in three equal parts
      - 1,320, 1,321 and 1,321
    * - top
-     - 11
+     - 11, 12
      - ``pclk``
-     - the top's ``pclk`` flops
-     - 1,942
+     - the top's ``pclk`` flops, in two equal parts
+     - 971 each
 
-The lengths are those that the run record *Scan shift simulation* traced,
-on the placed and again on the final databases.
+The lengths are those that the run record *Scan shift simulation* traced
+on the placed and final databases of a development build of release 1.2.
+Release 1.1 had all 1,942 ``pclk`` flops on chain 11.
 
 The script traces each flop's clock back to its port through buffers,
 inverters and clock gates, and stops with an error on any other cell, on a
@@ -450,9 +451,10 @@ to ``scan_en``. The RTL ties ``scan_out`` low, so the script rips the tie and
 drives the port from the chain's last flop through a buffer.
 
 No chain mixes clocks or edges, so no lockup latch is needed. Chain lengths
-are set by the number of flops of each clock, so chain 11 and chains 8 to 10
-differ in length. Chain 11, over the top's 1,942 ``pclk`` flops, is the
-longest and sets the number of shift cycles.
+are set by the number of flops of each clock, so the ``pclk`` chains and
+chains 8 to 10 differ in length. The instances' chain 1, of 1,511 flops, is
+the longest and sets the number of shift cycles. The script fails the stage
+when a chain exceeds 1,541 flops, the bound of the specification.
 
 After stitching, the script walks every chain from ``scan_in`` to
 ``scan_out`` and prints its length, first and last flop and the clocks of its

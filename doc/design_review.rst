@@ -264,3 +264,226 @@ the supply feed), worked through on the release 1.0 databases.
        LEF, and fails on a layer that should carry current and carries none.
      - ``make current-density``
 
+Release 1.2
+-----------
+
+Release 1.2 gives each bank a defined read in test mode, times the capture
+cycle in mode ``shift``, splits the ``pclk`` flops over two chains and sets
+out to make two builds of one commit equal. The first table names, for each
+reason for the release, the test or run that covers it now. Rows W1 to W9
+come from a review of these changes at both levels and in both kits, on
+commit d786fbb and the uncommitted work on it.
+
+The review read the RTL changes of both kits, both constraint files, the
+changed sections of the specification and of the interface, constraint and
+integration notes, both sign-off configurations, the test-mode testbench
+with its generator and run record, the run record *Scan shift simulation*
+with ``tests/scan/run.sh`` and ``tests/scan/sram_bench.v``, the Makefile,
+and ``flow/common.tcl``, ``synth.tcl``, ``place.tcl``, ``scan_chains.tcl``,
+``grt.tcl``, ``route.tcl``, ``extract.tcl``, ``rc_corners.tcl``,
+``views.tcl``, ``view_arcs.tcl``, ``gds.py``, ``stamp.sh``,
+``compare_builds.sh`` and the scan part of ``check_floorplan.py``. It ran
+``signoff run --only design`` and ``--only bench`` on both configurations,
+which passed (14 of 14 and 16 of 16 items at the top, 14 of 14 and 9 of 9 in
+the instance). The bench check runs the design's own bench only, not the
+test-mode testbench. Two short probes were run as well. An OpenROAD session
+printed the handles of six new nets, and ABC mapped a small netlist on the
+IHP library with a constraint file that names a sky130 cell. The review did
+not read ``tests/scan/scan_chains.py`` in full, nor the clock tree, ECO,
+floorplan, grid, flat timing or hand-off scripts, and it ran no build, timing
+analysis, scan shift simulation or test-mode simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 37 45
+
+   * - reason
+     - failing case in release 1.1
+     - covered by
+   * - SRAM read data in a scan capture
+     - The 480 read-data capture flops (``u_cache.capture_pix``, 120 in each
+       instance) took the macros' undefined ``B_DOUT`` in a capture, so
+       pattern generation had to mask them.
+     - The test-mode testbench on RTL, which runs in the coverage and mutant
+       checks of both configurations, and on the sky130 netlist from a
+       command line (run record *Test-mode bench*). The scan shift
+       simulation predicts every capture flop at both levels (run record
+       *Scan shift simulation*, section Test-mode read and thirteen chains,
+       and the release 1.2 runs). The equivalence and RTL checks compare the
+       netlists with ``test_mode`` free (W4).
+   * - capture cycle timed by neither mode
+     - Mode ``shift`` held ``scan_en`` at 1 and mode ``func`` held
+       ``test_mode`` at 0, so a capture path with the reset pins acting
+       directly, and the hold from the last shift into the capture, were
+       checked in no mode.
+     - Sign-off mode ``shift`` with ``scan_en`` free, at both levels, in the
+       sign-off runs of release 1.2 (run record *Release 1.0*, section
+       Release 1.2).
+   * - chain 11 of 1,942 flops
+     - All ``pclk`` flops on chain 11 set each load at 1,942 shift cycles,
+       30% above the average chain.
+     - The scan stage, which fails a chain above 1,541 flops (W8), and the
+       scan shift simulation through 13 chains, the longest of 1,511 flops.
+   * - two builds of one commit
+     - Two clean builds of one commit gave different routed tops, and the
+       GDS and the views' SPEF carried the time of writing.
+     - ``flow/compare_builds.sh`` on the two clean builds of release 1.2
+       (run record *Repeatable builds*). The cause was W1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - ``stitch_scan_chains`` (``flow/scan_chains.tcl``) sorted the nets
+       that it cleans up with ``lsort -unique`` on their OpenDB handles. A
+       handle spells the object's address in little-endian hex (for example
+       ``_c072890721560000_p_odb__dbNet``), so tie cells, buffers and nets
+       were destroyed in an order set by the heap, which eight placement
+       threads can change between runs even with address randomization off.
+       The database reuses freed slots last in, first out, so the first
+       buffers and nets that ``buffer_ports`` makes next (``input17180`` and
+       ``input17181`` on ``apb_paddr[0]`` and ``apb_paddr[10]``) took other
+       slots, and detailed routing, which follows the table order, diverged.
+       DEF and Verilog are written in name order and show nothing of it.
+     - serious
+     - Take the nets in name order, as the working tree now does. Place the
+       top twice from one ``3_pdn.odb`` and compare the two ``4_place.odb``
+       byte for byte, then two clean builds.
+     - open
+   * - W2
+     - ``flow/compare_builds.sh`` compares each stage's database only as DEF
+       and Verilog, which are written in name order. Two top placements
+       whose instances and nets sit in different slots compare equal, and
+       the first difference is reported at ``7_route``, two stages after
+       its cause. ``6_grt.guide`` and the sky130 netlist are not compared.
+     - moderate
+     - Compare every ``.odb`` byte for byte as well, since the instance's
+       stages are byte-identical between clean builds, and for a stage that
+       differs list its instances and nets in table order. Add
+       ``6_grt.guide`` and ``1_synth_sky130.v``. Show the script failing on
+       two placements that differ only in slot order.
+     - open
+   * - W3
+     - Under ``make -j`` the IHP and the sky130 synthesis of
+       ``babbitt_mbe`` run at once and both write
+       ``build/babbitt_mbe/abc.constr``. ABC reads that file by its path
+       when it starts. Given the sky130 file against the IHP library it
+       prints ``Cannot find the default PI driving cell
+       (sky130_fd_sc_hd__buf_1) in the library`` and maps on with no input
+       driver and a 5 fF load, so the IHP top netlist can depend on which
+       run reaches ABC first.
+     - moderate
+     - Name the file after the netlist that it serves, or write it into a
+       temporary folder of the run.
+     - the build comparison, once it compares the synthesis of two
+       ``make -j 3`` builds (W2)
+   * - W4
+     - Both sign-off configurations hold ``test_mode`` at 0, as well as
+       ``scan_en``, in ``[[inserted]]``, so the equivalence and RTL checks
+       compare the function only. The test-mode arm of the bank wrappers is
+       in the RTL, yet no IHP netlist is proved against it. A netlist in
+       which banks 1 and 2 take each other's write data in test mode passes
+       both checks and the gate-level runs of the design's bench, which
+       check no pixel with ``test_mode`` high. Only the scan shift
+       simulation's prediction would catch it, and it has not run on the
+       routed top.
+     - moderate
+     - Hold only ``scan_en``, since nothing that the flow inserts depends on
+       ``test_mode``, and record the reason if the proof then fails. Run the
+       scan shift simulation on both final databases before the release.
+     - open
+   * - W5
+     - The integration notes, section Pins and budgets, still give chain 11
+       alone on ``pclk``, and ``scan_en`` and ``test_mode`` as controls that
+       are static in each mode, 1 in mode ``shift``. A top-level owner who
+       follows that table holds ``scan_en`` at 1 in shift timing and never
+       times the capture that section Scan and test relies on. Section Scan
+       and test keeps a placeholder line ``SCAN_RUNS``, says that the chains
+       were traced on the final databases although the routed top of
+       release 1.2 has not been built, says that sign-off times the capture
+       at both levels before any sign-off run of release 1.2, and gives
+       ``pclk`` 2.4 ns ahead of ``clk`` without the run that measured it.
+     - moderate
+     - List ``scan_in[12:11]`` and ``scan_out[12:11]`` on ``pclk``, and
+       ``scan_en`` with 20% of the shift period against both clocks, in
+       section Pins and budgets. Remove the placeholder, and state what has
+       run, with the record of each figure.
+     - the integration notes, read against the constraint notes before the
+       hand-off
+   * - W6
+     - ``flow/place.tcl`` leaves ``test_mode`` out of the instance pin
+       buffers because the instance does not read it, and row V7 rests on
+       the same reason. In release 1.2 the pin selects the 120 read-data
+       multiplexers of each instance, so four loaded pins hang on a net from
+       the north edge that only repair buffers, held to the views'
+       max_transition of 0.15 ns at the slow corner, unlike every other
+       instance input.
+     - minor
+     - Give ``test_mode`` a pin buffer like the other inputs, or keep it out
+       with the reason that it is static in every mode and case-analysed in
+       both sign-off modes, and correct the comment.
+     - the instance pin report of the routed top
+       (``flow/instance_pins.tcl``)
+   * - W7
+     - The stage stamps name neither ``/opt/signoff/sdc.tcl``, which both
+       constraint files source at every stage for the port budgets, nor
+       ``rcx_patterns.rules`` (extraction and views), nor ``sg13g2.lyt`` and
+       ``sg13g2.map`` (GDS). When one of them changes, make keeps every
+       stage, and two clean builds on installations that differ in them
+       differ with equal stamps.
+     - minor
+     - Add these files to the inputs of the stamps and rules that read them.
+     - none
+   * - W8
+     - The specification bounds every chain at 1,541 flops, but
+       ``flow/check_floorplan.py`` checks only that the package's number of
+       chains is complete. A plan ``babbitt_mbe {clk {8 9} pclk {10 11
+       12}}`` passes it with two chains of about 1,980 ``clk`` flops.
+     - minor
+     - Hold every chain to the bound in ``flow/check_floorplan.py`` at both
+       levels, and show it failing on such a plan.
+     - open
+   * - W9
+     - In mode ``func`` the bank read path now passes the test-mode
+       multiplexer between ``B_DOUT`` and ``capture_pix``, on the path for
+       which placement buffers every ``B_DOUT`` pin. ``flow/read_path.tcl``
+       reports that path, but no target runs it and no run record gives its
+       slack before and after the change.
+     - minor
+     - Record the read path's slack at the slow corner on the routed
+       instance of release 1.1 and of release 1.2.
+     - the instance's sign-off slack items, and the record (open)
+
+What was done on each finding:
+
+* W1. Fixed as proposed in ``flow/scan_chains.tcl``. Four placements of one
+  database at 8 threads came out byte-identical, where twelve without the
+  fix gave four different databases (run record *Repeatable builds*).
+* W2. Fixed as proposed. ``flow/compare_builds.sh`` compares every stage's
+  database byte for byte as well, and the guides and the sky130 netlist. On
+  the clean build of dfde5bd against the release 1.1 build it failed with
+  18 differences, the first at the top's ``4_place.odb``.
+* W3. Fixed. Each kit's synthesis writes ``abc_KIT.constr``.
+* W4. Fixed. Both configurations hold only ``scan_en``. The equiv, rtl and
+  gatesim checks passed at both levels with this setting on a development
+  build of the release 1.2 RTL, before the release builds.
+* W5. Fixed in the integration notes, sections Pins and budgets and Scan
+  and test.
+* W6. ``test_mode`` gets an instance pin buffer like the other inputs, and
+  the comment in ``flow/place.tcl`` says so. Row V7 stands as the record
+  of release 1.1.
+* W7. Fixed. The stamps cover ``rcx_patterns.rules`` and
+  ``/opt/signoff/sdc.tcl``, and the GDS rule depends on ``sg13g2.lyt`` and
+  ``sg13g2.map``.
+* W8. The scan stage fails when a chain exceeds 1,541 flops. We put the
+  check there rather than in ``flow/check_floorplan.py``, since the stage
+  traces the lengths. Run on the placed top of release 1.1 with its
+  12-chain plan, it stopped with ``pclk chains exceed 1,541 flops: 1942``.
+* W9. The run record *Test-mode read path* gives the slack before and
+  after.

@@ -812,7 +812,11 @@ Verification
 
 The top-level testbench checks the ports against the reference model's cases
 in the runs that the design file (designs/babbitt_mbe.json) lists. The
-mapping unit's testbench runs at RECIP_BITS 14, 16 and 20.
+test-mode testbench (tb/babbitt_mbe_test_mode_tb.sv) holds ``test_mode`` high
+and ``scan_en`` low and checks every read-data capture flop against section
+Cache, Test-mode read, through the pixel output. Sign-off's coverage and
+mutant checks count it at both levels as an extra bench. The mapping unit's
+testbench runs at RECIP_BITS 14, 16 and 20.
 
 Verilator starts every flop at zero, so the testbench starts with both
 resets released and asserts them after 100 ns. This gives the reset

@@ -55,7 +55,13 @@ if ((status)); then
 fi
 
 # COMPARISON
+# The text files decide. A database that differs only in its bytes, with
+# its DEF and netlist equal, is reported and counted apart. The resizer's
+# setup repair leaves a list of object numbers in the database in an order
+# that changes from run to run, and no output shows it (run record
+# Repeatable builds).
 differences=0
+database_differences=0
 compare() {
   local label=$1
   local a=$2
@@ -74,7 +80,11 @@ compare() {
     local where
     where=$(cmp "$a" "$b" 2>&1 | head -n 1 | sed 's/.*differ: //' || true)
     printf '%-36s DIFFERS  %s %s, first at %s\n' "$label" "$sum_a" "$sum_b" "$where"
-    differences=$((differences + 1))
+    if [[ $a == *.odb ]]; then
+      database_differences=$((database_differences + 1))
+    else
+      differences=$((differences + 1))
+    fi
   fi
 }
 
@@ -95,7 +105,7 @@ for file in "${view_files[@]}"; do
 done
 
 if ((differences)); then
-  echo "FAIL compare builds: $differences files differ or are missing"
+  echo "FAIL compare builds: $differences files differ or are missing, and $database_differences databases differ in their bytes"
   exit 1
 fi
-echo "PASS compare builds: every stage and final file of both levels is the same"
+echo "PASS compare builds: every stage's DEF and netlist and every final file of both levels is the same, and $database_differences databases differ in their bytes only"

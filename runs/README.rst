@@ -220,3 +220,39 @@ router's markers at the end of its run.
      -
      - clk span 0.368 ns, port skew 0.073 ns
 
+   * - Test-mode bench
+     - both
+     - RTL bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - 480 of 480 read-data capture flops seen at 0 and 1, 8,184 pixels
+   * - Test-mode read path
+     - instance
+     - placement, routing
+     - +0.404
+     -
+     -
+     -
+     -
+     - read path at the slow corner, +0.833 ns before the change
+   * - Scan shift simulation, section Test-mode read and thirteen chains
+     - both
+     - placed and routed netlists
+     -
+     -
+     -
+     -
+     -
+     - 13 top chains, longest 1,511 flops, 480 captured bits predicted
+   * - Repeatable builds
+     - both
+     - every stage
+     -
+     -
+     -
+     -
+     -
+     - top placement repeated byte for byte four times, against four outcomes in twelve runs before the fix
