@@ -93,6 +93,15 @@ stage = "layout"
 reason = "scan flops replace plain ones at the floorplan and are stitched after global placement, and the RTL ties scan_out low"
 
 # CROSSINGS
+# Mode shift comes first here, since its reset bypass is not a crossing of
+# function: with test_mode high the reset pins reach every flop that they
+# reset, in both clocks, around the synchronizers.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "in test mode mbe_rst_sync passes each reset pin straight to the flops that it resets, in both clocks; the tester changes the resets only with the clocks stopped, and sign-off bounds each reset pin by one period of its own clock"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
