@@ -85,8 +85,8 @@ notes *Babbitt-MBE timing constraints and scan chains* derive.
      - ``clk``
      - 20% of the period
      - 20% of the period
-   * - scan chain 11
-     - ``scan_in[11]``, ``scan_out[11]``
+   * - scan chains 11 and 12
+     - ``scan_in[12:11]``, ``scan_out[12:11]``
      - north
      - ``pclk``
      - 20% of the period
@@ -97,8 +97,14 @@ notes *Babbitt-MBE timing constraints and scan chains* derive.
      - none
      - see below
      -
-   * - test controls
-     - ``scan_en``, ``test_mode``
+   * - scan enable
+     - ``scan_en``
+     - north
+     - ``clk`` and ``pclk`` in test, none in function
+     - 20% of the shift period in test
+     -
+   * - test mode
+     - ``test_mode``
      - north
      - none
      - static in each mode
@@ -107,8 +113,9 @@ notes *Babbitt-MBE timing constraints and scan chains* derive.
 The resets are asynchronous. Each is bounded from its pin by one period of
 its own clock, 7.2727 ns for ``rst_n`` and 20 ns for ``presetn``, with the
 clock latency left out and no hold check. ``scan_en`` and ``test_mode`` are
-0 in mode ``func`` and 1 in mode ``shift``, and must not change while the
-clocks run at the functional rate.
+0 in mode ``func``. In mode ``shift`` ``test_mode`` is 1 and ``scan_en``
+switches between shift and capture with the scan ports' budget. Neither may
+change while the clocks run at the functional rate.
 
 The fill bus and the pixel stream assume that the prefetcher and the keyer
 abut the west and east edges. Raster timing has 0.7 ns more, because its
@@ -134,14 +141,13 @@ Clocks
      - 0.6 / 0.05 ns
 
 Cells and nets are derated by 5% early and late. The block has its own
-clock trees, so the processor delivers each clock to one pin. The insertion
-delay below is what the timing views give from the clock pin to the block's
-registers. The earliest and latest paths are the views' clock tree paths,
-and the mean is the arrival from which every port budget counts. The
-views' paths leave out the clock's driving cell and the derates, and the
-mean includes both, as sign-off measures it. These figures come from the
-release 1.0 hand-off recorded in runs/handoff_manifest.rst, which gives
-them again for each later hand-off.
+clock trees, so the processor delivers each clock to one pin. The table
+gives the arrival of each clock at the top's own registers, counted from
+the clock pin. The block's ports are registered at the top, so the budgets
+at its pins count from about that mean.
+These figures come from ``flow/clock_report.tcl`` on the final top of build
+A of release 1.2, with sign-off's SPEF at each corner (run record *Release
+1.0*, section Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -153,34 +159,37 @@ them again for each later hand-off.
      - mean (ns)
    * - ``clk``
      - slow
-     - 1.880
-     - 5.324
-     - 4.500
+     - 3.997
+     - 4.280
+     - 4.166
    * - ``clk``
      - typical
-     - 1.199
-     - 3.387
-     - 2.858
+     - 2.557
+     - 2.747
+     - 2.662
    * - ``clk``
      - fast
-     - 0.833
-     - 2.360
-     - 1.969
+     - 1.778
+     - 1.917
+     - 1.850
    * - ``pclk``
      - slow
-     - 1.807
-     - 2.164
-     - 2.128
+     - 2.112
+     - 2.521
+     - 2.262
    * - ``pclk``
      - typical
-     - 1.158
-     - 1.382
-     - 1.359
+     - 1.349
+     - 1.601
+     - 1.442
    * - ``pclk``
      - fast
-     - 0.807
-     - 0.960
-     - 0.931
+     - 0.927
+     - 1.098
+     - 0.992
+
+The mean of each instance's registers stands within 0.081 ns of the top's
+``clk`` mean at every corner.
 
 The registers of the prefetcher, the timing generator and the keyer that
 meet the block's ports must be clocked at the block's mean arrival, that is
@@ -514,7 +523,7 @@ specification*, section Configuration crossing).
 Scan and test
 -------------
 
-Every flop of the block is a scan flop, on one of 12 chains that start and
+Every flop of the block is a scan flop, on one of 13 chains that start and
 end at the north edge (*Babbitt-MBE specification*, section Scan).
 
 .. list-table::
@@ -526,14 +535,16 @@ end at the north edge (*Babbitt-MBE specification*, section Scan).
    * - ``test_mode``
      - 0
      - 1, which bypasses the reset synchronizers, so ``rst_n`` and
-       ``presetn`` reset the flops directly
+       ``presetn`` reset the flops directly, and selects the banks'
+       test-mode read data
    * - ``scan_en``
      - 0
-     - 1, which selects every flop's scan input and turns every clock gate on
-   * - ``scan_in[11:0]``
+     - 1 to shift, which selects every flop's scan input, turns every clock
+       gate on and holds the banks disabled; 0 for the capture cycle
+   * - ``scan_in[12:0]``
      - unused
      - chain inputs
-   * - ``scan_out[11:0]``
+   * - ``scan_out[12:0]``
      - toggle with the last flop of each chain
      - chain outputs
    * - ``clk``, ``pclk``
@@ -569,49 +580,61 @@ lockup latch.
      - ``clk``
      - the top's own ``clk`` flops
      - 1,321
-   * - 11
+   * - 11, 12
      - ``pclk``
      - the top's ``pclk`` flops
-     - 1,942
+     - 971
 
-Chain 11 is the longest and sets the shift cycles of each load, so one load
-at 40 ns takes 1,942 x 40 ns = 77.68 us.
+Chains 1, 3, 5 and 7 are the longest and set the shift cycles of each load,
+so one load at 40 ns takes 1,511 x 40 ns = 60.44 us. In release 1.1 all
+``pclk`` flops were on chain 11, whose 1,942 flops took 77.68 us a load.
 
 For the capture cycle ``scan_en`` falls and ``test_mode`` stays high, as in
-the scan shift simulation. Pattern generation must allow for the following.
+the scan shift simulation. Sign-off times this cycle in mode ``shift``,
+which holds only ``test_mode`` and leaves ``scan_en`` free. The shift and the
+capture paths are timed there for setup and hold at the 40 ns shift clock,
+at both levels.
 
-* The SRAM read data is not defined in test mode. The IHP wrapper connects
-  each bank's ``B_DOUT`` straight to the cache, with no bypass or test
-  multiplexer, and the cache's capture flops (``u_cache.capture_pix``,
-  stage 16) take bits 29:0 of it. The banks run on the ungated ``clk``, and
-  their enables and addresses come from scan flops, so shifting reads and
-  writes the banks at words that the shifted data selects. The 120 capture
-  flops of each instance, 480 in the block, must be masked in the capture,
-  or the macro modelled. With a second capture pulse the unknown also
-  reaches the filter's stage 17 registers.
-* The paths between ``clk`` and ``pclk`` have no hold check in any mode
+* In test mode each bank returns its write data XORed with its read
+  address as read data (*Babbitt-MBE specification*, section Cache), so the
+  480 flops that capture SRAM read data take defined values from the loaded
+  pattern. No flop needs a mask for the SRAMs.
+* The paths between ``clk`` and ``pclk`` keep no hold check in any mode
   (notes *Babbitt-MBE timing constraints and scan chains*, section
-  Exceptions). A capture that pulses both clocks together must mask the
-  flops that receive a crossing, or pulse one clock at a time.
-* Sign-off times modes ``func`` and ``shift`` only. The capture cycle,
-  with ``scan_en`` low and ``test_mode`` high, is timed on its own by
-  neither. Its data paths are those of mode ``func`` and its reset paths
-  those of mode ``shift``.
+  Exceptions), and at the slow corner ``pclk`` reaches its registers 1.9 ns
+  before ``clk`` (section Clocks). A capture must pulse one clock at a time, or mask
+  the flops that receive a crossing (the receiving registers of
+  ``u_cfg_cdc`` and ``u_stat_cdc``). Their setup is bounded by one ``clk``
+  period in both modes.
 * Every output but ``apb_pready`` comes from a flop, so ``fill_ready``,
   ``px_valid``, ``px_data``, ``apb_prdata`` and ``apb_pslverr`` toggle with
   the shifted data, and ``apb_pready`` follows ``presetn``. The prefetcher,
   the keyer and the APB master must ignore the block in test mode.
-* The tiles are lost across a scan test, since shifting writes the banks.
-  The processor resets the block and reloads the tiles before it returns to
-  function.
+* In test mode the reset pins reach the flops directly, around the
+  synchronizers. Change ``rst_n`` and ``presetn`` only with both clocks
+  stopped.
+* The banks are neither written nor read while ``scan_en`` is high, but a
+  capture cycle may write one word in each bank. The processor resets the
+  block and reloads the tiles before it returns to function.
 
-What has been run is the scan shift simulation through all 12 chains of the
-placed and the final databases, which passed (run record *Scan shift
-simulation*, sections Result and Final databases). It has no delays, runs
-one seed with the resets released, and drives 0 from an SRAM stub, so it
-checks the captured bits for unknowns only. The shift paths are timed in
-mode ``shift`` by sign-off. No ATPG has been run, so there are no patterns,
-no fault coverage figure and no measured test time.
+What remains untested by scan is the macros themselves. Their arrays, read
+paths and input pins as the macro sees them are observed by no flop, and
+the block has no memory test access (section SRAM test). No ATPG has been
+run, so there are no patterns, no fault coverage figure and no measured test
+time.
+
+What has been run is the scan shift simulation through all 13 chains, with
+the banks modelled so that an unwritten word or a read in the cycle of a
+write to its word returns unknown. It predicts every captured read-data bit
+from the loaded pattern and the clock gates' loaded enables, and it passed
+at both levels (run record *Scan shift simulation*, section Test-mode read
+and thirteen chains). It has no delays, runs one seed with the resets
+released, and pulses both clocks together in the capture, so the crossing
+receivers are checked for unknowns only. The shift and capture paths are
+timed in mode ``shift`` by sign-off. On the final databases of build A of
+release 1.2 the simulation passed through all 13 chains and matched all 480
+captured read-data bits with their prediction (run record *Release 1.0*,
+section Release 1.2).
 
 SRAM test
 ---------
@@ -802,12 +825,8 @@ These items stay open outside the sign-off.
   cells in the instance against about 18,000 and 25,309 at the top against
   about 15,000. RECIP_BITS 16 is the lowest value that keeps every integer
   sample position exact (*Babbitt-MBE specification*, section Sizes).
-* Chain 11, with 1,942 ``pclk`` flops, is 30% longer than the average chain
-  and sets the shift time (run record *Scan shift simulation*, section Chain
-  lengths).
-* The SRAM read data that scan captures is not defined in test mode, no
-  ATPG has been run, and the banks have no memory test access (see Scan and
-  test, and SRAM test).
+* No ATPG has been run, and the banks have no memory test access (see Scan
+  and test, and SRAM test).
 
 Present hand-off
 ----------------
@@ -815,5 +834,6 @@ Present hand-off
 The present hand-off is release 1.1. Its files were written from the
 databases of the clean-checkout build of commit 7f2455f, on which both
 levels ended with SIGNOFF PASS, and runs/handoff_manifest.rst lists them
-with their checksums. The clock insertion delays of section Clocks are
-those of release 1.0, and the manifest gives the present ones.
+with their checksums. Section Clocks gives the arrivals of release 1.2,
+which is built and signed off at both levels in its build A but not yet
+rebuilt for hand-off, and the manifest gives those of release 1.1.

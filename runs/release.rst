@@ -406,3 +406,61 @@ slack of +0.301 ns and a least hold slack of +0.021 ns, and no boundary
 path differs from the views by more than 20 ps in function mode. The
 read-back of the hand-off and its two listed misses are in the run record
 *Timing views*, section Release 1.1.
+
+Release 1.2
+===========
+
+Build A is a clean clone of commit c6b4698 with an empty build folder, built
+with ``make -j 3 -k signoff SIGNOFF_FLAGS=--record``. Its instance passed
+sign-off, and the top failed one check, crossings in mode shift, with 2,444
+unlisted crossings from ``rst_n`` and ``presetn``: with ``scan_en`` free the
+search now follows the reset bypass of test mode. Commit 743e6e5 lists that
+bypass as a crossing of mode shift, and the same checkout, moved to it, ran
+``make -j 3 -k signoff SIGNOFF_FLAGS=--record`` again. No stage was rebuilt,
+since no build input changed. A second clean build compared equal to build
+A (run record *Repeatable builds*). Build B has not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - instance
+     - top
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup, func, slow / typical / fast (ns)
+     - +0.186 / +1.250 / +1.485
+     - +0.200 / +1.849 / +2.259
+   * - hold, func, slow / typical / fast (ns)
+     - +0.153 / +0.075 / +0.024
+     - +0.197 / +0.095 / +0.027
+   * - setup, shift, slow / typical / fast (ns)
+     - +17.831 / +20.192 / +21.560
+     - +1.989 / +4.097 / +5.314
+   * - port skew, clock skew, clock slew
+     - 0.416 ns, 0.826 ns, 63.4 ps
+     - 0.259 ns, 0.409 ns, 57.1 ps
+   * - excepted endpoints
+     - 0
+     - 20,780, against 8,850 in release 1.1, since the crossing bounds now
+       also cover ``scan_en`` in mode shift
+   * - coverage lines / branches, mutants all / control
+     - 100% / 100%, 96.7% / 80%
+     - 100% / 99.4%, 93.3% / 95%
+   * - static drop, worst rail, typical
+     - 0.050%
+     - 0.291%
+   * - power of the workload
+     - 22.01 mW
+     - 108.99 mW
+   * - utilization
+     - 52.5%
+     - 81.6%
+
+The own checks passed: scan shift through 13 chains with all 480 captured
+read-data bits as predicted, four-state simulation, sky130 netlist check and
+gate-level bench, floorplan check, flat timing, current density, the drop at
+the slow and fast corners, and the feed points against the top's database.
+The arrivals of ``flow/clock_report.tcl`` on the final top are in the
+integration notes, section Clocks.

@@ -1,31 +1,31 @@
 name,figure,value
 babbitt_mbe,bench_latency_cycles,26
 babbitt_mbe,bench_pixels_per_kcycle,1000
-babbitt_mbe,cell_area_um2,778271
+babbitt_mbe,cell_area_um2,766673
 babbitt_mbe,core_area_um2,9.06523e+06
 babbitt_mbe,die_area_um2,9.31384e+06
-babbitt_mbe,excepted_endpoints,8850
-babbitt_mbe,exceptions,14
-babbitt_mbe,hold_slack_ns,0.021342
+babbitt_mbe,excepted_endpoints,20780
+babbitt_mbe,exceptions,13
+babbitt_mbe,hold_slack_ns,0.027057
 babbitt_mbe,latency_spread_cycles,0
-babbitt_mbe,max_delays_ns,27.2727
+babbitt_mbe,max_delays_ns,67.2727
 babbitt_mbe,period_ns,7.2727
-babbitt_mbe,power_mw,117.48
-babbitt_mbe,setup_slack_ns,0.327799
-babbitt_mbe,synth_cells,25309
-babbitt_mbe,timed_endpoints,29977
-babbitt_mbe,wire_length_um,2.8691e+06
+babbitt_mbe,power_mw,108.993
+babbitt_mbe,setup_slack_ns,0.200259
+babbitt_mbe,synth_cells,25310
+babbitt_mbe,timed_endpoints,35944
+babbitt_mbe,wire_length_um,2.86129e+06
 mbe_instant,bench_latency_cycles,26
 mbe_instant,bench_pixels_per_kcycle,1000
-mbe_instant,cell_area_um2,469558
+mbe_instant,cell_area_um2,471954
 mbe_instant,core_area_um2,1.63378e+06
 mbe_instant,die_area_um2,1.65676e+06
 mbe_instant,excepted_endpoints,0
-mbe_instant,exceptions,4
-mbe_instant,hold_slack_ns,0.032863
+mbe_instant,exceptions,3
+mbe_instant,hold_slack_ns,0.024089
 mbe_instant,period_ns,7.2727
-mbe_instant,power_mw,22.9391
-mbe_instant,setup_slack_ns,0.30141
-mbe_instant,synth_cells,22041
-mbe_instant,timed_endpoints,13194
-mbe_instant,wire_length_um,1.47258e+06
+mbe_instant,power_mw,22.0093
+mbe_instant,setup_slack_ns,0.186484
+mbe_instant,synth_cells,22271
+mbe_instant,timed_endpoints,16219
+mbe_instant,wire_length_um,1.51736e+06

@@ -17,6 +17,47 @@ straps across them, and the routed strip of top logic above. The layout
 pictures are made by `make pictures` (flow/layout_image.py) and the unit
 picture of the instance, runs/place_units.png, by `make unit-image`.
 
+## Release 1.2
+
+Release 1.2 is the build of commit 743e6e5, and it is not signed off yet.
+Build A, a clean checkout built with `make -k signoff
+SIGNOFF_FLAGS=--record`, ended with SIGNOFF PASS at both levels (instance
+29 checks, top 30) and every own check passed, and its record is committed
+in runs/signoff.csv. The first run of build A was on commit c6b4698 and
+failed the top's crossings check in mode shift; commit 743e6e5 lists the
+reset bypass of test mode, and the same build folder ran `make -k signoff`
+again with no stage rebuilt. Build B, a clean checkout of the record commit
+with `make release` and `make handoff`, has not run, so release 1.1 stays
+the present hand-off and the targets table below is still release 1.1's.
+Build A's figures are in the run record *Release 1.0*, section Release 1.2.
+
+What changes from release 1.1:
+
+* **Defined capture data from the SRAMs.** In test mode each bank wrapper,
+  in both kits, returns its write data XORed with its read address as read
+  data, and shifting holds the banks disabled (specification, section Cache,
+  Test-mode read). The 480 read-data capture flops no longer need a mask.
+  A test-mode bench checks every one of them through the pixel output at
+  both levels (run record *Test-mode bench*), and the scan shift simulation
+  models the banks with unknown unwritten words and predicts every captured
+  bit (run record *Scan shift simulation*). The functional read path gains
+  two gates (run record *Test-mode read path*).
+* **The capture cycle timed.** Mode `shift` holds only `test_mode` and leaves
+  `scan_en` free, so sign-off times shift and capture together at the 40 ns
+  shift clock at both levels (constraint notes, section Modes).
+* **Thirteen chains.** The top's `pclk` flops run on chains 11 and 12, so
+  the longest chain is an instance chain of 1,511 flops, against 1,942 on
+  chain 11 before. The scan stage fails a chain above 1,541 flops.
+* **A build that repeats.** The scan stage removed its tie nets in the
+  order of their handles, which spell addresses, so the database reused the
+  freed slots in an order that changed from run to run, and the router,
+  which follows that order, gave two builds of one commit different tops.
+  It now takes them in name order. The GDS and the views' SPEF files carry
+  no time stamp, and `flow/compare_builds.sh` compares two builds stage by
+  stage (run record *Repeatable builds*).
+* **Equivalence with test_mode free.** Sign-off's equivalence and RTL checks
+  hold only `scan_en`, so the test-mode read path is proved against the RTL.
+
 ## Release 1.1
 
 Release 1.1 is the build of commit 7f2455f, and it is signed off. A clean
@@ -129,14 +170,16 @@ What is open:
 * The top's IR analysis puts each instance's current into its pins where
   the analysis joins them, so its figures for one strap end are upper
   figures (integration notes, section Power).
-* Two builds of the same inputs on this machine ended in different routed
-  tops in release 1.0 (run record *Release 1.0*, section Release 1.1
-  baseline). The cause is not traced.
+* The resizer's setup repair (`repair_timing -setup` in the global route
+  stage) is not repeatable at a fixed thread count: from one database it
+  leaves a list of object numbers in another order each run. No DEF,
+  netlist or GDS of either level has shown it (run record *Repeatable
+  builds*).
 * Both levels exceed the plan's cell estimates. RECIP_BITS 16 is the lowest
   value that keeps integer sample positions exact.
-* Chain 11 (1,942 `pclk` flops) is 30% longer than the average chain, the
-  SRAM read data that scan captures is not defined in test mode, and no
-  ATPG has been run.
+* No ATPG has been run, and the banks have no memory test access. The scan
+  shift simulation pulses both clocks together in the capture, so the
+  receivers of the crossings are checked for unknowns only.
 * Six mutants that survived release 1.0 stand, each argued equivalent or
   out of reach of a short run, and none of these arguments is a tool's
   proof (run record *Mutants*, section Release 1.0 survivors).
