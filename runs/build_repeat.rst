@@ -146,7 +146,7 @@ Other causes that the review of release 1.2 found and that are fixed
   ``make -j`` and both wrote ``build/babbitt_mbe/abc.constr``, which ABC
   reads by path. Each kit now writes its own file.
 * The stage stamps did not cover the extraction rules or the sign-off SDC
-  helper that the constraints source, and the GDS rule did not depend on
+  procedures that the constraints source, and the GDS rule did not depend on
   the layer map. A change to any of them now reruns the stages that read
   it.
 
