@@ -146,7 +146,8 @@ gives the arrival of each clock at the top's own registers, counted from
 the clock pin. The block's ports are registered at the top, so the budgets
 at its pins count from about that mean.
 These figures come from ``flow/clock_report.tcl`` on the final top of build
-A of release 1.2, with sign-off's SPEF at each corner (run record *Release
+A of release 1.2, whose database build B repeated byte for byte, with
+sign-off's SPEF at each corner (run record *Release
 1.0*, section Release 1.2).
 
 .. list-table::
@@ -631,8 +632,8 @@ at both levels (run record *Scan shift simulation*, section Test-mode read
 and thirteen chains). It has no delays, runs one seed with the resets
 released, and pulses both clocks together in the capture, so the crossing
 receivers are checked for unknowns only. The shift and capture paths are
-timed in mode ``shift`` by sign-off. On the final databases of build A of
-release 1.2 the simulation passed through all 13 chains and matched all 480
+timed in mode ``shift`` by sign-off. On the final databases of builds A and B
+of release 1.2 the simulation passed through all 13 chains and matched all 480
 captured read-data bits with their prediction (run record *Release 1.0*,
 section Release 1.2).
 
@@ -755,7 +756,7 @@ when one cannot be read or does not give the sign-off figures again.
   a shorter period, a LEF without one pin, and a GDS cut to half its
   length), and each must fail its check.
 
-In the release 1.0 hand-off (runs/handoff_manifest.rst), every netlist,
+In the release 1.2 hand-off (runs/handoff_manifest.rst), every netlist,
 SPEF and SDC gave the sign-off slack within 1 ps, at both levels, in both
 modes and at all three corners. All three bad inputs failed.
 
@@ -794,35 +795,46 @@ runs/handoff_manifest.rst.
 Open items
 ----------
 
-Both levels are signed off. In release 1.1, built from a clean checkout,
-each level's sign-off run and its release run ended with SIGNOFF PASS (run
-record *Release 1.0*, section Release 1.1).
+Both levels are signed off. In release 1.2, two clean checkouts were
+built, and every sign-off run and release run ended with SIGNOFF PASS (run
+record *Release 1.0*, section Release 1.2).
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - sign-off run
-     - release run
+     - build A, sign-off run
+     - build B, sign-off run
+     - build B, release run
    * - ``mbe_instant``
      - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
    * - ``babbitt_mbe``
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+
+Build A's runs had no record to compare with, and build B's sign-off runs
+also passed the record check against build A's figures.
 
 These items stay open outside the sign-off.
 
-* The pending list holds ``handoff_views``: 28 setup paths out of
-  ``u_inst2`` at the fast corner, each with more than 4.6 ns of slack, read
-  up to 0.013 ns more slack with the views than in flat timing, 3 ps beyond
-  the bound of Checks of the views. Every port path of both views is
-  within the bounds.
+* The pending list holds ``handoff_views``. In mode ``shift`` the top's
+  view reads ``scan_en`` up to 2.075 ns more setup slack and 0.353 ns more
+  hold slack than the netlist at the slow corner, and the top's timing with
+  the instance views reads the paths from ``scan_en`` into the instances up
+  to 1.097 ns above flat timing. Time ``scan_en`` from the netlist with its
+  SPEF, or allow those margins, when the block's view is used. Of the
+  other paths across the instance pins, 80 over both modes and three
+  corners read up to 0.009 ns beyond the bound of +0.010 ns, each with at
+  least 0.51 ns of slack. Every other port path of both views is within
+  the bounds.
 * The top's analysis of the drop puts each instance's current into its
   pins where it joins them, so the currents given for one strap end are
   upper figures (see Power).
-* Both levels exceed the plan's cell estimates, with 22,041 synthesized
-  cells in the instance against about 18,000 and 25,309 at the top against
+* Both levels exceed the plan's cell estimates, with 22,271 synthesized
+  cells in the instance against about 18,000 and 25,310 at the top against
   about 15,000. RECIP_BITS 16 is the lowest value that keeps every integer
   sample position exact (*Babbitt-MBE specification*, section Sizes).
 * No ATPG has been run, and the banks have no memory test access (see Scan
@@ -831,9 +843,7 @@ These items stay open outside the sign-off.
 Present hand-off
 ----------------
 
-The present hand-off is release 1.1. Its files were written from the
-databases of the clean-checkout build of commit 7f2455f, on which both
+The present hand-off is release 1.2. Its files were written from the
+databases of build B, a clean checkout of commit fd5fcb1, on which both
 levels ended with SIGNOFF PASS, and runs/handoff_manifest.rst lists them
-with their checksums. Section Clocks gives the arrivals of release 1.2,
-which is built and signed off at both levels in its build A but not yet
-rebuilt for hand-off, and the manifest gives those of release 1.1.
+with their checksums. Build A's databases are byte for byte the same.

@@ -232,7 +232,7 @@ router's markers at the end of its run.
    * - Test-mode read path
      - instance
      - placement, routing
-     - +0.404
+     - +0.402
      -
      -
      -
@@ -256,3 +256,30 @@ router's markers at the end of its run.
      -
      -
      - top placement repeated byte for byte four times, against four outcomes in twelve runs before the fix
+   * - Release 1.0, section Release 1.2, builds A and B
+     - instance
+     - sign-off, release
+     - +0.186
+     - 0
+     - +0.024
+     - 0
+     - drc PASS
+     - 52.5% with SRAMs
+   * - Release 1.0, section Release 1.2, builds A and B
+     - top
+     - sign-off, release
+     - +0.200
+     - 0
+     - +0.027
+     - 0
+     - drc PASS
+     - 81.6% with the instances
+   * - Release 1.0, section Release 1.2, build B
+     - both
+     - hand-off read-back
+     -
+     -
+     -
+     -
+     -
+     - netlists within 0.001 ns of sign-off; ``scan_en`` views up to +2.075 ns, listed

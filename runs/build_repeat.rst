@@ -230,3 +230,9 @@ The other 64 comparisons were equal, among them every database of both
 levels from ``7_route`` on, byte for byte, the GDS of both levels and the
 instance's timing views. The two databases that differ are those of the
 global route stage, as in section The resizer's setup repair.
+
+Build B of release 1.2, a clean clone of commit fd5fcb1, compared with
+build A in the same way and passed, with its own ``6_grt.odb`` at the
+instance (``01563090900a6a69``) and the top's equal to that of the second
+build above (``7b80b8ae8ff0f530``). So three clean builds with the build
+inputs of release 1.2 gave one set of outputs (run record *Release 1.0*, section Release 1.2).

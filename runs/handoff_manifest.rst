@@ -16,15 +16,15 @@ Source
    * - item
      - value
    * - commit
-     - 7f2455f91297 (Specification: clock tree steps of release 1.1; release record: release 1.1 baseline from a rebuild of 7561a93)
+     - fd5fcb10d41d (Repeatable builds record: wording)
    * - changed files
-     - runs/signoff.csv
+     - none
    * - files not in the commit
      - none
    * - ``mbe_instant`` database
-     - build/mbe_instant/8_final.odb, sha256 9704e0312b8a427f07fc474b34b9f7c1844e9f247f57a0472011aea01191b96c
+     - build/mbe_instant/8_final.odb, sha256 005050eb89ab6bc07a284fa7445b939ee69fa30bd67a2cbc227dcd93b5846053
    * - ``babbitt_mbe`` database
-     - build/babbitt_mbe/8_final.odb, sha256 a6f196d3c19c6de19ce014168073b8349e1cc30787d0803bb869e41a61512b30
+     - build/babbitt_mbe/8_final.odb, sha256 837cc7dbd27e72a152bc33b2c3b007da6bdc56441d954d97be91f3aba5d68104
 
 Sign-off
 --------
@@ -35,9 +35,9 @@ Sign-off
    * - design
      - sign-off run that judged it
    * - ``mbe_instant``
-     - runs/signoff.csv at commit a103338: setup_slack_ns 0.30141, hold_slack_ns 0.032863, period_ns 7.2727
+     - runs/signoff.csv at commit b5f1d5e: setup_slack_ns 0.186484, hold_slack_ns 0.024089, period_ns 7.2727
    * - ``babbitt_mbe``
-     - runs/signoff.csv at commit a103338: setup_slack_ns 0.327799, hold_slack_ns 0.021342, period_ns 7.2727
+     - runs/signoff.csv at commit b5f1d5e: setup_slack_ns 0.200259, hold_slack_ns 0.027057, period_ns 7.2727
 
 Files
 -----
@@ -49,98 +49,98 @@ Files
      - bytes
      - sha256
    * - ``babbitt_mbe/babbitt_mbe.gds``
-     - 86,964,582
-     - ``d6c4b5bea15530431d0d25b39bcffd5c7c6fe423e8243e5dc4bab7fdb7acdbc1``
+     - 87,288,940
+     - ``cef6e388e10a41f5238616a1889bc8421bd448184f72d9cc16a017a5f0596da1``
    * - ``babbitt_mbe/babbitt_mbe.lef``
-     - 47,976
-     - ``f9d630de6a4582eb0f0ecc030a32b73af8d2a2922bf562a1725fac29bca40697``
+     - 48,299
+     - ``75f99b993316159db9066380ab76db72281668f99f7a1c4a9982f9a0e9411bb8``
    * - ``babbitt_mbe/babbitt_mbe.v``
-     - 4,850,201
-     - ``cae8234fb37db943d6dd3798c6b08ca6ef5972799280bf8948a312fb303ab029``
+     - 4,816,847
+     - ``360cc409389cb9bd9fbb9f449fd01e5a5c664e2f8608d1e5c3428d250417a8fb``
    * - ``babbitt_mbe/babbitt_mbe_fast.lib``
-     - 460,547
-     - ``f223b7fcf05fc815eaecaa004c5725329ebe41386c4f99e5372cef089b93a009``
+     - 464,275
+     - ``cc64cf8c6e46d0b97d996e9f96b4672634eddef121571609add1da129916fa37``
    * - ``babbitt_mbe/babbitt_mbe_fast.spef``
-     - 38,503,059
-     - ``895c07352dc811b1c6e092f770d1111d853a026140fb930d49d75bed1a14f1e8``
+     - 38,119,326
+     - ``5b00bea2afb0ddc9935e3d14b56c160065f06f1b819eba93da0dc2485da510e9``
    * - ``babbitt_mbe/babbitt_mbe_func.sdc``
-     - 803,664
-     - ``73ed9c68b1635fe0402d40e18d226a67d755d3cd30fba0e991ce47fdb2d3f40e``
+     - 805,334
+     - ``0913a1e0e6147034890a6917723ce5532a354b971d28f55701cb6ada8371bb3b``
    * - ``babbitt_mbe/babbitt_mbe_pg.v``
-     - 6,038,933
-     - ``cfbbf5e2ff0a026a6532621770a0b38a1f4ee7f851596244a19361ab71f8a5f7``
+     - 5,994,809
+     - ``0831271d7df6f5c66a8227f6c5bc854afbb794a366cac90f427b3f79f2156117``
    * - ``babbitt_mbe/babbitt_mbe_shift.sdc``
-     - 803,666
-     - ``4df8744fc9f09efb0d894a1966fea9e124a74e80e356933be8c3987262ebce7b``
+     - 805,912
+     - ``360104350c6aad513adafd6ede56b76e7655095420d1f5bd82d21335a6062e19``
    * - ``babbitt_mbe/babbitt_mbe_slow.lib``
-     - 460,384
-     - ``ab8194bc054a9cbf0eb96a45f20505875307fcad92c47ec080ded6133e6f1a28``
+     - 464,136
+     - ``b14d644f3f5adae995ccb26fe5675064a31a4967ef41d55a7815187017f49953``
    * - ``babbitt_mbe/babbitt_mbe_slow.spef``
-     - 38,478,412
-     - ``0ead1cb9c340488804243bd33cf077a139ea0f22dbe7022471f9fe7f1faccd2a``
+     - 38,095,153
+     - ``ad0dfd8758110fade5e9c8a6f0ef825ef77923d091c6cfe6cd70cded941ad671``
    * - ``babbitt_mbe/babbitt_mbe_typ.lib``
-     - 460,467
-     - ``a6d0523a824ae231ed96848dd2eb24241e2dd7e3d0de15326816766c7fd11932``
+     - 464,210
+     - ``09c3ac57e902fdf73803ecdc79dea4948371006e40775b7286f13117575720ab``
    * - ``babbitt_mbe/babbitt_mbe_typ.spef``
-     - 38,488,075
-     - ``53a1836848b624da6f6c799b3afce76781ef31601c2553f699a1f3bf15d035e7``
+     - 38,104,786
+     - ``23f25e9bf4b5713fdb92ac8e89949f320af6177ad349b6ea27e32163cf4b7467``
    * - ``integration.rst``
-     - 30,081
-     - ``4fff6f058f93b6176481d4f6b73bbea4a241cacb5953b11c79ab0ea64b6634d4``
+     - 32,045
+     - ``3cbe55141cf4afa2fa02df22848cc74054eccf1855b2de440213899ca5ce1085``
    * - ``mbe_instant/mbe_instant.gds``
-     - 35,670,798
-     - ``25ce426ce3edb89ab8b12a127f0c68a05375256b4302b85ac30dcae51c7c432c``
+     - 36,238,850
+     - ``a8e01303db9a56d6c5be5e61d41e50bc93529650d6a3b8bf249397864ec18275``
    * - ``mbe_instant/mbe_instant.lef``
-     - 35,843
-     - ``297ceba10c2e664e3e3f87ce2df338eb196fd31cdcbcc404bac660e28dd28f4f``
+     - 35,835
+     - ``5b0bdcac5d87819810cb8210b2925d91d7380ddac875d772adb0edcd26a673e8``
    * - ``mbe_instant/mbe_instant.v``
-     - 3,487,989
-     - ``fe549bd1c87d932248767ed31086a4180c214116a0dbb4e576f9597655ed4d90``
+     - 3,533,587
+     - ``ac4078cf6e13e594de0f51a230959e9aba2a8b5ddd046181cb2d27f79e907eaf``
    * - ``mbe_instant/mbe_instant_fast.lib``
-     - 316,032
-     - ``b98708821287bafc046947b8b9bb0e752bb4a637504264ec1095001aeb55cf63``
+     - 317,183
+     - ``bdf681bd5aa7023634a9eb5af5cb9c8680edafa09346e04223ba1caacdfda324``
    * - ``mbe_instant/mbe_instant_fast.spef``
-     - 28,404,501
-     - ``7ff22edc5d0dc5e1623d12d5fed10d168597fdaa58fb33b2d524082cd8a99985``
+     - 29,069,758
+     - ``d612d5aa36e7a4bc9629cb9301529cdd1b12abacb7351a8ec2d4ffd0117468e3``
    * - ``mbe_instant/mbe_instant_func.sdc``
-     - 88,961
-     - ``2817a62c9c922d4f621f5f4ab392d8441fb13c58366da6b879f6916ec4640dea``
+     - 88,549
+     - ``33d8af3cac44b06f43fd3b65617e3fb968e8727bd02c6290d334d7b2d31ece43``
    * - ``mbe_instant/mbe_instant_pg.v``
-     - 4,411,907
-     - ``c9d40bf2c8bb5690808c7651b2f7ed82ec987186e2f1b00fb314b3fb76906db8``
+     - 4,468,875
+     - ``b5f90cb62570cad8ac8b10b1dee88f29e6d2f9e08d98eae3fdf409f4d6d056ee``
    * - ``mbe_instant/mbe_instant_shift.sdc``
-     - 88,967
-     - ``573e9ddd2a649a4295a288b1ecabaea1e95fb2e30edda23ab8dc72c7abd3dc8d``
+     - 88,808
+     - ``5693b3b2c785407fb36181fd9629211737c51615182e561563586ce63227a0be``
    * - ``mbe_instant/mbe_instant_slow.lib``
-     - 316,032
-     - ``a63366b46f91fd0855c3568b44df25a40fc817065e87c7fcbfb4214f27c2f84b``
+     - 317,183
+     - ``5e0c1349d88cd4b1767497a15bd245ce9a4575fec3a8dd32022c782c060521aa``
    * - ``mbe_instant/mbe_instant_slow.spef``
-     - 28,387,098
-     - ``19042344e092f3f13f90b85f813e2e5e9e11aa35ea9b637b5434b7ab680a8686``
+     - 29,052,020
+     - ``cb6c2d5526a27c7bd2f277939c0de91f578e7abf89c415f6968d2e96e371f3db``
    * - ``mbe_instant/mbe_instant_typ.lib``
-     - 316,030
-     - ``a5032881ae628969c2d75b7c3aa707b3bafe98091f8263e84496153a3658166d``
+     - 317,181
+     - ``b4a377ea1b940601c2b4d1b37d08207007da8c1a43bf38f8521552ee4622c6cf``
    * - ``mbe_instant/mbe_instant_typ.spef``
-     - 28,393,608
-     - ``5bbdb5cf682ae9c488063a6f089871ff12fc05d821f1912f7863de90ca43b19d``
+     - 29,058,862
+     - ``63794e4ff5c426c75a45529e7b4824382a66d8df2d731e7f93aa59b65d852440``
    * - ``rtl/ihp/mbe_cg.sv``
      - 310
      - ``38c81e499f6051d08bbabbf94f625ec8825f2f2cddcbb42923d49b1ed55e49b2``
    * - ``rtl/ihp/mbe_sram_2p.sv``
-     - 1,437
-     - ``19d55042ce06bd2791170f14dae0433e7165fc9e9ca5708c77844d91fed6fdc5``
+     - 2,034
+     - ``c19aca1e001d349f67e0dbdae2f47bef86aeea7fe72cccbfd2ba8698e5f1fa84``
    * - ``rtl/sky130/mbe_cg.sv``
      - 325
      - ``194df1385af2f873dff5b3688c487de84324ff7b7692031f78dd93b433bbd9ca``
    * - ``rtl/sky130/mbe_sram_2p.sv``
-     - 853
-     - ``8e2f9c3b7437ba9a8a14bc9556bdb5fe3eb263fa1eeab0b14fb67e53d4bd4bfe``
+     - 1,450
+     - ``789c341568e3a033bb9987ef1148da07f7d7cf431af785ca9324f77d57ee98bc``
    * - ``sky130/babbitt_mbe_sky130.v``
-     - 15,632,592
-     - ``ac61439985bbace2a4bfdf46393af8455f875b75b4b0ee571d3a8e095bd8cb12``
+     - 15,807,832
+     - ``73b4337a42639693aa129bc84e8d3a68a2321815a33a7e427f778fce1f0fe1b7``
    * - ``sky130/sky130_gates.rst``
-     - 7,143
-     - ``6d122f23e1fe2414fe6231e3e03e009cd64cb2d7668ffb8fb323603986649530``
+     - 11,411
+     - ``c672e19896bc386c1b634ae9af3aed2a9cbdb35920f52b4af1145e0535ef300d``
 
 Clocks
 ------
@@ -161,57 +161,57 @@ the mean arrival.
    * - ``mbe_instant``
      - ``clk``
      - slow
-     - 1.013
-     - 2.980
-     - 2.534
-   * - ``mbe_instant``
-     - ``clk``
-     - typ
-     - 0.635
-     - 1.882
-     - 1.607
-   * - ``mbe_instant``
-     - ``clk``
-     - fast
-     - 0.433
-     - 1.280
-     - 1.094
-   * - ``babbitt_mbe``
-     - ``clk``
-     - slow
-     - 2.174
-     - 2.246
-     - 4.808
-   * - ``babbitt_mbe``
-     - ``clk``
-     - typ
-     - 1.391
-     - 1.444
-     - 3.071
-   * - ``babbitt_mbe``
-     - ``clk``
-     - fast
-     - 0.972
-     - 1.015
-     - 2.136
-   * - ``babbitt_mbe``
-     - ``pclk``
-     - slow
-     - 2.000
+     - 1.050
+     - 2.668
      - 2.306
-     - 2.278
+   * - ``mbe_instant``
+     - ``clk``
+     - typ
+     - 0.656
+     - 1.683
+     - 1.464
+   * - ``mbe_instant``
+     - ``clk``
+     - fast
+     - 0.443
+     - 1.134
+     - 0.994
+   * - ``babbitt_mbe``
+     - ``clk``
+     - slow
+     - 1.748
+     - 1.882
+     - 4.166
+   * - ``babbitt_mbe``
+     - ``clk``
+     - typ
+     - 1.129
+     - 1.208
+     - 2.662
+   * - ``babbitt_mbe``
+     - ``clk``
+     - fast
+     - 0.797
+     - 0.848
+     - 1.850
+   * - ``babbitt_mbe``
+     - ``pclk``
+     - slow
+     - 1.995
+     - 2.404
+     - 2.262
    * - ``babbitt_mbe``
      - ``pclk``
      - typ
-     - 1.285
-     - 1.476
-     - 1.451
+     - 1.284
+     - 1.536
+     - 1.442
    * - ``babbitt_mbe``
      - ``pclk``
      - fast
-     - 0.891
-     - 1.023
-     - 0.996
+     - 0.893
+     - 1.064
+     - 0.992
 
 Read-back
 ---------
@@ -236,74 +236,74 @@ tolerance 0.145 ns:
    * - func
      - slow
      - setup
-     - 0.3014
-     - 0.3014
-     - -0.0000
+     - 0.1865
+     - 0.1865
+     - +0.0000
    * - func
      - slow
      - hold
-     - 0.1952
-     - 0.1960
-     - -0.0008
+     - 0.1532
+     - 0.1532
+     - +0.0000
    * - func
      - typ
      - setup
-     - 1.1833
-     - 1.1841
-     - -0.0008
+     - 1.2493
+     - 1.2500
+     - -0.0007
    * - func
      - typ
      - hold
-     - 0.1059
-     - 0.1051
-     - +0.0008
+     - 0.0752
+     - 0.0752
+     - +0.0000
    * - func
      - fast
      - setup
-     - 1.4371
-     - 1.4367
-     - +0.0004
+     - 1.4849
+     - 1.4845
+     - +0.0003
    * - func
      - fast
      - hold
-     - 0.0329
-     - 0.0329
+     - 0.0241
+     - 0.0241
      - +0.0000
    * - shift
      - slow
      - setup
-     - 22.4716
-     - 22.4725
-     - -0.0009
+     - 17.8310
+     - 17.8310
+     - +0.0000
    * - shift
      - slow
      - hold
-     - 0.1952
-     - 0.1960
-     - -0.0008
+     - 0.1532
+     - 0.1532
+     - +0.0000
    * - shift
      - typ
      - setup
-     - 22.9625
-     - 22.9634
-     - -0.0008
+     - 20.1910
+     - 20.1917
+     - -0.0007
    * - shift
      - typ
      - hold
-     - 0.1059
-     - 0.1051
-     - +0.0008
+     - 0.0752
+     - 0.0752
+     - +0.0000
    * - shift
      - fast
      - setup
-     - 23.2290
-     - 23.2285
-     - +0.0004
+     - 21.5599
+     - 21.5596
+     - +0.0003
    * - shift
      - fast
      - hold
-     - 0.0329
-     - 0.0329
+     - 0.0241
+     - 0.0241
      - +0.0000
 
 The timing view of ``mbe_instant`` against its netlist, port by port, with the
@@ -323,41 +323,41 @@ may show up to 0.010 ns more slack than the netlist and up to 0.145 ns less:
      - slow
      - 412
      - 0
-     - +0.0028 at ``smp_pix[15]`` (min)
-     - -0.0028 at ``smp_pix[10]`` (max)
+     - +0.0025 at ``smp_pix[14]`` (min)
+     - -0.0023 at ``smp_valid`` (max)
    * - func
      - typ
      - 412
      - 0
-     - +0.0019 at ``smp_pix[2]`` (min)
-     - -0.0021 at ``smp_pix[0]`` (max)
+     - +0.0023 at ``smp_miss`` (min)
+     - -0.0026 at ``smp_miss`` (max)
    * - func
      - fast
      - 412
      - 0
-     - +0.0013 at ``smp_pix[15]`` (min)
-     - -0.0015 at ``smp_pix[16]`` (max)
+     - +0.0022 at ``smp_miss`` (min)
+     - -0.0025 at ``smp_miss`` (max)
    * - shift
      - slow
-     - 412
+     - 414
      - 0
-     - +0.0026 at ``smp_pix[15]`` (min)
-     - -0.0028 at ``smp_pix[17]`` (max)
+     - +0.0025 at ``smp_pix[14]`` (min)
+     - -0.0023 at ``smp_valid`` (max)
    * - shift
      - typ
-     - 412
+     - 414
      - 0
-     - +0.0019 at ``smp_valid`` (min)
-     - -0.0021 at ``smp_miss`` (max)
+     - +0.0024 at ``smp_miss`` (min)
+     - -0.0026 at ``smp_miss`` (max)
    * - shift
      - fast
-     - 412
+     - 414
      - 0
-     - +0.0013 at ``smp_pix[17]`` (min)
-     - -0.0014 at ``smp_pix[11]`` (max)
+     - +0.0022 at ``smp_miss`` (min)
+     - -0.0025 at ``smp_miss`` (max)
 
 KLayout read the LEF as a 1053.60 x 1572.48 um block with 211 pins (pin shapes by
-edge: north 209) and the GDS with 236 cells and 211 pin
+edge: north 209) and the GDS with 237 cells and 211 pin
 labels, of the same size.
 
 ``babbitt_mbe``, against build/signoff/babbitt_mbe/report.json, verdict PASS, on the same database and constraints (sha256),
@@ -375,74 +375,74 @@ tolerance 0.145 ns:
    * - func
      - slow
      - setup
-     - 0.3278
-     - 0.3278
+     - 0.2003
+     - 0.2003
      - -0.0000
    * - func
      - slow
      - hold
-     - 0.1878
-     - 0.1878
-     - +0.0000
+     - 0.1970
+     - 0.1970
+     - -0.0000
    * - func
      - typ
      - setup
-     - 1.7681
-     - 1.7684
-     - -0.0003
+     - 1.8480
+     - 1.8490
+     - -0.0010
    * - func
      - typ
      - hold
-     - 0.1046
-     - 0.1046
+     - 0.0953
+     - 0.0953
      - +0.0000
    * - func
      - fast
      - setup
-     - 2.2122
-     - 2.2118
-     - +0.0004
+     - 2.2586
+     - 2.2592
+     - -0.0006
    * - func
      - fast
      - hold
-     - 0.0213
-     - 0.0213
+     - 0.0271
+     - 0.0271
      - +0.0000
    * - shift
      - slow
      - setup
-     - 2.2809
-     - 2.2809
+     - 1.9885
+     - 1.9885
      - +0.0000
    * - shift
      - slow
      - hold
-     - 0.1878
-     - 0.1878
-     - +0.0000
+     - 0.1970
+     - 0.1970
+     - -0.0000
    * - shift
      - typ
      - setup
-     - 4.2860
-     - 4.2860
+     - 4.0974
+     - 4.0974
      - +0.0000
    * - shift
      - typ
      - hold
-     - 0.1046
-     - 0.1046
+     - 0.0953
+     - 0.0953
      - +0.0000
    * - shift
      - fast
      - setup
-     - 5.4409
-     - 5.4409
+     - 5.3135
+     - 5.3135
      - +0.0000
    * - shift
      - fast
      - hold
-     - 0.0213
-     - 0.0213
+     - 0.0271
+     - 0.0271
      - +0.0000
 
 The timing view of ``babbitt_mbe`` against its netlist, port by port, with the
@@ -460,46 +460,46 @@ may show up to 0.010 ns more slack than the netlist and up to 0.145 ns less:
      - view slack below the netlist's
    * - func
      - slow
-     - 540
+     - 544
      - 0
-     - +0.0097 at ``scan_out[10]`` (min)
-     - -0.0104 at ``fill_ready`` (max)
+     - +0.0087 at ``scan_out[8]`` (min)
+     - -0.0093 at ``fill_ready`` (max)
    * - func
      - typ
-     - 540
+     - 544
      - 0
-     - +0.0082 at ``px_data[18]`` (min)
-     - -0.0091 at ``px_data[24]`` (max)
+     - +0.0073 at ``px_data[2]`` (min)
+     - -0.0080 at ``px_data[26]`` (max)
    * - func
      - fast
-     - 540
+     - 544
      - 0
-     - +0.0073 at ``scan_out[10]`` (min)
-     - -0.0080 at ``scan_out[10]`` (max)
+     - +0.0066 at ``scan_out[9]`` (min)
+     - -0.0073 at ``scan_out[9]`` (max)
    * - shift
      - slow
-     - 540
-     - 0
-     - +0.0094 at ``px_data[16]`` (min)
-     - -0.0104 at ``px_data[26]`` (max)
+     - 546
+     - 2
+     - +2.0749 at ``scan_en`` (max)
+     - -0.0093 at ``scan_out[2]`` (max)
    * - shift
      - typ
-     - 540
-     - 0
-     - +0.0083 at ``scan_out[9]`` (min)
-     - -0.0091 at ``scan_out[9]`` (max)
+     - 546
+     - 2
+     - +1.2302 at ``scan_en`` (max)
+     - -0.0080 at ``px_data[26]`` (max)
    * - shift
      - fast
-     - 540
-     - 0
-     - +0.0073 at ``scan_out[10]`` (min)
-     - -0.0081 at ``px_data[22]`` (max)
+     - 546
+     - 2
+     - +0.7740 at ``scan_en`` (max)
+     - -0.0072 at ``px_data[18]`` (max)
 
 Not compared: ``apb_pready``, ``presetn``, ``rst_n``, whose
 bound ignores clock latency, which a view cannot do.
 
-KLayout read the LEF as a 4315.20 x 2158.38 um block with 279 pins (pin shapes by
-edge: north 111, east 31, west 135) and the GDS with 239 cells and 279 pin
+KLayout read the LEF as a 4315.20 x 2158.38 um block with 281 pins (pin shapes by
+edge: north 113, east 31, west 135) and the GDS with 240 cells and 281 pin
 labels, of the same size.
 The top's GDS places ``mbe_instant`` 4 times, with the outline,
 cells and shapes of the instance GDS that the hand-off delivers.
@@ -519,40 +519,40 @@ same bounds:
      - views below flat
    * - func
      - slow
-     - 1550
-     - 0
-     - +0.0071 at ``u_inst2/_23402_/A0`` (hold)
-     - -0.0103 at ``u_inst1/_23433_/A0`` (hold)
+     - 1585
+     - 8
+     - +0.0185 at ``u_inst2/_23397_/A0`` (hold)
+     - -0.0081 at ``u_inst0/place13486/A`` (hold)
    * - func
      - typ
-     - 1552
-     - 0
-     - +0.0079 at ``u_inst2/_23381_/A`` (setup)
-     - -0.0161 at ``u_inst1/_23433_/A0`` (hold)
+     - 1584
+     - 1
+     - +0.0142 at ``u_inst3/_23341_/A`` (setup)
+     - -0.0162 at ``u_inst0/place13486/A`` (hold)
    * - func
      - fast
-     - 1552
-     - 28
-     - +0.0132 at ``u_inst2/_23381_/A`` (setup)
-     - -0.0136 at ``u_inst1/_23433_/A0`` (hold)
+     - 1583
+     - 31
+     - +0.0192 at ``u_inst3/_23341_/A`` (setup)
+     - -0.0141 at ``u_inst0/place13486/A`` (hold)
    * - shift
      - slow
-     - 1542
-     - 0
-     - +0.0069 at ``u_inst2/_23402_/A0`` (hold)
-     - -0.0105 at ``u_inst1/_23433_/A0`` (hold)
+     - 1585
+     - 12
+     - +1.0967 at ``u_inst0/pin_buffer_u_inst0_scan_en17632/X`` (setup)
+     - -0.0081 at ``u_inst0/place13486/A`` (hold)
    * - shift
      - typ
-     - 1544
-     - 0
-     - +0.0079 at ``u_inst2/_23381_/A`` (setup)
-     - -0.0160 at ``u_inst1/_23433_/A0`` (hold)
+     - 1584
+     - 5
+     - +0.5657 at ``u_inst0/pin_buffer_u_inst0_scan_en17632/X`` (setup)
+     - -0.0162 at ``u_inst0/place13486/A`` (hold)
    * - shift
      - fast
-     - 1544
-     - 28
-     - +0.0132 at ``u_inst2/_23381_/A`` (setup)
-     - -0.0135 at ``u_inst1/_23433_/A0`` (hold)
+     - 1583
+     - 35
+     - +0.2819 at ``u_inst0/pin_buffer_u_inst0_scan_en17632/X`` (setup)
+     - -0.0141 at ``u_inst0/place13486/A`` (hold)
 
 Each bad input below was made from a hand-off file by the check itself, and
 must fail:
@@ -566,7 +566,7 @@ must fail:
      - failed
    * - instance SDC, clk period 6.5 ns for 7.2727 ns
      - slack against sign-off
-     - setup slack -0.4713 ns against 0.3014 ns
+     - setup slack -0.5862 ns against 0.1865 ns
      - yes
    * - instance LEF without pin smp_valid
      - layout read-back
@@ -574,10 +574,17 @@ must fail:
      - yes
    * - instance GDS cut to half its length
      - layout read-back
-     - GDS: build/handoff_work/check/bad_inputs/half.gds cannot be read: Unexpected end-of-file (position=17835398, record number=1775721, cell=mbe_instant), in file: build/handoff_work/check/bad_inputs/half.gds in Layout.read
+     - GDS: build/handoff_work/check/bad_inputs/half.gds cannot be read: Unexpected end-of-file (position=18119422, record number=1808552, cell=mbe_instant), in file: build/handoff_work/check/bad_inputs/half.gds in Layout.read
      - yes
 
 Listed misses, which signoff/pending carries under ``handoff_views``:
 
-* boundary func fast: 28 of 1552 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.013 ns (setup at _23381_/A) and -0.014 ns (hold at _23433_/A0)
-* boundary shift fast: 28 of 1544 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.013 ns (setup at _23381_/A) and -0.014 ns (hold at _23433_/A0)
+* babbitt_mbe shift slow: 2 of 546 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +2.075 ns at scan_en (max) and -0.009 ns at scan_out[2] (max)
+* babbitt_mbe shift typ: 2 of 546 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +1.230 ns at scan_en (max) and -0.008 ns at px_data[26] (max)
+* babbitt_mbe shift fast: 2 of 546 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.774 ns at scan_en (max) and -0.007 ns at px_data[18] (max)
+* boundary func slow: 8 of 1585 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.019 ns (hold at _23397_/A0) and -0.008 ns (hold at place13486/A)
+* boundary func typ: 1 of 1584 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.014 ns (setup at _23341_/A) and -0.016 ns (hold at place13486/A)
+* boundary func fast: 31 of 1583 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.019 ns (setup at _23341_/A) and -0.014 ns (hold at place13486/A)
+* boundary shift slow: 12 of 1585 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +1.097 ns (setup at pin_buffer_u_inst0_scan_en17632/X) and -0.008 ns (hold at place13486/A)
+* boundary shift typ: 5 of 1584 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.566 ns (setup at pin_buffer_u_inst0_scan_en17632/X) and -0.016 ns (hold at place13486/A)
+* boundary shift fast: 35 of 1583 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.282 ns (setup at pin_buffer_u_inst0_scan_en17632/X) and -0.014 ns (hold at place13486/A)

@@ -418,7 +418,7 @@ search now follows the reset bypass of test mode. Commit 743e6e5 lists that
 bypass as a crossing of mode shift, and the same checkout, moved to it, ran
 ``make -j 3 -k signoff SIGNOFF_FLAGS=--record`` again. No stage was rebuilt,
 since no build input changed. A second clean build compared equal to build
-A (run record *Repeatable builds*). Build B has not run.
+A (run record *Repeatable builds*).
 
 .. list-table::
    :header-rows: 1
@@ -464,3 +464,84 @@ gate-level bench, floorplan check, flat timing, current density, the drop at
 the slow and fast corners, and the feed points against the top's database.
 The arrivals of ``flow/clock_report.tcl`` on the final top are in the
 integration notes, section Clocks.
+
+Build B
+-------
+
+Build B is a clean clone of commit fd5fcb1, which holds build A's record,
+with an empty build folder. It ran three makes in turn::
+
+   make -j 3 -k signoff
+   make -j 3 -k release handoff pictures
+   make -j 2 build/mbe_instant/8_final.spef build/babbitt_mbe/8_final.spef
+
+The first took 2 h 6 min and ended with exit status 0, the second 18 min,
+also with 0. The third writes the final SPEF that ``flow/compare_builds.sh``
+compares, which the sign-off target does not build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - instance
+     - top
+   * - sign-off run
+     - SIGNOFF PASS, 30 checks, record 16 of 16
+     - SIGNOFF PASS, 31 checks, record 18 of 18
+   * - release run, ``--release``
+     - SIGNOFF PASS, 30 checks, record 16 of 16
+     - SIGNOFF PASS, 31 checks, record 18 of 18
+   * - coverage lines / branches, release run
+     - 100% / 98.2%
+     - 100% / 99.4%
+   * - mutants all / control, release run
+     - 96.7% / 80%
+     - 86.7% / 90%
+
+Every figure of both sign-off runs equals build A's, save the simulation
+time. At a release ``signoff`` does not count the test-mode bench, an extra
+bench, so the release run's coverage and mutants are those of the design's
+own bench (run record *Test-mode bench*). The top's 26 of 30 mutants is the
+least that meets the bar.
+
+Every own check passed again: scan shift through 13 chains with all 480
+captured read-data bits as predicted, four-state simulation, sky130 netlist
+check and gate-level bench, floorplan check, flat timing, current density,
+the drop at the slow and fast corners, and the feed points.
+
+``flow/compare_builds.sh /var/cache/rel12a-build /var/cache/rel12b-build``
+passed: every stage's DEF and netlist, the routing guides, both SPEF files
+of each level, both GDS files, the sky130 netlist and the instance views are
+the same, and every database from ``7_route.odb`` on is byte-identical.
+Only the two ``6_grt.odb`` files differ in their bytes, as listed in the run
+record *Repeatable builds*. The first comparison, before the third make,
+failed on the two missing SPEF files.
+
+``make handoff`` read back every view. Every netlist with its SPEF and SDC
+gave the sign-off slack within 0.001 ns, at both levels, in both modes and
+at the three corners, and the three bad inputs failed. The misses that
+signoff/pending carries under ``handoff_views`` are these:
+
+* In mode ``shift`` the top's view reads ``scan_en`` up to 2.075 ns more
+  setup slack than its netlist at the slow corner, 1.230 ns at the typical
+  and 0.774 ns at the fast corner, where the netlist's slack is 21.0 ns or
+  more. Its hold slack there reads 0.353, 0.212 and 0.135 ns more. The
+  top's arcs from ``scan_en`` are those that ``write_timing_model`` wrote,
+  since the pin reaches both clocks.
+* The top's timing with the instance views reads the paths from
+  ``scan_en`` into the instances up to 1.097 ns more slack than flat timing,
+  where their slack is 17.2 ns or more. The instance's view agrees with its
+  own netlist at ``scan_en`` within 0.001 ns, so the difference arises at
+  the top. We have not traced it.
+* Of the other paths across the instance pins, 1 to 31 a corner lie beyond
+  the bound of +0.010 ns, at most by 9 ps. They are setup paths with at
+  least 5.68 ns of flat slack and hold paths with at least 0.51 ns.
+
+Release 1.1 had only the last kind, 28 paths out of ``u_inst2``. The
+``scan_en`` paths are new, since mode ``shift`` now leaves ``scan_en``
+free. After the run we rewrote the reason of the pending row to state
+these misses. The row's name and the checks are unchanged.
+
+The manifest (runs/handoff_manifest.rst) and the layout pictures
+(runs/route_instance.png, runs/route_top.png) are build B's.
+

@@ -11,7 +11,7 @@ synthesized for sky130 as a reference.
 
 ![Top after routing](runs/route_top.png)
 
-The picture shows the routed top of release 1.1: the four instances as
+The picture shows the routed top of release 1.2: the four instances as
 their abstracts along the south edge, with the top's TopMetal2 supply
 straps across them, and the routed strip of top logic above. The layout
 pictures are made by `make pictures` (flow/layout_image.py) and the unit
@@ -19,19 +19,33 @@ picture of the instance, runs/place_units.png, by `make unit-image`.
 
 ## Release 1.2
 
-Release 1.2 is the build of commit 743e6e5, and it is not signed off yet.
-Build A, a clean checkout built with `make -k signoff
-SIGNOFF_FLAGS=--record`, ended with SIGNOFF PASS at both levels (instance
-29 checks, top 30) and every own check passed, and its record is committed
-in runs/signoff.csv. The first run of build A was on commit c6b4698 and
-failed the top's crossings check in mode shift; commit 743e6e5 lists the
-reset bypass of test mode, and the same build folder ran `make -k signoff`
-again with no stage rebuilt. Build B, a clean checkout of the record commit
-with `make release` and `make handoff`, has not run, so release 1.1 stays
-the present hand-off and the targets table below is still release 1.1's.
-Build A's figures are in the run record *Release 1.0*, section Release 1.2.
+Release 1.2 is the build of commit fd5fcb1, and it is signed off. Two clean
+checkouts with empty build folders were built on one machine, and both
+ended with SIGNOFF PASS at both levels:
 
-What changes from release 1.1:
+* Build A ran `make -k signoff SIGNOFF_FLAGS=--record`, and its record is
+  runs/signoff.csv. Its first run, on commit c6b4698, failed the top's
+  crossings check in mode shift. Commit 743e6e5 lists the reset bypass of
+  test mode as a crossing of that mode, and the same build folder ran the
+  sign-off again with no stage rebuilt: instance 29 checks, top 30, and
+  every own check passed.
+* Build B, a checkout of commit fd5fcb1, which holds build A's record, ran
+  `make -k signoff`, `make release` and `make handoff`. Both levels passed
+  their sign-off run and their release run (instance 30 checks, top 31,
+  the record check included), every own check passed, and the hand-off
+  read back every view (runs/handoff_manifest.rst).
+* `flow/compare_builds.sh` found the two builds equal in every DEF,
+  netlist, routing guide, SPEF, GDS and view of both levels. The databases
+  differ only in `6_grt.odb`, where the resizer leaves a list in another
+  order (see What is open).
+
+Commits after 743e6e5 change only records and documents, so both builds
+had the same build inputs. After build B, the reason given in the pending
+row `handoff_views` was rewritten to state the misses of build B's
+read-back, and records and documents were renewed. The run record *Release 1.0*, section Release
+1.2, gives the runs and every figure below.
+
+What changed since release 1.1:
 
 * **Defined capture data from the SRAMs.** In test mode each bank wrapper,
   in both kits, returns its write data XORed with its read address as read
@@ -60,14 +74,10 @@ What changes from release 1.1:
 
 ## Release 1.1
 
-Release 1.1 is the build of commit 7f2455f, and it is signed off. A clean
-checkout of that commit with an empty build folder ran `make -k signoff`
-with `SIGNOFF_FLAGS=--record` once, both levels ended with SIGNOFF PASS,
-and every own check passed. The release runs, `signoff run --release` at
-each level, passed as well, and `make handoff` read back every view. The
-run record *Release 1.1* (runs/release.rst, section Release 1.1) gives the
-runs and every figure below, and runs/handoff_manifest.rst lists the
-hand-off.
+Release 1.1 is the build of commit 7f2455f. It was signed off and handed
+off from one clean checkout, with both levels at SIGNOFF PASS in the
+sign-off run and the release run (run record *Release 1.0*, section
+Release 1.1), and it stays buildable from its commit.
 
 What changed since release 1.0:
 
@@ -100,36 +110,36 @@ listed below.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.1 | 7f2455f |
-| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.1 | 7f2455f |
-| instance sign-off, both modes | SIGNOFF PASS | PASS, and PASS with `--release` | release 1.1 | 7f2455f |
-| top sign-off, both modes | SIGNOFF PASS | PASS, and PASS with `--release` | release 1.1 | 7f2455f |
-| instance cells | about 18,000 | 22,041 synthesized, 22,037 without buffers and ties | release 1.1 | 7f2455f |
-| top cells | about 15,000 | 25,309 synthesized, 25,241 without buffers and ties | release 1.1 | 7f2455f |
-| unique cells | about 33,000 | 47,350 synthesized | release 1.1 | 7f2455f |
-| all cells, four instances and top | about 87,000 | 113,389 without buffers and ties | release 1.1 | 7f2455f |
-| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.1 | 7f2455f |
-| instance utilization | 52% with its SRAMs | 52.3% | release 1.1 | 7f2455f |
-| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.1 | 7f2455f |
-| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.1 | 7f2455f |
-| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.1 | 7f2455f |
-| static IR drop, instance, fed at the TopVia2 arrays | 2.0% of each rail, the instance's share of 3% | VDD 0.050%, VSS 0.060% at the typical corner; 0.059% at the slow and 0.061% at the fast corner, worst rail | release 1.1 | 7f2455f |
-| static IR drop, top, fed at the strap ends | 1.0% of each rail, the top's share of 3% | VDD 0.338%, VSS 0.336% at the typical corner; 0.345% at the slow and 0.342% at the fast corner, worst rail | release 1.1 | 7f2455f |
-| current density | within the kit's DC limits | worst 23.3% of its limit in the instance, 49.6% at the top; TopMetal2 6.7%, TopVia2 6.4% | own check, release 1.1 | 7f2455f |
-| setup, func, slow / typical / fast | met | instance +0.301 / +1.184 / +1.437 ns, top +0.328 / +1.768 / +2.212 ns | release 1.1 | 7f2455f |
-| hold, func, slow / typical / fast | met | instance +0.196 / +0.105 / +0.033 ns, top +0.188 / +0.105 / +0.021 ns | release 1.1 | 7f2455f |
-| setup, shift, slow / typical / fast | met | instance +22.472 / +22.963 / +23.229 ns, top +2.281 / +4.286 / +5.441 ns | release 1.1 | 7f2455f |
-| hold, shift, slow / typical / fast | met | instance +0.196 / +0.105 / +0.033 ns, top +0.188 / +0.105 / +0.021 ns | release 1.1 | 7f2455f |
-| flat timing of the top, func and shift, three corners | met, every driver annotated | setup +0.301 ns, hold +0.021 ns | own check, release 1.1 | 7f2455f |
-| port skew at `clk` | 0.5 ns (own goal at the top 0.4 ns) | instance 0.387 ns, top 0.073 ns | release 1.1 | 7f2455f |
-| `clk` arrival span over the top's registers, func, slow | own goal 0.5 ns | 0.368 ns | `flow/clock_report.tcl`, release 1.1 | 7f2455f |
-| clock slew | 150 ps | instance 84.8 ps, top 67.4 ps | release 1.1 | 7f2455f |
-| timing views against netlists and flat timing | own bounds, +0.010 to -0.145 ns | views: every port path within +0.010 / -0.145 ns, both levels, both modes, three corners; boundary paths: all within but 28 setup paths out of `u_inst2` at the fast corner, up to +0.013 ns (listed) | `make handoff`, release 1.1 | 7f2455f |
-| DRC, LVS, antennas | no violation | 0 at both levels | release 1.1 | 7f2455f |
-| coverage, lines and branches | 90% at each level | instance 100% and 100%, top 100% and 99.4% | release 1.1 | 7f2455f |
-| mutants caught, all and control | 85% and 70% | instance 100% and 90%, top 93.3% and 90% | release 1.1 | 7f2455f |
-| scan shift, every chain | passes | 14 chains, chain 11 the longest at 1,942 flops | own check, release 1.1 | 7f2455f |
-| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 73 kit clock gates, 12 of 12 runs | own check, release 1.1, cell and area figures estimates | 7f2455f |
+| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.2 | fd5fcb1 |
+| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.2 | fd5fcb1 |
+| instance sign-off, both modes | SIGNOFF PASS | PASS in builds A and B, and PASS with `--release` | release 1.2 | fd5fcb1 |
+| top sign-off, both modes | SIGNOFF PASS | PASS in builds A and B, and PASS with `--release` | release 1.2 | fd5fcb1 |
+| instance cells | about 18,000 | 22,271 synthesized, 22,267 without buffers and ties | release 1.2 | fd5fcb1 |
+| top cells | about 15,000 | 25,310 synthesized, 25,241 without buffers and ties | release 1.2 | fd5fcb1 |
+| unique cells | about 33,000 | 47,581 synthesized | release 1.2 | fd5fcb1 |
+| all cells, four instances and top | about 87,000 | 114,309 without buffers and ties | release 1.2 | fd5fcb1 |
+| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.2 | fd5fcb1 |
+| instance utilization | 52% with its SRAMs | 52.5% | release 1.2 | fd5fcb1 |
+| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.2 | fd5fcb1 |
+| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.2 | fd5fcb1 |
+| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.2 | fd5fcb1 |
+| static IR drop, instance, fed at the TopVia2 arrays | 2.0% of each rail, the instance's share of 3% | worst rail 0.050% at the typical, 0.050% at the slow and 0.052% at the fast corner | release 1.2 | fd5fcb1 |
+| static IR drop, top, fed at the strap ends | 1.0% of each rail, the top's share of 3% | worst rail 0.291% at the typical, 0.294% at the slow and 0.298% at the fast corner | release 1.2 | fd5fcb1 |
+| current density | within the kit's DC limits | worst 24.2% of its limit in the instance, 28.1% at the top, each a Metal1 piece in a cell's supply pin judged at the minimum width; TopMetal2 6.4%, TopVia2 6.1% | own check, release 1.2 | fd5fcb1 |
+| setup, func, slow / typical / fast | met | instance +0.186 / +1.250 / +1.485 ns, top +0.200 / +1.849 / +2.259 ns | release 1.2 | fd5fcb1 |
+| hold, func, slow / typical / fast | met | instance +0.153 / +0.075 / +0.024 ns, top +0.197 / +0.095 / +0.027 ns | release 1.2 | fd5fcb1 |
+| setup, shift, slow / typical / fast | met | instance +17.831 / +20.192 / +21.560 ns, top +1.989 / +4.097 / +5.314 ns | release 1.2 | fd5fcb1 |
+| hold, shift, slow / typical / fast | met | instance +0.153 / +0.075 / +0.024 ns, top +0.197 / +0.095 / +0.027 ns | release 1.2 | fd5fcb1 |
+| flat timing of the top, func and shift, three corners | met, every driver annotated | setup +0.186 ns, hold +0.024 ns | own check, release 1.2 | fd5fcb1 |
+| port skew at `clk` | 0.5 ns (own goal at the top 0.4 ns) | instance 0.416 ns, top 0.259 ns | release 1.2 | fd5fcb1 |
+| `clk` arrival span over the top's registers, func, slow | own goal 0.5 ns | 0.283 ns | `flow/clock_report.tcl`, release 1.2 | fd5fcb1 |
+| clock slew | 150 ps | instance 63.4 ps, top 57.1 ps | release 1.2 | fd5fcb1 |
+| timing views against netlists and flat timing | own bounds, +0.010 to -0.145 ns | read back: every netlist with its SPEF and SDC within 0.001 ns of sign-off; views: every port path within the bounds but `scan_en` of the top's view in mode shift, up to +2.075 ns (setup) and +0.353 ns (hold); boundary paths: the `scan_en` paths up to +1.097 ns and 80 others up to +0.019 ns, at most 0.009 ns beyond (listed) | `make handoff`, release 1.2 | fd5fcb1 |
+| DRC, LVS, antennas | no violation | 0 at both levels | release 1.2 | fd5fcb1 |
+| coverage, lines and branches | 90% at each level | sign-off run: instance 100% and 100%, top 100% and 99.4%; release run: instance 100% and 98.2%, top 100% and 99.4% | release 1.2 | fd5fcb1 |
+| mutants caught, all and control | 85% and 70% | sign-off run: instance 96.7% and 80%, top 93.3% and 95%; release run: instance 96.7% and 80%, top 86.7% and 90% | release 1.2 | fd5fcb1 |
+| scan shift, every chain | passes | 13 chains, the longest an instance chain of 1,511 flops; all 480 captured read-data bits as predicted | own check, release 1.2 | fd5fcb1 |
+| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 73 kit clock gates, 12 of 12 runs | own check, release 1.2, cell and area figures estimates | fd5fcb1 |
 
 The run column names the run record in runs/, with the table of runs in
 runs/README.rst, and the commit is the one whose build inputs the figure
@@ -139,33 +149,40 @@ What is closed:
 
 * the specification, interface notes, review table and integration notes
   (doc/), and RTL freeze with RECIP_BITS 16 and the outlines derived in the
-  specification;
+  specification, with the test-mode change of release 1.2;
 * the RTL of every unit and both kit wrappers;
-* the reference model, generated cases and the self-checking top-level
-  testbench, with the coverage and mutant bars met at both levels;
+* the reference model, generated cases, the self-checking top-level
+  testbench and the test-mode bench, with the coverage and mutant bars met
+  at both levels;
 * our own flow from synthesis to GDS at both levels: scan, floorplan, power
   grid, placement with port, read-data and instance pin buffers, a clock
   tree balanced across the levels (specification, Clock tree), global and
   detailed routing with antenna repair, an ECO stage on extracted
   parasitics with every sign-off corner and a slew margin, fill and GDS;
-* sign-off of both levels in release 1.1, and own checks on its databases:
-  flat timing at three corners, the scan shift simulation through all 14
-  chains, current density, the drop at the slow and fast corners, the feed
-  points against the top's database, the floorplan and scan check, the
-  four-state simulation, and the sky130 netlist check and gate-level bench;
+* sign-off of both levels in release 1.2, and own checks on its databases:
+  flat timing at three corners, the scan shift simulation through all 13
+  chains with every captured read-data bit predicted, current density, the
+  drop at the slow and fast corners, the feed points against the top's
+  database, the floorplan and scan check, the four-state simulation, and
+  the sky130 netlist check and gate-level bench;
+* two clean builds of one commit that compare equal in every output;
 * the hand-off views of both levels, each read back once.
 
 What is open:
 
-* `handoff_views` in signoff/pending, an item of our own. Both timing views
-  now agree with their netlists within the bounds on every port path. Of
-  the paths across the instance pins, 28 setup paths out of `u_inst2` at the
-  fast corner, each with more than 4.6 ns of slack, read up to 0.013 ns more
-  slack with the views than flat timing, 3 ps beyond the bound. Their
-  cause is not traced (run record *Timing views*).
-* One delay cell per instance is left behind `rst_n`, whose removal checks
-  reach every register of the instance (run record *Timing views*).
-* The instances' registers stand up to 0.043 ns from the top's mean after
+* `handoff_views` in signoff/pending, an item of our own. In mode shift
+  the top's view reads `scan_en` up to 2.075 ns more setup slack than its
+  netlist, whose slack is 21.0 ns, and 0.353 ns more hold slack, since its
+  arcs from `scan_en` are those that `write_timing_model` wrote. The top's timing with the instance views
+  reads the paths from `scan_en` into the instances up to 1.097 ns above
+  flat timing, and 80 other paths across the instance pins, each with at
+  least 0.51 ns of slack, up to 0.009 ns beyond the bound. These
+  differences are not traced (run record *Release 1.0*, section Release
+  1.2).
+* In release 1.1 one delay cell per instance was left behind `rst_n`,
+  whose removal checks reach every register of the instance (run record
+  *Timing views*). Release 1.2 was not examined for it.
+* The instances' registers stand up to 0.081 ns from the top's mean after
   routing, and no step corrects the offset on the routed database.
 * The top's IR analysis puts each instance's current into its pins where
   the analysis joins them, so its figures for one strap end are upper
@@ -175,6 +192,14 @@ What is open:
   leaves a list of object numbers in another order each run. No DEF,
   netlist or GDS of either level has shown it (run record *Repeatable
   builds*).
+* Build A is not one make on one commit. Its sign-off ran twice, the
+  second time after the checkout moved to commit 743e6e5, which changed
+  only the top's sign-off configuration.
+* At a release run, `signoff` does not count the test-mode bench, an extra
+  bench, towards coverage and mutants. The top's mutants caught there are
+  26 of 30, the least that meets the bar.
+* The four-state simulation declares the width of the scan ports as a
+  literal, which must follow `TOP_CHAINS` by hand.
 * Both levels exceed the plan's cell estimates. RECIP_BITS 16 is the lowest
   value that keeps integer sample positions exact.
 * No ATPG has been run, and the banks have no memory test access. The scan
