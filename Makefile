@@ -92,10 +92,12 @@ signoff: signoff-instance signoff-top scan-shift fourstate sky130-check sky130-g
 # A run that renews runs/signoff.csv gives SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 
-signoff-instance: build/mbe_instant/8_final.odb build/mbe_instant/8_final.gds
+# The final SPEF is built here too, since flow/compare_builds.sh compares it.
+signoff-instance: build/mbe_instant/8_final.odb build/mbe_instant/8_final.gds build/mbe_instant/8_final.spef
 	signoff run signoff/mbe_instant.toml -j $(THREADS_mbe_instant) $(SIGNOFF_FLAGS)
 
-signoff-top: build/babbitt_mbe/8_final.odb build/babbitt_mbe/8_final.gds $(INSTANCE_VIEWS) | signoff-instance
+signoff-top: build/babbitt_mbe/8_final.odb build/babbitt_mbe/8_final.gds build/babbitt_mbe/8_final.spef \
+  $(INSTANCE_VIEWS) | signoff-instance
 	signoff run signoff/babbitt_mbe.toml -j $(THREADS_babbitt_mbe) $(SIGNOFF_FLAGS)
 
 # RELEASE
@@ -105,10 +107,11 @@ signoff-top: build/babbitt_mbe/8_final.odb build/babbitt_mbe/8_final.gds $(INSTA
 .PHONY: release release-instance release-top
 release: release-instance release-top
 
-release-instance: build/mbe_instant/8_final.odb build/mbe_instant/8_final.gds
+release-instance: build/mbe_instant/8_final.odb build/mbe_instant/8_final.gds build/mbe_instant/8_final.spef
 	signoff run signoff/mbe_instant.toml -j $(THREADS_mbe_instant) --release --out build/release/mbe_instant
 
-release-top: build/babbitt_mbe/8_final.odb build/babbitt_mbe/8_final.gds $(INSTANCE_VIEWS)
+release-top: build/babbitt_mbe/8_final.odb build/babbitt_mbe/8_final.gds build/babbitt_mbe/8_final.spef \
+  $(INSTANCE_VIEWS)
 	signoff run signoff/babbitt_mbe.toml -j $(THREADS_babbitt_mbe) --release --out build/release/babbitt_mbe
 
 scan-shift: build/mbe_instant/8_final.odb build/babbitt_mbe/8_final.odb
