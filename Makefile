@@ -77,6 +77,14 @@ bench:
 	signoff run signoff/mbe_instant.toml --only design,bench
 	signoff run signoff/babbitt_mbe.toml --only design,bench
 
+# Unit benches of the mapping, the instance and the top's register units
+.PHONY: unit
+unit:
+	mkdir -p build/unit/instant build/unit/top build/unit/map
+	$(MAKE) -C tests/unit/instant run OUT=$(CURDIR)/build/unit/instant
+	$(MAKE) -C tests/unit/top run OUT=$(CURDIR)/build/unit/top
+	BUILD=$(CURDIR)/build/unit/map tests/unit/map/run.sh
+
 check-floorplan: build/mbe_instant/4_place.odb
 	$(PYTHON) flow/check_floorplan.py mbe_instant
 
@@ -87,7 +95,7 @@ ci:
 # Each sign-off run and each own check is a target of its own, so that
 # 'make -k signoff' reports every one of them.
 signoff: signoff-instance signoff-top scan-shift fourstate sky130-check sky130-gates flat-timing current-density check-floorplan \
-  ir-corners ir-memtest power-sources-check
+  ir-corners ir-memtest current-density-memtest power-sources-check
 
 # A run that renews runs/signoff.csv gives SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
@@ -131,6 +139,7 @@ sky130-gates: build/babbitt_mbe/1_synth_sky130.v
 # last, with -j too.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 flat-timing current-density ir-corners ir-memtest: | signoff-instance signoff-top
+current-density-memtest: | ir-memtest
 endif
 
 flat-timing:
@@ -143,6 +152,19 @@ current-density:
 	$(PYTHON) flow/check_current_density.py build/signoff/babbitt_mbe \
 	  --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef build/mbe_instant/views/mbe_instant.lef \
 	  --carrying TopMetal2 --carrying TopVia2
+
+# The same limits with the memory test's activity, on the runs that
+# ir-memtest leaves at each corner
+IR_CORNER_NAMES := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+current-density-memtest:
+	$(foreach corner,$(IR_CORNER_NAMES),\
+	  $(PYTHON) flow/check_current_density.py build/ir_memtest/mbe_instant_$(corner) \
+	    --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(SRAM_DIR)/lef/$(SRAM).lef \
+	    --carrying TopMetal1 &&) true
+	$(foreach corner,$(IR_CORNER_NAMES),\
+	  $(PYTHON) flow/check_current_density.py build/ir_memtest/babbitt_mbe_$(corner) \
+	    --tech $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef build/mbe_instant/views/mbe_instant.lef \
+	    --carrying TopMetal2 --carrying TopVia2 &&) true
 
 # The drop at the slow and fast corners, in runs of their own
 ir-corners: build/mbe_instant/8_final.odb build/babbitt_mbe/8_final.odb
@@ -157,7 +179,7 @@ ir-memtest: build/mbe_instant/8_final.odb build/babbitt_mbe/8_final.odb
 # top's TopVia2 arrays. The lists are committed, since CI reads both
 # configurations without a build, and power-sources-check fails when they
 # differ from what the top's database gives.
-.PHONY: power-sources power-sources-check ir-corners ir-memtest
+.PHONY: power-sources power-sources-check ir-corners ir-memtest current-density-memtest
 power-sources: build/babbitt_mbe/8_final.odb flow/pdn_straps.tcl
 	DATABASE=$< openroad -exit -no_init -threads 1 \
 	  -log build/babbitt_mbe/logs/power_sources.log flow/power_sources.tcl

@@ -153,6 +153,67 @@ clock_tree_synthesis \
   -distance_between_buffers 100 \
   -repair_clock_nets
 
+# TREE FANOUT
+# Where a gated clock's sinks lie within a few wire units, the H-tree puts
+# no buffer at its inner branch points. At the top the root of the weight
+# registers' gated clock then drove 16 leaves against the kit's fanout
+# limit of 8. The loads of such a net are split here along its longer
+# side into groups of at most eight, each under a new buffer at its
+# centre, so that every load gains the same one stage.
+set tree_fanout 8
+set wide_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $tree_fanout} {
+      lappend wide_nets $net
+    }
+  }
+}
+set split_index 0
+foreach net $wide_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[pin_center $iterm]]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set count [llength $loads]
+  set groups [expr {($count + $tree_fanout - 1) / $tree_fanout}]
+  if {$groups > $tree_fanout} {
+    error "tree fanout: [$net getName] has $count loads, too many for one split"
+  }
+  set size [expr {($count + $groups - 1) / $groups}]
+  set net_name [$net getName]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    set members [lrange $loads $first [expr {$first + $size - 1}]]
+    foreach member $members {
+      lassign $member iterm px py
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set x [expr {$x + $px / [llength $members]}]
+      set y [expr {$y + $py / [llength $members]}]
+    }
+    insert_buffer -net [sta::find_net $net_name] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+      -location [list $x $y] -buffer_name clkbuf_split_$split_index -net_name clknet_split_$split_index
+    incr split_index
+  }
+  puts "tree fanout: $net_name split, $count loads under $groups buffers"
+}
+
 # SRAM BRANCH
 # One buffer beside the clock port drives the banks. Repair then puts
 # repeaters along the wire down to the bank stack.

@@ -238,6 +238,15 @@ router's markers at the end of its run.
      -
      -
      - read path at the slow corner, +0.833 ns before the change
+   * - Test-mode read path, section Release 1.3
+     - instance
+     - routing
+     - +0.348
+     -
+     -
+     -
+     -
+     - read path at the slow corner; BIST inputs +2.565 ns, 216 timed
    * - Scan shift simulation, section Test-mode read and thirteen chains
      - both
      - placed and routed netlists

@@ -180,8 +180,7 @@ alone left four late clusters without a tap.
 
 The instances' registers stay up to 0.13 ns from the top's mean after
 routing, against the 60 ps that the instance pin step holds on placement
-estimates, and no step corrects them on the routed database. The figures
-of release 1.1 itself, on its own placement and views, follow.
+estimates, and no step corrects them on the routed database.
 
 Release 1.3
 -----------

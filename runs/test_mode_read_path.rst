@@ -58,3 +58,42 @@ path lost 0.43 ns, most of it in the NOR gate that drives the wire up the
 bank's channel, where the read-data buffer used to drive it. The path keeps
 0.40 ns at the slow corner in the release 1.2 build, where the instance's
 worst setup slack is +0.186 ns on a path of the mapping unit.
+
+Release 1.3
+-----------
+
+Release 1.3 widens the capture to bits 31:30 and adds the memory test's
+ports at every bank. ``flow/read_path.tcl`` now also times every BIST input
+of the banks other than the clocks in mode ``func`` at the slow corner. We
+ran it on build A's routed instance (commit 63b53be, ``8_final.odb`` sha256
+``99bdf2e674e5``, the same bytes as the development build's) with the
+views stage's slow SPEF, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - endpoints
+     - worst slack (ns)
+     - worst path
+   * - bank read data to the capture flops
+     - 128
+     - +0.348
+     - ``B_DOUT[2]`` of bank 1, read-data buffer, ``sg13g2_nor2_2``,
+       ``sg13g2_a21oi_2``, one repeater
+   * - controller to the BIST inputs
+     - 216
+     - +2.565
+     - ``u_mbist.enable_delay[1]`` to ``A_BIST_EN`` of bank 1, under the
+       bound of one ``clk`` period
+   * - controller to the BIST inputs, other than ``*_BIST_EN``
+     - 208
+     - +3.010
+     - ``u_mbist.bist_read`` to ``B_BIST_MEN`` of bank 3
+
+The 216 endpoints are every BIST input that logic drives: the write
+address, data, enables and select of port A and the read address, enables
+and select of port B. The other 392 BIST inputs, the bit masks, port A's
+read enable and port B's data and write enable, are tied. The read path
+keeps 0.348 ns, 0.054 ns less than release 1.2, with the macro's clock
+0.255 ns ahead of the capture flop's.

@@ -549,11 +549,10 @@ int main(int argc, char** argv) {
 
     // Clock gates and SRAM enables, for power
     const auto* root = dut->rootp;
-    const Inputs& in = s.cycles[k];
     bool fill_before = k >= 1 && s.cycles[k - 1].fw_en && alive(s.cycles, k - 1, k);
     bool write = k >= FILL_WRITE && s.cycles[k - FILL_WRITE].fw_en && alive(s.cycles, k - FILL_WRITE, k);
     ok = ok && root->mbe_instant__DOT__pipe_enable == e.pipe_enable;
-    ok = ok && root->mbe_instant__DOT__fill_enable == (in.fw_en || fill_before);
+    ok = ok && root->mbe_instant__DOT__fill_enable == fill_before;
     ok = ok && root->mbe_instant__DOT__u_cache__DOT__write_enable == write;
     ok = ok && root->mbe_instant__DOT__u_cache__DOT__read_enable == (e.read_enable ? 15 : 0);
     if (!ok) {

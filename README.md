@@ -244,8 +244,6 @@ What is open:
 * Two older steps of the bench change the resets in test mode with the
   clocks running, which the integration notes forbid (run record *Memory
   test bench*).
-* tests/unit/instant is stale and no target runs it: it expects the fill
-  clock gate's enable of an earlier RTL and fails with 2,851 mismatches.
 * In release 1.1 one delay cell per instance was left behind `rst_n`,
   whose removal checks reach every register of the instance (run record
   *Timing views*). Release 1.2 was not examined for it.
@@ -283,7 +281,7 @@ project needs `signoff`, and its configuration is in signoff/.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the instance flow through placement, the early sign-off of both levels, the floorplan check and the four-state simulation |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the instance flow through placement, the early sign-off of both levels, the floorplan check, the four-state simulation and the unit benches |
 | `make instance`, `make top` | one level to GDS, with the instance's timing views for the top |
 | `make -k signoff` | both levels to GDS, `signoff` on each, and every own check (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make release` | `signoff run --release` at each level, against the committed record |
@@ -291,6 +289,7 @@ project needs `signoff`, and its configuration is in signoff/.
 | `make handoff` | both levels' hand-off into build/handoff (GDS, LEF, Liberty at three corners, netlists, SPEF at three RC corners, SDC per mode, kit wrappers, sky130 reference), each view read back once, and the manifest runs/handoff_manifest.rst |
 | `make pictures`, `make unit-image` | the routed layout pictures and the instance's cells by unit |
 | `make cell-counts` | instance and top cell counts at RECIP_BITS 14 to 20 |
+| `make unit` | the unit benches of the mapping unit, the instance and the top's register and crossing units |
 | `tests/run_bench.sh` | the top-level testbench, every run, outside `signoff` |
 
 Every stage reruns only when the content of its inputs changes.
