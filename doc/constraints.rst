@@ -468,7 +468,7 @@ has a reset pin, so reset flops need no multiplexer. The chains are:
      - 984 each
 
 The lengths are those that the scan stage gave on the placed databases of
-the development build of release 1.3. Release 1.2 had 1,510 and 1,511
+release 1.3, the same as in its development build. Release 1.2 had 1,510 and 1,511
 flops in the instance chains, 1,320 and 1,321 on chains 8 to 10 and 971 on
 chains 11 and 12. Release 1.1 had all 1,942 ``pclk`` flops on chain 11.
 
@@ -526,9 +526,9 @@ These are open:
   reads the file once in each session.
 * The constraints of the memory test (the ``mt_*`` budgets, the bound on
   ``A_BIST_EN`` and ``B_BIST_EN`` and the crossings of ``mbe_mbist_cdc``)
-  have so far been judged by early sign-off runs alone, on the placed
-  instance and on the synthesized top. The top's crossing check and a whole
-  sign-off run at either level have not run on them.
+  passed the sign-off runs of release 1.3 at both levels. The worst path to
+  a ``*_BIST_EN`` pin keeps 2.565 ns under its bound at the slow corner
+  (run record *Test-mode read path*, section Release 1.3).
 * Flat timing of the top reads the top's file alone. That file cannot name
   the banks, since the top's own runs see each instance as a view, so flat
   timing leaves ``A_BIST_EN`` and ``B_BIST_EN`` untimed. The instance's own

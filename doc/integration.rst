@@ -145,13 +145,13 @@ clock trees, so the processor delivers each clock to one pin. The table
 gives the arrival of each clock at the top's own registers, counted from
 the clock pin. The block's ports are registered at the top, so the budgets
 at its pins count from about that mean.
-These figures come from ``flow/clock_report.tcl`` on the final top of the
-development build of release 1.3, with sign-off's SPEF at each corner (run
-record *Release 1.0*, section Release 1.3). Release 1.2 had ``clk`` at a mean
-of 4.166, 2.662 and 1.850 ns and ``pclk`` at 2.262, 1.442 and 0.992 ns at
-the slow, typical and fast corners. The sg13g2_buf_8 leaves of release 1.3
-make ``clk`` 0.42 ns later at the slow corner (run record *Instance area*).
-The release builds of 1.3 will renew these figures.
+These figures come from ``flow/clock_report.tcl`` on the final top of
+release 1.3 (build A of commit 21b8eec), with sign-off's SPEF at each corner
+(run record *Release 1.0*, section Release 1.3). Release 1.2 had ``clk`` at a
+mean of 4.166, 2.662 and 1.850 ns and ``pclk`` at 2.262, 1.442 and 0.992 ns
+at the slow, typical and fast corners. The instance's sg13g2_buf_8 leaves
+of release 1.3 make ``clk`` 0.42 ns later at the slow corner (run record
+*Instance area*).
 
 .. list-table::
    :header-rows: 1
@@ -163,36 +163,36 @@ The release builds of 1.3 will renew these figures.
      - mean (ns)
    * - ``clk``
      - slow
-     - 4.386
-     - 4.751
-     - 4.586
+     - 4.405
+     - 4.756
+     - 4.590
    * - ``clk``
      - typical
-     - 2.801
-     - 3.028
-     - 2.927
+     - 2.813
+     - 3.038
+     - 2.932
    * - ``clk``
      - fast
-     - 1.947
-     - 2.095
-     - 2.033
+     - 1.954
+     - 2.110
+     - 2.038
    * - ``pclk``
      - slow
-     - 2.277
-     - 2.546
-     - 2.436
+     - 2.276
+     - 2.607
+     - 2.445
    * - ``pclk``
      - typical
-     - 1.456
-     - 1.622
-     - 1.553
+     - 1.455
+     - 1.659
+     - 1.558
    * - ``pclk``
      - fast
-     - 1.002
-     - 1.115
-     - 1.068
+     - 0.999
+     - 1.140
+     - 1.071
 
-The mean of each instance's registers stands within 0.076 ns of the top's
+The mean of each instance's registers stands within 0.083 ns of the top's
 ``clk`` mean at every corner.
 
 The registers of the prefetcher, the timing generator and the keyer that
@@ -218,9 +218,10 @@ its current from the west and east ends of the TopMetal2 straps alone, and
 the instance's from the TopVia2 arrays where the top's straps cross its
 TopMetal1 straps, 837 points on VDD and 896 on VSS. Both lists are written
 from ``flow/pdn_straps.tcl``, which the grid itself reads. The figures are
-those of release 1.1 (run record *Release 1.1*), at the typical corner of
-the ``ir`` check and, in runs of their own, at the slow corner's 1.08 V and
-the fast corner's 1.32 V:
+those of release 1.3 (build A of commit 21b8eec, run record *Release 1.0*,
+section Release 1.3), at the typical corner of the ``ir`` check and, in
+runs of their own, at the slow corner's 1.08 V and the fast corner's
+1.32 V:
 
 .. list-table::
    :header-rows: 1
@@ -234,19 +235,19 @@ the fast corner's 1.32 V:
    * - instance
      - 2.0%
      - 24 mV
-     - 0.60 mV (0.050%) / 0.71 mV (0.060%)
-     - 0.64 mV (0.059%)
-     - 0.80 mV (0.061%)
+     - 0.84 mV (0.070%) / 0.79 mV (0.066%)
+     - 0.75 mV (0.069%)
+     - 0.94 mV (0.072%)
    * - top logic
      - 1.0%
      - 12 mV
-     - 4.06 mV (0.338%) / 4.03 mV (0.336%)
-     - 3.72 mV (0.345%)
-     - 4.51 mV (0.342%)
+     - 4.49 mV (0.374%) / 4.37 mV (0.364%)
+     - 4.06 mV (0.376%)
+     - 5.02 mV (0.380%)
    * - block
      - 3.0%
      - 36 mV
-     - at most 4.8 mV
+     - at most 6.0 mV
      -
      -
 
@@ -265,9 +266,9 @@ that the abstract gives for the pins. TopMetal2 is the kit's last metal, so
 the ends are the only place where a grid can join the straps.
 
 The processor's grid must deliver the currents below at the strap ends
-(``flow/strap_currents.py`` on the runs above). The block draws 117.5 mW in
-the workload of the typical corner, 96.2 mW at the slow and 145.1 mW at the
-fast corner, and the west ends carry slightly more, since the strip's
+(``flow/strap_currents.py`` on the runs above). The block draws 113.99 mW in
+the workload of the typical corner, 93.50 mW at the slow and 140.40 mW at
+the fast corner, and the west ends carry slightly more, since the strip's
 logic lies nearer the west edge.
 
 .. list-table::
@@ -281,32 +282,44 @@ logic lies nearer the west edge.
      - drop along a strap, end to its lowest point
    * - typical
      - VDD
-     - 49.38 mA
-     - 48.52 mA
-     - 0.65 to 4.31 mA
-     - 2.89 to 3.65 mV
+     - 48.10 mA
+     - 46.89 mA
+     - 0.62 to 4.13 mA
+     - 2.76 to 3.81 mV
    * - typical
      - VSS
-     - 49.40 mA
-     - 48.50 mA
-     - 0.61 to 3.90 mA
-     - 2.75 to 3.48 mV
+     - 48.13 mA
+     - 46.87 mA
+     - 0.58 to 3.74 mA
+     - 2.63 to 3.70 mV
    * - slow
      - VDD
-     - 44.96 mA
-     - 44.06 mA
-     - 0.59 to 3.92 mA
-     - 2.62 to 3.32 mV
+     - 43.89 mA
+     - 42.69 mA
+     - 0.57 to 3.76 mA
+     - 2.52 to 3.47 mV
+   * - slow
+     - VSS
+     - 43.92 mA
+     - 42.66 mA
+     - 0.53 to 3.41 mA
+     - 2.40 to 3.37 mV
    * - fast
      - VDD
-     - 55.43 mA
-     - 54.52 mA
-     - 0.73 to 4.85 mA
-     - 3.25 to 4.10 mV
+     - 53.84 mA
+     - 52.52 mA
+     - 0.70 to 4.62 mA
+     - 3.09 to 4.25 mV
+   * - fast
+     - VSS
+     - 53.87 mA
+     - 52.49 mA
+     - 0.65 to 4.19 mA
+     - 2.95 to 4.14 mV
 
 There are 42 VDD straps and 43 VSS straps, 4.0 um wide at a pitch of
 50 um. The lowest point of each strap lies near the middle of the die
-(x = 2175 to 2415 um). The largest strap currents and drops are on the
+(x = 1905 to 2145 um in the workload). The largest strap currents and drops are on the
 straps through the instances' middle row, because the top's analysis
 feeds each instance's current into its pins where the analysis joins them,
 which is that row. The per-side totals do not depend on this, but the
@@ -314,15 +327,17 @@ figures for one strap end are upper figures. The densities in TopMetal2
 and TopVia2 stay below 7% of the kit's DC limits.
 
 A memory test accesses every bank in every cycle for 37 us. With the
-activity of the bench's memory test run, the development build of release
-1.3 draws 27.74 mW in each instance and 128.53 mW in the block at the
-typical corner (160.32 mW at the fast corner), against 113.63 mW in the
-workload. The worst rail drops 0.072% in the instance and 0.366% at the top
-(0.377% at the fast corner), within their shares of 2.0% and 1.0%. The
-largest current at one strap end is 5.17 mA on ``VDD`` at the typical corner
-and 5.87 mA at the fast corner (run record *Release 1.0*, section Release
-1.3, ``make ir-memtest``). Current density was judged for the workload
-only.
+activity of the bench's memory test run, release 1.3 draws 27.74 mW in
+each instance and 128.47 mW in the block at the typical corner (160.26 mW
+at the fast corner), against 113.99 mW in the workload. The worst rail
+drops 0.072% in the instance and 0.366% at the top (0.074% and 0.377% at
+the fast corner), within their shares of 2.0% and 1.0%. The largest
+current at one strap end is 5.17 mA on ``VDD`` at the typical corner and
+5.87 mA at the fast corner. The worst current density is 54.2% of the
+kit's limit at the fast corner, a Metal1 piece in a cell's supply pin
+judged at the minimum width, and 8.7% in TopVia2 (run record *Release
+1.0*, section Release 1.3, ``make ir-memtest`` and
+``make current-density-memtest``).
 
 Placement
 ---------
@@ -592,8 +607,8 @@ lockup latch.
      - the top's ``pclk`` flops
      - 984
 
-These are the lengths of the development build of release 1.3, whose
-memory test adds 49 flops to each instance. Chains 0 to 7 are the longest
+These are the lengths of release 1.3, whose memory test adds 49 flops to
+each instance. Chains 0 to 7 are the longest
 and set the shift cycles of each load, so one load at 40 ns takes
 1,535 x 40 ns = 61.40 us, against 60.44 us in release 1.2. In release 1.1
 all ``pclk`` flops were on chain 11, whose 1,942 flops took 77.68 us a load.

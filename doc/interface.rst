@@ -520,8 +520,8 @@ chains are:
 
 One load of the block takes 1,535 shift cycles, set by the instances'
 chains, and one load of an instance the same. The lengths are those that
-the scan stage printed for the development build of release 1.3 (run
-record *Scan shift simulation*).
+the scan stage printed for release 1.3 (run record *Scan shift
+simulation*).
 
 In test mode each bank returns its write data XORed with its read address
 in place of the macro's read data (*Babbitt-MBE specification*, section

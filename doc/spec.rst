@@ -1048,8 +1048,8 @@ area*):
 * sg13g2_buf_8 clock-tree leaves in place of sg13g2_buf_16, whose registers
   saw at most 43 ps of slew against the 150 ps limit.
 
-The development build of release 1.3 measures 51.43% (cells 455,197 um2),
-under the 52% of the outline.
+Release 1.3 measures 51.43% (cells 455,197 um2), under the 52% of the
+outline.
 
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~

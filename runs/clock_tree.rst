@@ -319,3 +319,38 @@ area*, section Release 1.3). The latest port register in mode ``shift`` is
 now one of the memory test controller, which release 1.2 did not have. We
 did not trace the pair behind either figure of release 1.3, so the part
 that the leaves play in them is not known.
+
+Top tree fanout
+~~~~~~~~~~~~~~~
+
+The development build's top and build A of commit 63b53be both failed the
+electrical check on fanout, in every mode and at every corner::
+
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_u_acc.u_weight_cg.gated_clk/X 16 (at most 8)
+
+Commit 63b53be had already kept the sg13g2_buf_8 leaves to the instance, so
+those leaves were not the cause, as the development build's record had
+read. The tree builder's log of that build shows the cause. The 63 weight
+registers behind ``u_acc.u_weight_cg`` lie within 77 x 197 um, about 4 by
+10 of its 18.9 um wire units. Its H-tree then has four levels of one wire
+unit or less, and the builder places a buffer at none of the inner branch
+points, so the root drove the 16 buffers of the last level::
+
+   [INFO CTS-0027] Generating H-Tree topology for net u_acc.u_weight_cg.gated_clk.
+   [INFO CTS-0028]  Total number of sinks: 63.
+   ...
+   [INFO CTS-0098] Clock net "u_acc.u_weight_cg.gated_clk"
+   [INFO CTS-0099]  Sinks 64
+   [INFO CTS-0102]  Path depth 2 - 2
+
+The clock tree stage now looks at every net that a tree buffer drives,
+after the tree is built. It splits the loads of a net above 8 along the
+net's longer side into groups of at most eight, under one new sg13g2_buf_8
+each at the group's centre, so that every load of the net gains the same
+one stage. In release 1.3 it split that one net, into two groups of 8::
+
+   tree fanout: clknet_0_u_acc.u_weight_cg.gated_clk split, 16 loads under 2 buffers
+
+The instance has no such net, and its databases are the same bytes as
+before. The top's worst slack after the stage's repair stayed at +0.054 ns
+(setup) and +0.050 ns (hold) on placement estimates.

@@ -604,7 +604,9 @@ limit of 8. Release 1.2 had three levels of buffers on that gated clock.
 The tree builder's sg13g2_buf_8 leaves, named for the instance's area,
 applied at the top as well and gave that net 16 leaves under its root.
 The commit of this record keeps the option to the instance, and the top's
-layout has not been built again with it.
+layout has not been built again with it. Build A below showed this reading
+wrong: the top failed the same way without the option (run record *Clock
+tree balance*, section Top tree fanout).
 
 The own checks passed: the scan shift simulation through 13 chains with all
 512 captured read-data bits as predicted, the four-state simulation, the
@@ -641,7 +643,8 @@ runs the same):
 The instance's power rises from 21.88 to 27.74 mW at the typical corner in
 a memory test. At the top's strap ends the largest current of one end is
 5.17 mA on ``VDD`` at the typical corner, against 4.62 mA in the workload at
-the fast corner. Current density was not judged with this activity.
+the fast corner. Current density was not judged with this activity in the development
+build.
 
 The routed instance of the development build is runs/route_instance_development_13.png
 (``make pictures``, flow/layout_image.py). The BIST nets come down both
