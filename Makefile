@@ -142,6 +142,12 @@ flat-timing current-density ir-corners ir-memtest: | signoff-instance signoff-to
 current-density-memtest: | ir-memtest
 endif
 
+# The top's release run reads the instance's sign-off folder, which a
+# sign-off run of the instance in the same make empties first.
+ifneq ($(filter signoff signoff-instance,$(MAKECMDGOALS)),)
+release-top: | signoff-instance
+endif
+
 flat-timing:
 	flow/flat_timing.sh
 
