@@ -346,3 +346,39 @@ router's markers at the end of its run.
      -
      - 0
      - SIGNOFF FAIL on clock fanout (16 against 8), development build; memory test drop 0.377% at the fast corner
+   * - Clock tree balance, section Top tree fanout
+     - top
+     - clock tree
+     - +0.054
+     - 0
+     - +0.050
+     -
+     -
+     - the weight gated clock's root split, 16 leaves under 2 buffers; electrical passes
+   * - Release 1.0, section Release 1.3, build A
+     - instance
+     - sign-off
+     - +0.093
+     - 0
+     - +0.041
+     -
+     - 0
+     - SIGNOFF PASS, 29 checks and the record written, the development build's bytes
+   * - Release 1.0, section Release 1.3, build A
+     - top
+     - sign-off
+     - +0.230
+     - 0
+     - +0.037
+     -
+     - 0
+     - SIGNOFF PASS, 30 checks and the record written; current density with the memory test 54.2% at the fast corner
+   * - Release 1.0, section Release 1.3, build B
+     - both
+     - sign-off, release, hand-off
+     - +0.093
+     - 0
+     - +0.037
+     -
+     - 0
+     - SIGNOFF PASS in sign-off and release runs; read-back OPEN with 11 listed misses; equal to build A

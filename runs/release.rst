@@ -650,3 +650,192 @@ The routed instance of the development build is runs/route_instance_development_
 (``make pictures``, flow/layout_image.py). The BIST nets come down both
 channels, and a few Metal5 wires cross the banks, which block only the
 layers up to Metal4.
+
+Build A
+-------
+
+Build A is a clean clone of commit 21b8eec with an empty build folder,
+built with ``make -j 2 -k signoff SIGNOFF_FLAGS=--record`` in 2 h 26 min.
+Both levels passed sign-off, and every own check passed. Its record is
+commit a8373a2.
+
+A first build A, a clean clone of commit 63b53be, failed the top's
+electrical check on the fanout of ``clkbuf_0_u_acc.u_weight_cg.gated_clk``
+(16 against 8), as the development build had. Commit 21b8eec splits such
+tree nets in the clock tree stage (run record *Clock tree balance*, section
+Top tree fanout), and build A started again from a clean clone of it. The
+instance's databases of both clones are the same bytes
+(``8_final.odb`` sha256 ``99bdf2e674e5``), the development build's too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - instance
+     - top
+   * - verdict
+     - SIGNOFF PASS, 29 checks, the record written
+     - SIGNOFF PASS, 30 checks, the record written
+   * - setup, func, slow / typical / fast (ns)
+     - +0.093 / +0.929 / +1.284
+     - +0.230 / +1.763 / +2.208
+   * - hold, func, slow / typical / fast (ns)
+     - +0.172 / +0.095 / +0.041
+     - +0.190 / +0.100 / +0.037
+   * - setup, shift, slow / typical / fast (ns)
+     - +16.966 / +19.698 / +21.258
+     - +2.107 / +4.226 / +5.391
+   * - port skew, clock skew, clock slew
+     - 0.482 ns, 0.869 ns, 65.2 ps
+     - 0.185 ns, 0.352 ns, 71.5 ps
+   * - coverage lines / branches, mutants all / control
+     - 100% / 100%, 96.7% / 85%
+     - 100% / 99.6%, 93.3% / 95%
+   * - static drop, worst rail, typical, workload
+     - 0.070%
+     - 0.374%
+   * - power of the workload, typical
+     - 21.88 mW
+     - 113.99 mW
+   * - cell area, utilization
+     - 455,197 um2, 51.43%
+     - 768,854 um2, 81.6%
+   * - ``FIGURE mbist_cycles``
+     - 5,136
+     - 5,136
+
+The top's port skew of 0.185 ns is ``clk`` in mode ``shift``
+(``u_coef.sum_4[15]`` at 4.405 ns against a mean of 4.590 ns); in mode
+``func`` it is 0.067 ns at ``clk`` and 0.080 ns at ``pclk``. The top's cell
+area is 15,433 um2 above the development build's, since the top's tree no
+longer takes sg13g2_buf_8 leaves.
+
+The own checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift simulation
+     - 13 chains, 4,734 cycles, all 512 captured read-data bits as predicted
+   * - four-state simulation
+     - passed, with one memory test
+   * - sky130 netlist check and gate-level bench
+     - 16 SRAM macros, 75 kit clock gates; all 11 runs passed
+   * - floorplan check
+     - passed
+   * - flat timing, func and shift, three corners
+     - setup +0.093 ns, hold +0.037 ns; in mode ``func`` one boundary path
+       a corner differs from the views by more than 20 ps, in mode
+       ``shift`` 8 or 9
+   * - current density, workload
+     - instance 25.7%, top 49.1% of the limit, each a Metal1 piece in a
+       cell's supply pin at minimum width
+   * - drop at the slow and fast corners, workload
+     - instance 0.069% and 0.072%, top 0.376% and 0.380%
+   * - drop with the memory test's activity, typical / slow / fast
+     - instance 0.072% / 0.071% / 0.074% (27.74 / 22.41 / 34.65 mW), top
+       0.366% / 0.365% / 0.377% (128.47 / 103.87 / 160.26 mW)
+   * - current density with the memory test's activity, slow / typical /
+       fast
+     - instance 24.6% / 27.4% / 30.5%, top 42.4% / 47.8% / 54.2%
+   * - feed points against the top's database
+     - the same as committed
+
+The top's worst current density rose from 35.7% in the development build to
+49.1%, at a VSS piece of Metal1 at (723.14, 1651.86) um. We did not
+trace the cell there, so the cause of the rise is not known.
+
+Build B
+-------
+
+Build B is a second clean clone of commit 21b8eec with an empty build
+folder. Its first ``make -j 2 -k signoff`` ran beside build A, before build
+A's record was committed, and took 2 h 4 min. Both levels passed every check
+but the top's record check, which compared its figures with the record of
+the development build. Since that failure held the later own checks back,
+the checkout moved to commit a8373a2, which changes only
+runs/signoff.csv, and ran::
+
+   make -j 4 -k signoff release
+
+No stage was rebuilt. The instance's sign-off run, the instance's release
+run and the top's sign-off run passed. The top's release run failed three
+checks, levels, lvs and record (``power_mw`` 26.45 against 113.99), since
+make ran it beside the instance's sign-off run, which empties the folder
+whose report the top's run reads. The same command as the target's,
+``signoff run signoff/babbitt_mbe.toml -j 8 --release --out
+build/release/babbitt_mbe``, then ran alone and passed. The Makefile now
+holds the top's release run behind the instance's sign-off run when a make
+runs both. Every own check passed again in that make.
+
+The checkout then moved to commit 2a36d83, which changes only notes and
+records, and ran ``make -j 3 -k handoff pictures``. The read-back failed
+on the first warning of its instance sessions, STA-1551 ("not a valid
+endpoint") on the SDC's bound to the eight ``*_BIST_EN`` pins, which have
+no check in the macro's Liberty and which the timer still times as
+internal path endpoints. Commit a09d526 lets the read-back pass that one
+warning on those pins alone, and the checkout, moved to it, ran the same
+make again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - instance
+     - top
+   * - sign-off run
+     - SIGNOFF PASS, 30 checks, record 18 of 18
+     - SIGNOFF PASS, 31 checks, record 19 of 19
+   * - release run, ``--release``
+     - SIGNOFF PASS, 30 checks, record 18 of 18
+     - SIGNOFF PASS, 31 checks, record 19 of 19
+   * - coverage lines / branches, release run
+     - 100% / 100%
+     - 100% / 99.6%
+   * - mutants all / control, release run
+     - 96.7% / 85%, 29 of 30 and 17 of 20
+     - 90.0% / 95%, 27 of 30 and 19 of 20
+
+Every figure of both sign-off runs equals build A's, save the simulation
+time. The release runs' survivors are these:
+
+* top: ``mbe_stat_cdc``'s saturated flag never reset (11), the scan enable
+  of one bank's clock gate inverted (16), which only the test-mode bench
+  sees and a release does not count, a product bit of ``mbe_map`` (28), and
+  ``u_mbist_cdc.u_testing_sync`` without reset (106);
+* instance: the pipeline clock enable held on (12), ``bank_hold`` of the
+  memory test (101, 102) and the BIST read select in test mode (109).
+
+The reasons are in the run records *Mutants* and *Memory test bench*.
+
+``make handoff`` read back every view. Every netlist with its SPEF and SDC
+gave the sign-off figures, and the three bad inputs failed. The
+instance's ``mt_`` pins lie within the bounds in every view, at most
+0.002 ns from the netlist. The read-back
+ended OPEN with 11 misses, all under ``handoff_views`` in signoff/pending:
+
+* The instance's view reads ``scan_en`` in mode ``shift`` up to 1.107 ns
+  less setup slack than its netlist at the slow corner, 0.686 ns at the
+  typical and 0.459 ns at the fast corner. Release 1.2's view read it up to
+  2.075 ns above the netlist at the top.
+* The top's view lies outside the bound of +0.010 ns on 186 port paths in
+  mode ``func`` and 187 in mode ``shift`` at the slow corner, by at most
+  0.002 ns (``scan_out[9]`` hold).
+* The top's timing with the instance views lies outside the bounds of flat
+  timing on 1 to 43 boundary paths a corner: the ``scan_en`` paths into the
+  instances up to 1.108 ns below, one hold path from ``u_inst0/smp_miss``
+  through ``wire18842`` 0.756 ns above at the slow corner (0.465 ns at the
+  typical), whose flat hold slack is 0.919 ns, and the rest up to 0.011 ns
+  beyond +0.010 ns.
+
+We have not traced these misses. The layout pictures
+(runs/route_instance.png, runs/route_top.png) and the manifest
+(runs/handoff_manifest.rst) are build B's.
+
+``flow/compare_builds.sh /var/cache/rel13a2-build /var/cache/rel13b2-build``
+passed: every stage's DEF and netlist, the routing guides, both SPEF files
+of each level, both GDS files, the sky130 netlist and the instance views are
+the same. Only the two ``6_grt.odb`` files differ in their bytes, as in
+release 1.2.

@@ -11,31 +11,48 @@ synthesized for sky130 as a reference.
 
 ![Top after routing](runs/route_top.png)
 
-The picture shows the routed top of release 1.2: the four instances as
+The picture shows the routed top of release 1.3: the four instances as
 their abstracts along the south edge, with the top's TopMetal2 supply
 straps across them, and the routed strip of top logic above. The layout
 pictures are made by `make pictures` (flow/layout_image.py) and the unit
 picture of the instance, runs/place_units.png, by `make unit-image`.
 
-## Release 1.3, in development
+## Release 1.3
 
-Release 1.3 adds memory test access to the 16 banks. Its RTL, tests, flow
-and documents are on main, and one development build of them has been run
-(run record *Release 1.0*, section Release 1.3). The release builds A and B
-have not been run, so release 1.3 is not signed off, and release 1.2 stays
-the present hand-off.
+Release 1.3 is the build of commit a8373a2, and it is signed off. Two clean
+checkouts with empty build folders were built on one machine, and both
+ended with SIGNOFF PASS at both levels:
 
-In the development build the instance passed sign-off with 30 checks at
-51.43% utilization, setup +0.093 ns and hold +0.041 ns. The top passed 29
-checks and failed one, electrical: the tree builder's sg13g2_buf_8 leaves,
-named for the instance's area, gave the root of one gated clock at the top
-16 leaves against the fanout limit of 8. The flow now names those leaves
-in the instance only, and the top has not been built again with it. Every
-own check passed, the scan shift simulation with all 512 captured
-read-data bits, and a memory test's activity drops the worst rail by
-0.072% in the instance and 0.377% at the top at the worst corner.
+* Build A, a checkout of commit 21b8eec, ran
+  `make -j 2 -k signoff SIGNOFF_FLAGS=--record`. The instance passed 29
+  checks and the top 30, with the record check left out while recording,
+  and every own check passed. Its record is
+  runs/signoff.csv, committed as a8373a2. An earlier build A, of commit
+  63b53be, failed the top's electrical check on one clock-tree root with
+  16 leaves; commit 21b8eec splits such nets in the clock tree stage (run
+  record *Clock tree balance*, section Top tree fanout).
+* Build B, a second checkout of commit 21b8eec, ran its first
+  `make -j 2 -k signoff` beside build A, so its top failed only the record
+  check against the record of the development build. The checkout then
+  moved to a8373a2, which changes only the record, and ran
+  `make -j 4 -k signoff release`, then to commits of notes and of the
+  read-back check, and ran `make handoff pictures`, with no stage
+  rebuilt. Both levels passed their sign-off run and their release run
+  (instance 30 checks, top 31, the record check included), every own check
+  passed, and the hand-off read back every view with the misses listed
+  under `handoff_views` (runs/handoff_manifest.rst). The top's first
+  release run failed, since make ran it beside the instance's sign-off run,
+  whose folder it reads; it passed when run again alone. The read-back
+  passed once commit a09d526 let it pass the timer's warning on the
+  bound to the banks' `*_BIST_EN` pins.
+* `flow/compare_builds.sh` found the two builds equal in every DEF,
+  netlist, routing guide, SPEF, GDS and view of both levels. The databases
+  differ only in `6_grt.odb`, as in release 1.2.
 
-What changes since release 1.2:
+The run record *Release 1.0*, section Release 1.3, gives the runs and every
+figure below.
+
+What changed since release 1.2:
 
 * **Memory test.** Each instance holds `mbe_mbist`, which runs March C- on
   a solid and on a checkerboard data background through the banks' BIST
@@ -53,7 +70,7 @@ What changes since release 1.2:
   BIST ports, and the four-state bench takes its scan width from
   `TOP_CHAINS`.
 * **Area.** Tie-high cells are shared by up to eight reset pins and the
-  clock-tree leaves are sg13g2_buf_8, so the instance measures 51.43%
+  instance's clock-tree leaves are sg13g2_buf_8, so the instance measures 51.43%
   against 52.46% in release 1.2, the controller included (run record
   *Instance area*).
 * **ECO on sign-off parasitics.** The ECO stage reads one extraction per
@@ -63,6 +80,12 @@ What changes since release 1.2:
   `scan_en`, are measured once per clock, and paths under a bound that
   ignores clock latency are left to flat timing in the read-back (see What
   is open).
+* **Clock tree fanout.** The clock tree stage splits any tree net above the
+  kit's fanout limit of 8 under buffers of one level, which the top's
+  weight-register gated clock needed.
+* **Unit benches.** `make unit` and CI run the unit benches of the mapping
+  unit, the instance and the top's register units, the instance's brought
+  up to date with the fill clock gate.
 
 ## Release 1.2
 
@@ -157,36 +180,39 @@ listed below.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.2 | fd5fcb1 |
-| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.2 | fd5fcb1 |
-| instance sign-off, both modes | SIGNOFF PASS | PASS in builds A and B, and PASS with `--release` | release 1.2 | fd5fcb1 |
-| top sign-off, both modes | SIGNOFF PASS | PASS in builds A and B, and PASS with `--release` | release 1.2 | fd5fcb1 |
-| instance cells | about 18,000 | 22,271 synthesized, 22,267 without buffers and ties | release 1.2 | fd5fcb1 |
-| top cells | about 15,000 | 25,310 synthesized, 25,241 without buffers and ties | release 1.2 | fd5fcb1 |
-| unique cells | about 33,000 | 47,581 synthesized | release 1.2 | fd5fcb1 |
-| all cells, four instances and top | about 87,000 | 114,309 without buffers and ties | release 1.2 | fd5fcb1 |
-| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.2 | fd5fcb1 |
-| instance utilization | 52% with its SRAMs | 52.5% | release 1.2 | fd5fcb1 |
-| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.2 | fd5fcb1 |
-| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.2 | fd5fcb1 |
-| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.2 | fd5fcb1 |
-| static IR drop, instance, fed at the TopVia2 arrays | 2.0% of each rail, the instance's share of 3% | worst rail 0.050% at the typical, 0.050% at the slow and 0.052% at the fast corner | release 1.2 | fd5fcb1 |
-| static IR drop, top, fed at the strap ends | 1.0% of each rail, the top's share of 3% | worst rail 0.291% at the typical, 0.294% at the slow and 0.298% at the fast corner | release 1.2 | fd5fcb1 |
-| current density | within the kit's DC limits | worst 24.2% of its limit in the instance, 28.1% at the top, each a Metal1 piece in a cell's supply pin judged at the minimum width; TopMetal2 6.4%, TopVia2 6.1% | own check, release 1.2 | fd5fcb1 |
-| setup, func, slow / typical / fast | met | instance +0.186 / +1.250 / +1.485 ns, top +0.200 / +1.849 / +2.259 ns | release 1.2 | fd5fcb1 |
-| hold, func, slow / typical / fast | met | instance +0.153 / +0.075 / +0.024 ns, top +0.197 / +0.095 / +0.027 ns | release 1.2 | fd5fcb1 |
-| setup, shift, slow / typical / fast | met | instance +17.831 / +20.192 / +21.560 ns, top +1.989 / +4.097 / +5.314 ns | release 1.2 | fd5fcb1 |
-| hold, shift, slow / typical / fast | met | instance +0.153 / +0.075 / +0.024 ns, top +0.197 / +0.095 / +0.027 ns | release 1.2 | fd5fcb1 |
-| flat timing of the top, func and shift, three corners | met, every driver annotated | setup +0.186 ns, hold +0.024 ns | own check, release 1.2 | fd5fcb1 |
-| port skew | 0.5 ns in mode func (own goal at the top 0.4 ns), 1.2 ns in mode shift | instance 0.416 ns, top 0.259 ns, sign-off's figure over both modes; the top's is `pclk` in mode shift (run record *Clock tree balance*, section Release 1.3) | release 1.2 | fd5fcb1 |
-| `clk` arrival span over the top's registers, func, slow | own goal 0.5 ns | 0.283 ns | `flow/clock_report.tcl`, release 1.2 | fd5fcb1 |
-| clock slew | 150 ps | instance 63.4 ps, top 57.1 ps | release 1.2 | fd5fcb1 |
-| timing views against netlists and flat timing | own bounds, +0.010 to -0.145 ns | read back: every netlist with its SPEF and SDC within 0.001 ns of sign-off; views: every port path within the bounds but `scan_en` of the top's view in mode shift, up to +2.075 ns (setup) and +0.353 ns (hold); boundary paths: the `scan_en` paths up to +1.097 ns and 80 others up to +0.019 ns, at most 0.009 ns beyond (listed) | `make handoff`, release 1.2 | fd5fcb1 |
-| DRC, LVS, antennas | no violation | 0 at both levels | release 1.2 | fd5fcb1 |
-| coverage, lines and branches | 90% at each level | sign-off run: instance 100% and 100%, top 100% and 99.4%; release run: instance 100% and 98.2%, top 100% and 99.4% | release 1.2 | fd5fcb1 |
-| mutants caught, all and control | 85% and 70% | sign-off run: instance 96.7% and 80%, top 93.3% and 95%; release run: instance 96.7% and 80%, top 86.7% and 90% | release 1.2 | fd5fcb1 |
-| scan shift, every chain | passes | 13 chains, the longest an instance chain of 1,511 flops; all 480 captured read-data bits as predicted | own check, release 1.2 | fd5fcb1 |
-| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 73 kit clock gates, 12 of 12 runs | own check, release 1.2, cell and area figures estimates | fd5fcb1 |
+| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.3 | a8373a2 |
+| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.3 | a8373a2 |
+| instance sign-off, both modes | SIGNOFF PASS | PASS in builds A and B, and PASS with `--release` | release 1.3 | a8373a2 |
+| top sign-off, both modes | SIGNOFF PASS | PASS in builds A and B, and PASS with `--release` | release 1.3 | a8373a2 |
+| instance cells | about 18,000 | 22,770 synthesized, 22,762 without buffers and ties | release 1.3 | a8373a2 |
+| top cells | about 15,000 | 25,413 synthesized, 25,344 without buffers and ties | release 1.3 | a8373a2 |
+| unique cells | about 33,000 | 48,183 synthesized | release 1.3 | a8373a2 |
+| all cells, four instances and top | about 87,000 | 116,392 without buffers and ties | release 1.3 | a8373a2 |
+| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.3 | a8373a2 |
+| instance utilization | 52% with its SRAMs (own target at most 52.0%) | 51.43% (cells 455,197 um2) | release 1.3 | a8373a2 |
+| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.3 | a8373a2 |
+| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.3 | a8373a2 |
+| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.3 | a8373a2 |
+| memory test time | own figure | 5,136 cycles of `fill_ready` low, 37.35 us at 137.5 MHz (bench `FIGURE mbist_cycles`) | bench `test=memtest`, release 1.3 | a8373a2 |
+| memory test cells and area | within the instance's 52% | 40 flops a controller; 5,616 um2 an instance at synthesis with the capture flops of bits 31:30 and the wrappers' gating | run record *Instance area*, release 1.3 | a8373a2 |
+| memory test power and drop | each level within its share of the drop | instance 27.74 mW, top 128.47 mW at the typical corner; worst rail 0.074% in the instance and 0.377% at the top, both at the fast corner | `make ir-memtest`, release 1.3 | a8373a2 |
+| static IR drop, instance, fed at the TopVia2 arrays | 2.0% of each rail, the instance's share of 3% | worst rail 0.070% at the typical, 0.069% at the slow and 0.072% at the fast corner | release 1.3 | a8373a2 |
+| static IR drop, top, fed at the strap ends | 1.0% of each rail, the top's share of 3% | worst rail 0.374% at the typical, 0.376% at the slow and 0.380% at the fast corner | release 1.3 | a8373a2 |
+| current density | within the kit's DC limits | workload: worst 25.7% of its limit in the instance, 49.1% at the top, each a Metal1 piece in a cell's supply pin judged at the minimum width, TopMetal2 6.4%, TopVia2 6.1%; memory test: worst 30.5% in the instance and 54.2% at the top, at the fast corner | own check, release 1.3 | a8373a2 |
+| setup, func, slow / typical / fast | met | instance +0.093 / +0.929 / +1.284 ns, top +0.230 / +1.763 / +2.208 ns | release 1.3 | a8373a2 |
+| hold, func, slow / typical / fast | met | instance +0.172 / +0.095 / +0.041 ns, top +0.190 / +0.100 / +0.037 ns | release 1.3 | a8373a2 |
+| setup, shift, slow / typical / fast | met | instance +16.966 / +19.698 / +21.258 ns, top +2.107 / +4.226 / +5.391 ns | release 1.3 | a8373a2 |
+| hold, shift, slow / typical / fast | met | instance +0.172 / +0.095 / +0.041 ns, top +0.190 / +0.100 / +0.037 ns | release 1.3 | a8373a2 |
+| flat timing of the top, func and shift, three corners | met, every driver annotated | setup +0.093 ns, hold +0.037 ns | own check, release 1.3 | a8373a2 |
+| port skew | 0.5 ns in mode func (own goal at the top 0.4 ns), 1.2 ns in mode shift | instance 0.387 ns in func and 0.482 ns in shift, top 0.080 ns in func (`pclk`) and 0.185 ns in shift (`clk`) | release 1.3 | a8373a2 |
+| `clk` arrival span over the top's registers, func, slow | own goal 0.5 ns | 0.352 ns | `flow/clock_report.tcl`, release 1.3 | a8373a2 |
+| clock slew | 150 ps | instance 65.2 ps, top 71.5 ps | release 1.3 | a8373a2 |
+| timing views against netlists and flat timing | own bounds, +0.010 to -0.145 ns | read back: every netlist with its SPEF and SDC gives the sign-off figures; views: every port path within the bounds but `scan_en` of the instance's view in mode shift, up to 1.107 ns below its netlist, and 186 and 187 port paths of the top's view at the slow corner up to 0.002 ns beyond +0.010 ns; boundary paths: the `scan_en` paths up to 1.108 ns below flat timing, one hold path with 0.919 ns of flat slack 0.756 ns above, and the rest at most 0.011 ns beyond +0.010 ns (listed) | `make handoff`, release 1.3 | a8373a2 |
+| DRC, LVS, antennas | no violation | 0 at both levels | release 1.3 | a8373a2 |
+| coverage, lines and branches | 90% at each level | sign-off run: instance 100% and 100%, top 100% and 99.6%; release run: instance 100% and 100%, top 100% and 99.6% | release 1.3 | a8373a2 |
+| mutants caught, all and control | 85% and 70% | sign-off run: instance 96.7% and 85%, top 93.3% and 95%; release run: instance 96.7% and 85%, top 90.0% and 95% | release 1.3 | a8373a2 |
+| scan shift, every chain | passes | 13 chains, the longest an instance chain of 1,535 flops; all 512 captured read-data bits as predicted | own check, release 1.3 | a8373a2 |
+| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 75 kit clock gates, 11 of 11 runs | own check, release 1.3, cell and area figures estimates | a8373a2 |
 
 The run column names the run record in runs/, with the table of runs in
 runs/README.rst, and the commit is the one whose build inputs the figure
@@ -206,38 +232,39 @@ What is closed:
   tree balanced across the levels (specification, Clock tree), global and
   detailed routing with antenna repair, an ECO stage on extracted
   parasitics with every sign-off corner and a slew margin, fill and GDS;
-* sign-off of both levels in release 1.2, and own checks on its databases:
+* sign-off of both levels in release 1.3, and own checks on its databases:
   flat timing at three corners, the scan shift simulation through all 13
   chains with every captured read-data bit predicted, current density, the
-  drop at the slow and fast corners, the feed points against the top's
-  database, the floorplan and scan check, the four-state simulation, and
-  the sky130 netlist check and gate-level bench;
+  drop at the slow and fast corners, the drop and current density with the
+  memory test's activity at three corners, the feed points against the
+  top's database, the floorplan and scan check, the four-state simulation,
+  and the sky130 netlist check and gate-level bench;
+* memory test access to all 16 banks, with the instance at 51.43% against
+  its target of 52.0%;
 * two clean builds of one commit that compare equal in every output;
 * the hand-off views of both levels, each read back once.
 
 What is open:
 
-* Release 1.3 is not signed off. Its builds A and B, the release runs and
-  the hand-off with its read-back have not been run. runs/signoff.csv holds
-  the instance's figures of the development build and the top's as the
-  development build recorded them.
 * `handoff_views` in signoff/pending, an item of our own. Release 1.2's
-  read-back found the top's view reading `scan_en` in mode shift up to
-  2.075 ns above its netlist and the instance views reading the `scan_en`
-  paths into the instances up to 1.097 ns above flat timing. Both are
-  traced and the flow is changed (run record *Timing views*, section
-  Release 1.3), but the read-back of release 1.3 has not been run, and
-  boundary paths up to 0.009 ns beyond the +0.010 ns bound stay untraced.
+  views read `scan_en` above their netlists and flat timing; the flow now
+  measures such ports per clock (run record *Timing views*, section Release
+  1.3), and release 1.3's read-back shows no view above its netlist there.
+  It shows other misses, none traced: the instance view reads `scan_en` in
+  mode shift up to 1.107 ns below its netlist, the top's view lies up to
+  0.002 ns beyond the +0.010 ns bound on 186 port paths at the slow
+  corner, and with the views one hold path out of `u_inst0` reads 0.756 ns
+  more slack than flat timing, where flat timing gives it 0.919 ns.
 * The instance of release 1.3 meets setup at the slow corner by 0.093 ns,
   against 0.186 ns in release 1.2, after the smaller clock-tree leaves
   moved the clock (run record *Instance area*).
-* Three mutants of the memory test survive. At the top,
+* Four mutants of the memory test survive the release runs. At the top,
   `u_mbist_cdc.u_testing_sync` without reset differs only in a read whose
   setup cycle holds the fall of `rst_n` after a `presetn`, which the
   interface notes leave open. In the instance, the BIST read enable held
-  high in test mode is seen by no bench, and the hold of the function's
-  bank enables during a test only acts on instance inputs that the top
-  never sends then (run record *Memory test bench*).
+  high in test mode is seen by no bench, and two mutants of the hold of
+  the function's bank enables during a test act only on instance inputs
+  that the top never sends then (run record *Memory test bench*).
 * The memory test's fault runs use a bank model of the project's own, not
   a faulty macro. The checkerboard's column order inside each bit was read
   from the macro's netlist, not from its layout.
@@ -257,12 +284,21 @@ What is open:
   leaves a list of object numbers in another order each run. No DEF,
   netlist or GDS of either level has shown it (run record *Repeatable
   builds*).
-* Build A is not one make on one commit. Its sign-off ran twice, the
-  second time after the checkout moved to commit 743e6e5, which changed
-  only the top's sign-off configuration.
+* Build B of release 1.3 is not one checkout of the record's commit. Its
+  first sign-off ran on commit 21b8eec beside build A, before the record
+  existed, and its checkout then moved to the record's commit and to a
+  commit of notes before its second sign-off run, the release runs and
+  the hand-off. No build input changed between them.
+* The top's worst current density rose from 35.7% of the limit in the
+  development build to 49.1%, at one Metal1 piece of `VSS`, and 54.2% with
+  the memory test's activity at the fast corner. We did not trace the
+  cause.
+* Flat timing finds one boundary path a corner in mode func, and 8 or 9 in
+  mode shift, that differs from the top's timing with the views by more
+  than 20 ps (run record *Release 1.0*, section Release 1.3).
 * At a release run, `signoff` does not count the test-mode bench, an extra
   bench, towards coverage and mutants. The top's mutants caught there are
-  26 of 30, the least that meets the bar.
+  27 of 30 in release 1.3, where 26 meet the bar.
 * Both levels exceed the plan's cell estimates. RECIP_BITS 16 is the lowest
   value that keeps integer sample positions exact.
 * No ATPG has been run. The scan shift simulation pulses both clocks
