@@ -118,8 +118,13 @@ module mbe_apb
   // state of the setup cycle. These flops have no reset: a transfer that waits
   // in its access phase while pready is low must still be answered from the
   // registers' reset values in the first cycle after pready rises.
-  logic access;
-  logic write_allowed;
+  // core_reset rises asynchronously to pclk, so pslverr is the one flop that
+  // takes a transfer's decision, and the write follows it. Two flops sampling
+  // refused could settle apart and answer OKAY with no effect, or PSLVERR
+  // with one.
+  logic                 access;
+  logic                 write_wanted;
+  logic [INSTANCES-1:0] clear_mask;
 
   assign access = psel && penable && pready;
 
@@ -127,14 +132,15 @@ module mbe_apb
     if (!access) begin
       prdata <= (psel && !pwrite && !refused) ? read_value : 32'd0;
       pslverr <= psel && refused;
-      write_allowed <= psel && pwrite && !refused;
+      write_wanted <= psel && pwrite;
+      clear_mask <= (psel && pwrite && status_hit) ? pwdata[4 +: INSTANCES] & miss_flag : '0;
     end
   end
 
   // WRITES
   logic write;
 
-  assign write = access && write_allowed;
+  assign write = access && write_wanted && !pslverr;
   assign commit = write && control_hit && pwdata[0];
   assign memtest_start = write && memtest_control_hit && pwdata[0];
 
@@ -162,10 +168,11 @@ module mbe_apb
   end
 
   // MISS FLAGS
-  // A snapshot that sets a flag wins over a clear in the same cycle.
+  // A W1C clears only the flags that its setup cycle showed set, so a flag
+  // that a snapshot sets from the end of that cycle on stays set.
   logic [INSTANCES-1:0] flag_clear;
 
-  assign flag_clear = (write && status_hit) ? pwdata[4 +: INSTANCES] : '0;
+  assign flag_clear = write ? clear_mask : '0;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin

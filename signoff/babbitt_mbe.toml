@@ -107,7 +107,7 @@ reason = "in test mode mbe_rst_sync passes each reset pin straight to the flops 
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "presetn"]
-reason = "each reset pin is released through mbe_rst_sync in the domain that it resets, and rst_n also through one in pclk for the status view"
+reason = "each reset pin is released through mbe_rst_sync in the domain that it resets. rst_n also passes one in pclk, the core reset view, which rst_n sets at once and pclk releases. The view drives STATUS bit CORE_RESET, the refusal of COMMIT and START, which the pslverr flop alone takes once a transfer, the repeat of the configuration set and the reset of the memory test's testing synchronizer. A reset lasts at least 10 pclk periods, so a flop that misses the view's rise at one edge takes it at the next"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -531,8 +531,9 @@ module tb_apb;
       repeat (8) @(negedge pclk);
       read_value(STATUS, value);
       if (land_edge < 0) fail("snapshot did not land");
-      if (land_edge == end_edge) same_edge_clears++;
-      if (value[4] !== (land_edge >= end_edge)) begin
+      // The clear is judged at the edge that ends the setup cycle
+      if (land_edge == end_edge - 1) same_edge_clears++;
+      if (value[4] !== (land_edge >= end_edge - 1)) begin
         fail($sformatf("W1C ending at edge %0d, snapshot at %0d: flag %b", end_edge, land_edge, value[4]));
       end
       write_expect(STATUS, 32'h0000_00F0, 1'b0);
