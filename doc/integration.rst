@@ -528,8 +528,9 @@ A new set is sent as follows.
 
 After each ``rt_vs`` software can read SNAP_COUNT, MISS_COUNT0 to 3 and the
 miss flags. A change of SNAP_COUNT between two reads shows a new snapshot.
-A miss flag stays set until it is written with 1, and a snapshot that sets
-it in the same cycle wins over the clear.
+A miss flag stays set until it is written with 1. A W1C clears only the
+flags that its setup cycle showed set, so a flag that a snapshot sets at
+the end of the W1C's setup cycle or later stays set.
 
 PSLVERR is raised for:
 
@@ -655,15 +656,13 @@ time.
 What has been run is the scan shift simulation through all 13 chains, with
 the banks modelled so that an unwritten word or a read in the cycle of a
 write to its word returns unknown. It predicts every captured read-data bit
-from the loaded pattern and the clock gates' loaded enables, and it passed
-at both levels (run record *Scan shift simulation*, section Test-mode read
-and thirteen chains). It has no delays, runs one seed with the resets
-released, and pulses both clocks together in the capture, so the crossing
-receivers are checked for unknowns only. The shift and capture paths are
-timed in mode ``shift`` by sign-off. On the final databases of builds A and B
-of release 1.2 the simulation passed through all 13 chains and matched all 480
-captured read-data bits with their prediction (run record *Release 1.0*,
-section Release 1.2).
+from the loaded pattern and the clock gates' loaded enables. It passed at
+both levels (run record *Scan shift simulation*, section Test-mode read
+and thirteen chains), and again on the final databases of the present
+release (section Present release). It has no delays, runs one seed with
+the resets released, and pulses both clocks together in the capture, so
+the crossing receivers are checked for unknowns only. The shift and
+capture paths are timed in mode ``shift`` by sign-off.
 
 SRAM test
 ---------
@@ -816,10 +815,6 @@ when one cannot be read or does not give the sign-off figures again.
   a shorter period, a LEF without one pin, and a GDS cut to half its
   length), and each must fail its check.
 
-In the release 1.2 hand-off (runs/handoff_manifest.rst), every netlist,
-SPEF and SDC gave the sign-off slack within 1 ps, at both levels, in both
-modes and at all three corners. All three bad inputs failed.
-
 The Liberty views are measured, not only modelled. For each level and
 corner, ``write_timing_model`` writes the model, and a derated session of
 the netlist with its SPEF measures every check and every clock-to-output
@@ -849,15 +844,16 @@ both modes at the three corners, with the delivered constraints. A view may
 show at most 0.010 ns more slack than its netlist and at most 0.145 ns
 less. The same bounds hold between the top's timing with the instance's
 views and flat timing of the routed top, on every path across the
-instance pins. The results of the present hand-off are in
-runs/handoff_manifest.rst.
+instance pins. Section Present release gives the results of the present
+hand-off.
 
-Open items
-----------
+Present release
+---------------
 
-Both levels are signed off. In release 1.2, two clean checkouts were
-built, and every sign-off run and release run ended with SIGNOFF PASS (run
-record *Release 1.0*, section Release 1.2).
+The present hand-off is release 1.3, the build of commit a8373a2, and both
+levels are signed off. Two clean checkouts of commit 21b8eec, builds A and
+B, were built on one machine, and the runs below ended with SIGNOFF PASS
+(run record *Release 1.0*, section Release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -875,35 +871,55 @@ record *Release 1.0*, section Release 1.2).
      - SIGNOFF PASS, 31 checks
      - SIGNOFF PASS, 31 checks
 
-Build A's runs had no record to compare with, and build B's sign-off runs
-also passed the record check against build A's figures.
+Build A's runs wrote the record, which commit a8373a2 holds, and so left
+the record check out. Build B's runs in the table ran on that commit with
+no stage rebuilt and passed the record check against build A's figures.
+Before them, build B's first sign-off run of the top had failed only that
+check, against an earlier build's record, and its first release run of
+the top failed because make ran it beside the instance's sign-off run. Run
+again alone, it passed. Every own check passed in both builds, among them
+the scan shift simulation through all 13 chains with all 512 captured
+read-data bits as predicted.
 
-These items stay open outside the sign-off.
+The hand-off files were written from build B's databases with its checkout
+at commit a09d526, which differs from commit a8373a2 only in documents,
+records, the read-back check and the order of the release runs in make.
+The *Hand-off manifest* lists them with their checksums. The two builds
+give the same DEF, netlists, routing guides, SPEF and GDS at both levels
+and the same instance views, and their databases differ only in the
+global route database (``6_grt.odb``).
 
-* The pending list holds ``handoff_views``. In mode ``shift`` the top's
-  view reads ``scan_en`` up to 2.075 ns more setup slack and 0.353 ns more
-  hold slack than the netlist at the slow corner, and the top's timing with
-  the instance views reads the paths from ``scan_en`` into the instances up
-  to 1.097 ns above flat timing. Time ``scan_en`` from the netlist with its
-  SPEF, or allow those margins, when the block's view is used. Of the
-  other paths across the instance pins, 80 over both modes and three
-  corners read up to 0.009 ns beyond the bound of +0.010 ns, each with at
-  least 0.51 ns of slack. Every other port path of both views is within
-  the bounds.
+In the read-back, every netlist with its SPEF and SDC gave the sign-off
+slack within 0.0022 ns, at both levels, in both modes and at all three
+corners, and all three bad inputs failed. The view comparisons ended with
+11 misses, which the pending list holds under ``handoff_views``. None of
+them has been traced.
+
+* The instance's view reads ``scan_en`` in mode ``shift`` up to 1.107 ns
+  less setup slack than its netlist at the slow corner (0.686 ns at the
+  typical and 0.459 ns at the fast corner).
+* The top's view reads up to 0.012 ns more slack than its netlist, 0.002 ns
+  beyond the bound, on 186 port paths in mode ``func`` and 187 in mode
+  ``shift`` at the slow corner. Every other port path of both views is
+  within the bounds.
+* The top's timing with the instance views lies outside the bounds of flat
+  timing on 1 to 43 boundary paths a corner. The ``scan_en`` paths into
+  the instances read up to 1.108 ns below flat timing, one hold path out
+  of ``u_inst0/smp_miss`` reads 0.756 ns above it at the slow corner, where
+  flat timing gives 0.919 ns, and the rest lie up to 0.011 ns beyond the
+  bound of +0.010 ns.
+
+These items also stay open:
+
 * The top's analysis of the drop puts each instance's current into its
   pins where it joins them, so the currents given for one strap end are
   upper figures (see Power).
-* Both levels exceed the plan's cell estimates, with 22,271 synthesized
-  cells in the instance against about 18,000 and 25,310 at the top against
-  about 15,000. RECIP_BITS 16 is the lowest value that keeps every integer
-  sample position exact (*Babbitt-MBE specification*, section Sizes).
-* No ATPG has been run, and the banks have no memory test access (see Scan
-  and test, and SRAM test).
-
-Present hand-off
-----------------
-
-The present hand-off is release 1.2. Its files were written from the
-databases of build B, a clean checkout of commit fd5fcb1, on which both
-levels ended with SIGNOFF PASS, and runs/handoff_manifest.rst lists them
-with their checksums. Build A's databases are byte for byte the same.
+* The memory test's fault runs use a bank model of our own, not a faulty
+  macro, and the checkerboard's column order was read from the macro's
+  netlist, not from its layout.
+* No ATPG has been run (see Scan and test).
+* Both levels exceed the plan's cell estimates, with 22,770 synthesized
+  cells in the instance against about 18,000 and 25,413 at the top against
+  about 15,000 (build A's sign-off record). RECIP_BITS 16 is the lowest
+  value that keeps every integer sample position exact (*Babbitt-MBE
+  specification*, section Sizes).

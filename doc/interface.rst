@@ -178,7 +178,11 @@ APB
 The slave answers with no wait state. ``apb_pready`` is low from the fall of
 ``presetn`` until the second rising ``pclk`` edge after ``presetn`` rises, so
 no transfer is accepted while the slave is in reset, and an access in the
-first cycle after that completes normally. ``apb_pslverr`` is valid in the
+first cycle after that completes normally. A transfer whose access phase
+meets ``apb_pready`` low, because its setup cycle fell in that time or
+``presetn`` came during its access phase, waits. It completes in the first
+cycle with ``apb_pready`` high and is judged on the state of the cycle
+before it. ``apb_pslverr`` is valid in the
 cycle with ``apb_psel``, ``apb_penable`` and ``apb_pready`` high. Both
 ``apb_pslverr`` and ``apb_prdata`` are zero in the cycle after any ``pclk``
 cycle with ``apb_psel`` low, and address, direction and write data are
@@ -188,7 +192,9 @@ write changes nothing.
 ``apb_prdata``, ``apb_pslverr`` and the decision to write are registered at
 the end of the setup cycle. A transfer therefore reads and is judged on the
 state of its setup cycle, and a change in its access cycle is seen by the
-next transfer.
+next transfer. The decision is held in the flop that drives
+``apb_pslverr``, so a write takes effect exactly when it is answered OKAY,
+also when CORE_RESET rises at the edge that ends its setup cycle.
 
 Register map
 ~~~~~~~~~~~~
@@ -289,7 +295,12 @@ CORE_RESET is set asynchronously when ``rst_n`` falls and clears at the
 second rising ``pclk`` edge after ``rst_n`` rises. COMMIT_PENDING is set from
 an accepted COMMIT until the handshake has returned to idle, and while the
 repeat of the last committed set after a core reset is owed and the core is
-out of reset. During a core reset with no transfer pending, shadow writes
+out of reset. It clears at most 12 ``pclk`` periods after the COMMIT's
+access cycle, or after CORE_RESET clears for the repeat. When the core
+reset met a commit transfer, that transfer completes before the repeat is
+sent, and COMMIT_PENDING clears at most 24 ``pclk`` periods after
+CORE_RESET clears.
+During a core reset with no transfer pending, shadow writes
 are therefore accepted.
 
 Reads never fail at a mapped address. A write of 0 to CONTROL bit 0 or to
@@ -311,13 +322,18 @@ Requests that meet
      - the whole new set applies at that boundary or at the next one, never a mix
    * - status read in the ``pclk`` cycle that a snapshot lands
      - the read returns the old value; a snapshot between two reads shows as a change of SNAP_COUNT
-   * - W1C of a miss flag in the cycle that a snapshot sets it
-     - the flag stays set
+   * - W1C of a miss flag that a snapshot sets at the end of the W1C's
+       setup cycle or later
+     - the flag stays set, since a W1C clears only the flags that its setup
+       cycle showed set
    * - APB access while ``presetn`` or its synchronizer is asserted
-     - not accepted (``apb_pready`` low)
+     - waits until ``apb_pready`` is high
    * - COMMIT whose setup cycle ends after ``rst_n`` has fallen, or while
        STATUS shows the core in reset
      - PSLVERR
+   * - COMMIT whose setup cycle ends as ``rst_n`` falls
+     - either PSLVERR with nothing changed, or OKAY with the commit pending
+       until it completes after the core reset
    * - ``rst_n`` falling in the access cycle of an accepted COMMIT, or while
        a commit transfer is pending
      - the commit stays pending and completes after the core reset, and the
@@ -333,11 +349,13 @@ Requests that meet
    * - either reset during a status transfer
      - the ``pclk`` side takes the complete snapshot or nothing
 
-A COMMIT whose transfer completes before the boundary reaches stage 1 applies
-at that boundary. Because the crossing takes 3 to 4 ``pclk`` periods plus 2
-to 3 ``clk`` cycles, software that commits at least 1 us before ``rt_vs`` is
-sure of the boundary. Reading COMMIT_PENDING clear before ``rt_vs`` gives the
-same assurance. After a core reset the last committed set applies from the
+While the core is out of reset, it takes the set of an accepted COMMIT at
+the third rising ``clk`` edge after the end of the COMMIT's access cycle, or
+the fourth when the edges come close. The set applies from the first
+boundary whose ``rt_vs`` is in the cycle that this edge ends or in a later
+one, so software that commits at least 1 us before ``rt_vs`` is sure of the
+boundary. Reading COMMIT_PENDING clear before ``rt_vs`` gives the same
+assurance. After a core reset the last committed set applies from the
 first boundary at least 1 us after ``rst_n`` rises.
 
 Memory test
@@ -348,16 +366,17 @@ A write of 1 to MEMTEST_CONTROL bit 0 (START) tests all 16 banks at once
 MEMTEST_STATUS until DONE is set and reads FAIL, where a set bit names a
 bank that returned a wrong word. A test on an idle block keeps
 ``fill_ready`` low for the cycles that the specification gives, about
-37 us, and the crossings add a few ``pclk`` periods at each end. BUSY stays
-high a few ``pclk`` periods after DONE rises, so software waits for BUSY
-to clear before the next START.
+37 us, and the crossings add a few ``pclk`` periods at each end. After
+traffic, ``fill_ready`` stays low up to 10 cycles longer, while the samples
+in flight leave stage 16. BUSY stays high a few ``pclk`` periods after DONE
+rises, so software waits for BUSY to clear before the next START.
 
 At the pins, while a test runs and after it:
 
 * ``fill_ready`` falls within 4 ``pclk`` periods and 3 ``clk`` cycles of the
-  START's access cycle and stays low until the test has ended. The core
-  takes no fill beat and no raster strobe meanwhile, as during a core
-  reset.
+  end of the START's access cycle and stays low until the test has ended.
+  The core takes no fill beat and no raster strobe meanwhile, as during a
+  core reset.
 * Pixels whose ``rt_de`` was taken before ``fill_ready`` fell come out with
   the constant latency of 26 cycles and their tile's data. A ``rt_de`` while
   ``fill_ready`` is low gives no pixel, so ``px_valid`` stays low from the
@@ -384,6 +403,9 @@ Special cases:
      - PSLVERR, the running test goes on
    * - START while CORE_RESET is set
      - PSLVERR
+   * - START whose setup cycle ends as ``rst_n`` falls
+     - either PSLVERR with nothing changed, or OKAY with DONE cleared and the
+       test ended by the reset without a result
    * - COMMIT during a test
      - accepted as always; the set applies at the first field boundary
        taken after the test

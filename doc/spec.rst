@@ -111,6 +111,10 @@ works in tile-relative coordinates::
     h_k'[1j] = (h_k[1j] - oy_k * h_k[2j]) mod 2^32
     h_k'[2j] = h_k[2j]
 
+Instance ``u_instk`` evaluates instant k. It takes h_k' with ORIGINk,
+samples the tile written by the fill beats with ``fill_inst`` = k, its
+sample takes weight w_k, and its misses count in MISS_COUNTk.
+
 ``mbe_coef`` has one pipelined multiplier and forms a folded element in two
 passes, first f = prev[ij] - o h_k[2j] and then
 (t_k (cur[ij] - prev[ij]) + f 2^16) >> 16 taken mod 2^32. Because f 2^16 has
@@ -476,7 +480,9 @@ when the next field boundary leaves stage 1. The rules:
 
 * COMMIT is refused with PSLVERR while a transfer is pending
   (COMMIT_PENDING) or the core is in reset (CORE_RESET, which is set as soon
-  as ``rst_n`` falls).
+  as ``rst_n`` falls). A COMMIT whose setup cycle ends as ``rst_n`` falls is
+  either refused or accepted, since one flop takes both the answer and the
+  write, and an accepted one completes after the reset.
 * Shadow writes are refused while a transfer is pending. During a core reset
   they are accepted unless a transfer is pending.
 * An accepted commit is never cancelled. A core reset during its transfer
@@ -498,11 +504,15 @@ When the boundary enters stage 23 the core copies the four miss counters into
 the holding register, clears the counters and starts a four-phase handshake.
 The ``pclk`` side copies the holding register into MISS_COUNT0 to 3, adds one
 to SNAP_COUNT (which wraps at 2^32) and sets the sticky miss flag of each
-instance whose count is nonzero. A transfer takes up to about 30 ``clk``
+instance whose count is nonzero. The snapshot lands at the third rising
+``pclk`` edge after the boundary enters stage 23, or the fourth when the
+edges come close, and the handshake is idle again within 30 ``clk``
 cycles. A boundary that comes while the request or the synchronized
-acknowledge of the previous transfer is high drops its snapshot. The counters
-are cleared at every boundary, also when the snapshot is dropped. A legal
-raster never drops one.
+acknowledge of the previous transfer is high drops its snapshot. The
+counters are cleared at every boundary, also when the snapshot is dropped.
+Boundaries at least 30 ``clk`` cycles apart therefore never drop a
+snapshot. The raster rules allow closer ones, with no ``rt_de`` between
+them, and the second of such a pair may lose its snapshot.
 
 Memory test
 -----------
@@ -626,6 +636,9 @@ capture flops of their own for the test.
    * - ``clk`` cycles with ``fill_ready`` low for one test on an idle block
        (``FIGURE mbist_cycles``)
      - 5,136
+   * - further ``clk`` cycles with ``fill_ready`` low after traffic, while
+       the samples in flight leave stage 16 (step 2)
+     - up to 10
    * - time at 137.5 MHz, ``fill_ready`` low
      - 37.35 us
 
