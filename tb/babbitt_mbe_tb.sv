@@ -1532,57 +1532,146 @@ module babbitt_mbe_tb;
     commit_set(id);
   endtask
 
-  // W1C of the miss flags around the cycle where a snapshot lands. A read that shows the new SNAP_COUNT before the
-  // write means the write clears the new flags; a read that shows the old one after the write means the flags are
-  // set again.
-  int race_before;
-  int race_after;
-  int race_between;
+  // EDGE TIMES
+  // Times in picoseconds, where the clock edges of the bench fall exactly. Verilator scales $realtime * 1000.0 from
+  // whole nanoseconds, so the time is copied to a variable first.
+  function automatic longint now_ps();
+    real at;
+    at = $realtime;
+    return longint'(at * 1000.0);
+  endfunction
 
-  task automatic clear_flags_near_snapshot(int delay);
+  function automatic longint pclk_rise_after(longint at);
+    longint first;
+    longint period;
+    first = longint'((PCLK_PHASE + pclk_half) * 1000.0);
+    period = longint'(2.0 * pclk_half * 1000.0);
+    if (at < first)
+      return first;
+    return first + ((at - first) / period + 1) * period;
+  endfunction
+
+  function automatic string signed_text(int value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  function automatic bit clk_quiet_at(longint at);
+    longint half;
+    half = longint'(clk_half * 1000.0);
+    return at % half >= 400 && at % half <= half - 400;
+  endfunction
+
+  // W1C AT A SNAPSHOT
+  // The snapshot of a boundary lands at the third rising pclk edge after the boundary enters stage 23, or at the
+  // fourth when the two edges come close. Boundaries with a pclk edge within SNAP_MARGIN_PS of that clk edge are not
+  // judged. For the others the bench knows the landing edge L, sends a W1C of MISS_FLAG0 whose setup cycle ends at
+  // L + offset, and brackets it with SNAP_COUNT reads two edges either side, which check L as well.
+  localparam longint SNAP_MARGIN_PS = 1000;
+  localparam int W1C_ROUNDS = 2;
+  string w1c_flags [0:6];            // MISS_FLAG0 read after each judged W1C, by offset + 3
+  int w1c_skipped;
+
+  task automatic clear_flag_at_snapshot(int offset, output bit decided);
     logic [31:0] snap_before;
     logic [31:0] snap_after;
     logic [31:0] status;
     logic [31:0] snaps;
     logic [127:0] counts;
-    logic [3:0] set_flags;
     logic [31:0] old_snaps;
+    logic [3:0] expected;
+    longint stage_23;
+    longint landing;
+    longint setup_end;
+    longint period;
     int first;
     int f;
-    f = raster_field + 1;
+    decided = 1'b0;
+    period = longint'(2.0 * pclk_half * 1000.0);
+    wait (apb_requests.size() == 0 && apb_completed == apb_issued);
+    clear_flags(4'hF);
     old_snaps = state_snaps[0];
+    f = raster_field + 1;
     wait (field_accepted[f] || raster_field > f);
-    wait_cycle(field_vs_cycle[f] + delay);
-    first = apb_issued;
-    void'(apb_post(1'b0, SNAP_COUNT, 32'd0));
-    void'(apb_post(1'b1, STATUS, 32'h0000_00F0));
-    void'(apb_post(1'b0, SNAP_COUNT, 32'd0));
-    wait (apb_completed > first + 2);
-    snap_before = apb_read_data[first % APB_RING];
-    snap_after = apb_read_data[(first + 2) % APB_RING];
-    if (apb_error[(first + 1) % APB_RING])
-      fail("W1C of STATUS gave PSLVERR");
+    if (!field_accepted[f]) begin
+      fail($sformatf("bench: field %0d was not taken", f));
+      return;
+    end
+    stage_23 = longint'((field_vs_time[f] + 22 * 2.0 * clk_half) * 1000.0);
+    landing = pclk_rise_after(stage_23) + 2 * period;
+    if (landing - 2 * period - stage_23 < SNAP_MARGIN_PS || stage_23 - (landing - 3 * period) < SNAP_MARGIN_PS) begin
+      w1c_skipped++;
+    end else begin
+      setup_end = landing + offset * period;
+      #((setup_end - 55_000 - now_ps()) / 1000.0);
+      first = apb_issued;
+      void'(apb_post(1'b0, SNAP_COUNT, 32'd0));
+      void'(apb_post(1'b1, STATUS, 32'h0000_0010));
+      void'(apb_post(1'b0, SNAP_COUNT, 32'd0));
+      wait (apb_completed > first + 2);
+      if (longint'(apb_done_time[(first + 1) % APB_RING] * 1000.0) != setup_end + period)
+        fail($sformatf("bench: the W1C's setup cycle ended at %0.3f ns, planned %0.3f ns",
+                       apb_done_time[(first + 1) % APB_RING] - pclk_half * 2.0, setup_end / 1000.0));
+      if (apb_error[(first + 1) % APB_RING])
+        fail("W1C of STATUS gave PSLVERR");
+      snap_before = apb_read_data[first % APB_RING];
+      snap_after = apb_read_data[(first + 2) % APB_RING];
+      // A read whose setup cycle ends at L returns the old SNAP_COUNT, one that ends at L + 1 the new.
+      if (snap_before !== old_snaps + 32'(offset - 2 >= 1) || snap_after !== old_snaps + 32'(offset + 2 >= 1))
+        fail($sformatf("SNAP_COUNT reads %0d at L%s and %0d at L%s, with L the third pclk edge after the boundary entered stage 23 at %0.3f ns; expected %0d and %0d",
+                       snap_before, signed_text(offset - 2), snap_after, signed_text(offset + 2), stage_23 / 1000.0,
+                       old_snaps + 32'(offset - 2 >= 1), old_snaps + 32'(offset + 2 >= 1)));
+      decided = 1'b1;
+    end
     wait_field(f, STATUS_SETTLE);
     read_status(status, snaps, counts);
     apply_status_events();
-    set_flags = nonzero(state_counts[0]);
-    if (state_count != 1 || snaps !== old_snaps + 1 || counts !== state_counts[0])
-      fail($sformatf("status after W1C near a snapshot: SNAP_COUNT %0d, expected %0d", snaps, old_snaps + 1));
-    if (snap_before === old_snaps + 1) begin
-      race_before++;
-      if (status[7:4] !== 4'd0)
-        fail($sformatf("miss flags %b after W1C that followed the snapshot", status[7:4]));
-    end else if (snap_after === old_snaps) begin
-      race_after++;
-      if (status[7:4] !== set_flags)
-        fail($sformatf("miss flags %b after a snapshot that followed W1C, expected %b", status[7:4], set_flags));
-    end else begin
-      race_between++;
-      if (status[7:4] !== 4'd0 && status[7:4] !== set_flags)
-        fail($sformatf("miss flags %b after W1C in the cycles of a snapshot", status[7:4]));
-    end
     status_reads++;
+    if (state_count != 1 || snaps !== old_snaps + 1 || counts !== state_counts[0]) begin
+      fail($sformatf("status after a W1C at a snapshot: SNAP_COUNT %0d, expected %0d", snaps, old_snaps + 1));
+      decided = 1'b0;
+    end else if (state_counts[0][31:0] == 0) begin
+      fail($sformatf("bench: field %0d has no miss of instance 0", f - 1));
+      decided = 1'b0;
+    end
+    if (status[2:0] !== {committed_flag, 2'b00} || status[31:8] !== 24'd0)
+      fail($sformatf("STATUS reads %h; expected CORE_RESET 0, COMMIT_PENDING 0, COMMITTED %b", status, committed_flag));
+    if (decided) begin
+      // A W1C clears only the flags that its setup cycle showed set.
+      expected = nonzero(state_counts[0]) & ~{3'b000, offset >= 1};
+      w1c_flags[offset + 3] = {w1c_flags[offset + 3], status[4] ? "1" : "0"};
+      $display("W1C at L%s: MISS_FLAG0 %b, the first pclk edge %0.3f ns after the boundary entered stage 23",
+               signed_text(offset), status[4], (landing - 2 * period - stage_23) / 1000.0);
+      if (status[7:4] !== expected)
+        fail($sformatf("miss flags %b after a W1C of MISS_FLAG0 whose setup cycle ended at L%s, expected %b",
+                       status[7:4], signed_text(offset), expected));
+    end
     adopt_status(status, snaps, counts);
+  endtask
+
+  // Each offset is judged in W1C_ROUNDS boundaries. The phase of pclk against the boundary moves from one field to the
+  // next, so the rounds see different phases.
+  task automatic clear_flag_sweep();
+    string shown;
+    bit decided;
+    int offset;
+    int judged;
+    w1c_skipped = 0;
+    judged = 0;
+    for (int n = 0; n < 7; n++)
+      w1c_flags[n] = "";
+    for (int tries = 0; judged < 7 * W1C_ROUNDS && tries < 7 * W1C_ROUNDS + 6; tries++) begin
+      offset = judged % 7 - 3;
+      clear_flag_at_snapshot(offset, decided);
+      judged += int'(decided);
+      wait_field(raster_field, STATUS_SETTLE + 50);
+    end
+    shown = "";
+    for (int offset = -3; offset <= 3; offset++)
+      shown = {shown, " L", signed_text(offset), ":", w1c_flags[offset + 3]};
+    $display("MISS_FLAG0 after a W1C whose setup cycle ends at L + offset:%s (expected 1 to L+0, 0 from L+1); %0d boundaries judged, %0d not judged with edges within %0d ps",
+             shown, judged, w1c_skipped, SNAP_MARGIN_PS);
+    if (judged < 7 * W1C_ROUNDS)
+      fail($sformatf("W1C at a snapshot judged at %0d boundaries, fewer than %0d", judged, 7 * W1C_ROUNDS));
   endtask
 
   // TEST MODE
@@ -1643,6 +1732,7 @@ module babbitt_mbe_tb;
     expect_read(ID, ID_VALUE, '1, "ID after test mode");
   endtask
 
+  // Register access, commits near a boundary and in a core reset, W1C at a snapshot, and resets in test mode
   task automatic test_apb();
     int a;
     int b;
@@ -1668,27 +1758,24 @@ module babbitt_mbe_tb;
     quiet_status();
     clear_flags(4'b0101);
     quiet_status();
-    race_before = 0;
-    race_after = 0;
-    race_between = 0;
-    for (int delay = 0; delay <= 72; delay += 6) begin
-      clear_flags_near_snapshot(delay);
-      wait_field(raster_field, STATUS_SETTLE + 50);
-    end
-    $display("W1C near a snapshot: %0d before it, %0d after it, %0d in its cycles", race_before, race_after,
-             race_between);
+    clear_flag_sweep();
     stop_raster();
     test_mode_resets();
   endtask
 
   // RESET TESTS
   // Each seed takes every sixth entry of the sweeps of reset timing across the transfers, and one reset of each kind
-  // at a random point of the traffic.
+  // at a random point of the traffic. Every sixth time of rst_n in the setup cycle of a COMMIT follows.
   localparam int SEEDS = 6;
 
-  string episode_name [1:7] = '{"rst_n in a commit transfer", "presetn in a commit transfer",
+  // rst_n falls this many picoseconds before the end of a COMMIT's setup cycle. These episodes come after the shuffled
+  // ones, so that they leave the random choices of the others as they were.
+  int setup_leads [0:11] = '{19500, 15000, 10000, 5000, 2000, 1000, 500, 200, 50, 10, 1, 0};
+
+  string episode_name [1:8] = '{"rst_n in a commit transfer", "presetn in a commit transfer",
                                  "rst_n in a status transfer", "presetn in a status transfer",
-                                 "rst_n in traffic", "presetn in a burst", "both resets"};
+                                 "rst_n in traffic", "presetn in a burst", "both resets",
+                                 "rst_n in the setup cycle of a COMMIT"};
   int episode_kind [0:127];
   int episode_offset [0:127];
   int episode_count;
@@ -1740,6 +1827,9 @@ module babbitt_mbe_tb;
       episode_kind[other] = kind;
       episode_offset[other] = offset;
     end
+    foreach (setup_leads[n])
+      if (n % SEEDS == (seed - 1) % SEEDS)
+        add_episode(8, setup_leads[n]);
   endtask
 
   function automatic int other_set(int exclude);
@@ -1797,6 +1887,70 @@ module babbitt_mbe_tb;
       pulse_apb_reset(RESET_PCLK_PERIODS);
       first_access_after_presetn(1'b1);
     end
+  endtask
+
+  // COMMIT AT A CORE RESET
+  // rst_n falls lead picoseconds before the rising pclk edge that ends the setup cycle of a COMMIT. Either the COMMIT
+  // is refused and the core repeats the set committed before, or it is accepted and its set applies after the reset.
+  // The pixels of the fields after the reset tell the two sets apart, and a STATUS read during the reset must show
+  // COMMIT_PENDING exactly when the COMMIT was accepted. The fall keeps 0.4 ns from every clk edge, so that the bench
+  // knows the clk cycle of the reset.
+  int setup_refused;
+  int setup_accepted;
+
+  task automatic core_reset_in_commit_setup(int lead);
+    logic [31:0] data;
+    bit error;
+    bit refused;
+    real done;
+    longint period;
+    longint setup_end;
+    int previous;
+    int id;
+    period = longint'(2.0 * pclk_half * 1000.0);
+    wait_field(raster_field, STATUS_SETTLE + 100);
+    if (!committed_flag)
+      commit_set(other_set(settled_set));
+    previous = transfer_set;
+    id = other_set(previous);
+    program_set(id);
+    apb_read(STATUS, data, error);
+    if (error || data[3:0] !== 4'b0100)
+      fail($sformatf("bench: STATUS reads %h before a COMMIT at a core reset; expected COMMITTED alone", data));
+    setup_end = pclk_rise_after(now_ps() + 40_000);
+    while (!clk_quiet_at(setup_end - lead))
+      setup_end += period;
+    fork
+      begin
+        #((setup_end - 19_000 - now_ps()) / 1000.0);
+        apb_result(apb_post(1'b1, CONTROL, 32'd1), data, refused, done);
+        if (longint'(done * 1000.0) != setup_end + period)
+          fail($sformatf("bench: the COMMIT's setup cycle ended at %0.3f ns, planned %0.3f ns", done - 2.0 * pclk_half,
+                         setup_end / 1000.0));
+        if (refused) begin
+          setup_refused++;
+        end else begin
+          setup_accepted++;
+          note_commit(id, done);
+        end
+        apb_read(STATUS, data, error);
+        if (rst_n)
+          fail("bench: rst_n rose before the STATUS read that follows a COMMIT at a core reset");
+        if (error || data[3:0] !== {2'b01, !refused, 1'b1})
+          fail($sformatf("STATUS reads %h during a core reset that fell %0d ps before the end of a COMMIT's setup cycle, which got PSLVERR %b; expected CORE_RESET 1, COMMIT_PENDING %b and COMMITTED 1",
+                         data, lead, refused, !refused));
+      end
+      begin
+        #((setup_end - lead - now_ps()) / 1000.0);
+        rst_n = 1'b0;
+        core_reset_fell();
+        repeat (RESET_CLK_CYCLES) @(posedge clk);
+        release_core_reset();
+      end
+    join
+    $display("rst_n %0d ps before the end of a COMMIT's setup cycle: PSLVERR %b, set %0d expected after the reset", lead,
+             refused, transfer_set);
+    wait_core_out_of_reset();
   endtask
 
   task automatic reset_in_snapshot(bit core, int offset);
@@ -1915,6 +2069,7 @@ module babbitt_mbe_tb;
         4: reset_in_snapshot(1'b0, episode_offset[n]);
         5: core_reset_anywhere();
         6: apb_reset_anywhere();
+        8: core_reset_in_commit_setup(episode_offset[n]);
         default: both_resets_anywhere();
       endcase
       settle_sets();
@@ -2526,6 +2681,8 @@ module babbitt_mbe_tb;
     stray_beats = 0;
     view_releases = 0;
     view_checks = 0;
+    setup_refused = 0;
+    setup_accepted = 0;
     apb_state = 0;
     apb_wait = 0;
     status_reads = 0;
@@ -2647,6 +2804,9 @@ module babbitt_mbe_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("%0d idle APB cycles checked, %0d of %0d core reset releases checked in pclk, %0d stray fill beats at a core reset",
              apb_idle_checks, view_checks, view_releases, stray_beats);
+    if (setup_refused + setup_accepted > 0)
+      $display("%0d COMMITs with rst_n falling in their setup cycle: %0d refused with the old set kept, %0d accepted with the new set after the reset",
+               setup_refused + setup_accepted, setup_refused, setup_accepted);
     if (memtests > 0)
       $display("%0d memory tests judged, %0d probe rt_de and %0d probe rt_vs not taken", memtests, probe_pixels,
                probe_boundaries);

@@ -364,7 +364,7 @@ def filter_step_set(chooser, recip_bits):
 
 
 def apb(sets):
-    fields = [Field(16, 4, hblank=4, vpre=2048 if n == 0 else 1024, tail=1024, images=SCENE) for n in range(40)]
+    fields = [Field(16, 4, hblank=4, vpre=2048 if n == 0 else 1024, tail=1024, images=SCENE) for n in range(46)]
     for f in fields:
         f.candidates = (0, *sets)
     return fields, []

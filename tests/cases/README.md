@@ -10,7 +10,7 @@ RECIP_BITS in the shared package (now 16). The bench checks that the files match
 | bypass | 4 | 512 | 2126 | 8700 |
 | misses | 9 | 69890 | 7168 | 88412 |
 | boundary | 6 | 1152 | 6144 | 13506 |
-| apb | 40 | 2560 | bench | 84920 |
+| apb | 46 | 2944 | bench | 97658 |
 | resets | 48 | 3072 | bench | 101904 |
 | range | 25 | 3538 | 21504 | 61301 |
 
@@ -22,7 +22,7 @@ Samples of each kind under the first set listed for every field, which is the re
 | bypass | 0 | 2048 | 608 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | misses | 58515 | 12833 | 1462 | 57258 | 130 | 136903 | 7108 | 62 | 6239 | 512 |
 | boundary | 0 | 3603 | 270 | 91 | 117 | 450 | 347 | 0 | 0 | 0 |
-| apb | 0 | 10240 | 3040 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| apb | 0 | 11776 | 3496 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | resets | 0 | 12288 | 3648 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | range | 0 | 13732 | 285 | 220 | 19 | 29 | 85 | 26 | 41 | 0 |
 
