@@ -42,7 +42,8 @@ global_route -start_incremental
 # (2.714 against 2.437 ns on the top's worst net, 0.540 against 0.490 ns on
 # the instance's). A driver whose pins reach 85% of their limit on the
 # routed parasitics is therefore upsized here, before estimates replace
-# them. A driver with no larger cell of its kind is listed and left.
+# them. A driver with no larger cell of its kind, such as an a221oi, gets a
+# buffer halfway to the middle of its loads instead.
 set slew_report $reports_dir/eco_slew.rpt
 report_check_types -max_slew -max_count 200 -digits 4 > $slew_report
 set report [open $slew_report]
@@ -67,7 +68,14 @@ foreach line $lines {
     dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
   }
 }
+proc center_of {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 set library [[ord::get_db] getLibs]
+set slew_buffers 0
 foreach name [dict keys $drivers] {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
@@ -83,7 +91,26 @@ foreach name [dict keys $drivers] {
     }
   }
   if {$larger eq {}} {
-    puts "eco: $name ($master) is near its slew limit and has no larger cell"
+    set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+    set net [get_nets -of_objects $output]
+    lassign [center_of $inst] driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} {
+      error "eco: $name ($master) is near its slew limit, has no larger cell and drives no cell pin"
+    }
+    foreach load $loads {
+      lassign [center_of [$block findInst [get_full_name [get_cells -of_objects $load]]]] x y
+      set load_x [expr {$load_x + $x / [llength $loads]}]
+      set load_y [expr {$load_y + $y / [llength $loads]}]
+    }
+    set x [expr {($driver_x + $load_x) / 2.0}]
+    set y [expr {($driver_y + $load_y) / 2.0}]
+    set buffer slew_buffer_[incr slew_buffers]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+      -buffer_name $buffer -net_name ${buffer}_out
+    puts [format "eco: %s (%s) has no larger cell, %s placed at (%.1f, %.1f) um" $name $master $buffer $x $y]
     continue
   }
   replace_cell $name [lindex $larger 0]
