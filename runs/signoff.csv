@@ -2,20 +2,20 @@ name,figure,value
 babbitt_mbe,bench_latency_cycles,26
 babbitt_mbe,bench_mbist_cycles,5136
 babbitt_mbe,bench_pixels_per_kcycle,1000
-babbitt_mbe,cell_area_um2,768854
+babbitt_mbe,cell_area_um2,750895
 babbitt_mbe,core_area_um2,9.06523e+06
 babbitt_mbe,die_area_um2,9.31384e+06
-babbitt_mbe,excepted_endpoints,21144
+babbitt_mbe,excepted_endpoints,21140
 babbitt_mbe,exceptions,13
-babbitt_mbe,hold_slack_ns,0.03653
+babbitt_mbe,hold_slack_ns,0.040362
 babbitt_mbe,latency_spread_cycles,0
 babbitt_mbe,max_delays_ns,67.2727
 babbitt_mbe,period_ns,7.2727
-babbitt_mbe,power_mw,113.992
-babbitt_mbe,setup_slack_ns,0.229577
-babbitt_mbe,synth_cells,25413
-babbitt_mbe,timed_endpoints,36447
-babbitt_mbe,wire_length_um,2.94786e+06
+babbitt_mbe,power_mw,113.768
+babbitt_mbe,setup_slack_ns,0.231398
+babbitt_mbe,synth_cells,25328
+babbitt_mbe,timed_endpoints,36462
+babbitt_mbe,wire_length_um,2.92918e+06
 mbe_instant,bench_latency_cycles,26
 mbe_instant,bench_mbist_cycles,5136
 mbe_instant,bench_pixels_per_kcycle,1000
