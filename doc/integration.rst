@@ -850,64 +850,59 @@ hand-off.
 Present release
 ---------------
 
-The present hand-off is release 1.3, the build of commit a8373a2, and both
-levels are signed off. Two clean checkouts of commit 21b8eec, builds A and
+The present hand-off is release 1.4, the build of commit 27a7ecd, and both
+levels are signed off. It differs from release 1.3 in the top alone: the
+APB slave and one step of the ECO stage. Two clean checkouts, builds A and
 B, were built on one machine, and the runs below ended with SIGNOFF PASS
-(run record *Release 1.0*, section Release 1.3).
+(run record *Release 1.0*, section Release 1.4).
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - build A, sign-off run
-     - build B, sign-off run
      - build B, release run
    * - ``mbe_instant``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``babbitt_mbe``
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks
-   * - ``babbitt_mbe``
-     - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 31 checks
-     - SIGNOFF PASS, 31 checks
 
-Build A's runs wrote the record, which commit a8373a2 holds, and so left
-the record check out. Build B's runs in the table ran on that commit with
-no stage rebuilt and passed the record check against build A's figures.
-Before them, build B's first sign-off run of the top had failed only that
-check, against an earlier build's record, and its first release run of
-the top failed because make ran it beside the instance's sign-off run. Run
-again alone, it passed. Every own check passed in both builds, among them
-the scan shift simulation through all 13 chains with all 512 captured
-read-data bits as predicted.
+Build A's runs wrote the record, which commit 27a7ecd holds, and so left
+the record check out. Build B's release runs passed it. Build B's sign-off
+run of the top compared its figures with release 1.3's record and failed
+that check alone. Every own check passed in build A, among them the scan
+shift simulation through all 13 chains with all 512 captured read-data
+bits as predicted. The two builds give the same DEF, netlists, routing
+guides, SPEF and GDS at both levels and the same instance views. The
+instance's databases are those of release 1.3, byte for byte.
 
-The hand-off files were written from build B's databases with its checkout
-at commit a09d526, which differs from commit a8373a2 only in documents,
-records, the read-back check and the order of the release runs in make.
-The *Hand-off manifest* lists them with their checksums. The two builds
-give the same DEF, netlists, routing guides, SPEF and GDS at both levels
-and the same instance views, and their databases differ only in the
-global route database (``6_grt.odb``).
-
-In the read-back, every netlist with its SPEF and SDC gave the sign-off
-slack within 0.0022 ns, at both levels, in both modes and at all three
-corners, and all three bad inputs failed. The view comparisons ended with
-11 misses, which the pending list holds under ``handoff_views``. None of
-them has been traced.
+The hand-off files were written from build A's databases and sign-off
+runs. The *Hand-off manifest* lists them with their checksums. In the
+read-back, every netlist with its SPEF and SDC gave the sign-off slack, at
+both levels, in both modes and at all three corners, and all three bad
+inputs failed. The view comparisons ended with 10 misses, which the
+pending list holds under ``handoff_views``. None of them has been traced.
 
 * The instance's view reads ``scan_en`` in mode ``shift`` up to 1.107 ns
   less setup slack than its netlist at the slow corner (0.686 ns at the
   typical and 0.459 ns at the fast corner).
-* The top's view reads up to 0.012 ns more slack than its netlist, 0.002 ns
-  beyond the bound, on 186 port paths in mode ``func`` and 187 in mode
+* The top's view reads up to 0.011 ns more slack than its netlist, 0.001 ns
+  beyond the bound, on 179 port paths in mode ``func`` and 181 in mode
   ``shift`` at the slow corner. Every other port path of both views is
   within the bounds.
 * The top's timing with the instance views lies outside the bounds of flat
-  timing on 1 to 43 boundary paths a corner. The ``scan_en`` paths into
-  the instances read up to 1.108 ns below flat timing, one hold path out
-  of ``u_inst0/smp_miss`` reads 0.756 ns above it at the slow corner, where
-  flat timing gives 0.919 ns, and the rest lie up to 0.011 ns beyond the
-  bound of +0.010 ns.
+  timing on 1 to 56 boundary paths a corner. The ``scan_en`` paths into
+  the instances read up to 1.108 ns below flat timing, and the rest lie up
+  to 0.009 ns beyond the bound of +0.010 ns, most of them at the fast
+  corner.
+
+Figures elsewhere in these notes that name release 1.3, such as the clock
+arrivals and the supply currents, were measured on release 1.3's top. The
+run record gives release 1.4's. The ``clk`` arrival span over the top's
+registers is 0.598 ns at the slow corner, against 0.352 ns in release 1.3,
+and its mean is 4.633 ns.
 
 These items also stay open:
 
@@ -919,7 +914,7 @@ These items also stay open:
   netlist, not from its layout.
 * No ATPG has been run (see Scan and test).
 * Both levels exceed the plan's cell estimates, with 22,770 synthesized
-  cells in the instance against about 18,000 and 25,413 at the top against
+  cells in the instance against about 18,000 and 25,328 at the top against
   about 15,000 (build A's sign-off record). RECIP_BITS 16 is the lowest
   value that keeps every integer sample position exact (*Babbitt-MBE
   specification*, section Sizes).

@@ -382,3 +382,39 @@ router's markers at the end of its run.
      -
      - 0
      - SIGNOFF PASS in sign-off and release runs; read-back OPEN with 11 listed misses; equal to build A
+   * - Release 1.0, section Release 1.4, first top
+     - top
+     - sign-off
+     - +0.231
+     - 0
+     - +0.040
+     -
+     - 0
+     - SIGNOFF FAIL on slew, one a221oi_1 net at 2.661 ns against 2.507 ns; electrical passes after the ECO stage's buffer
+   * - Release 1.0, section Release 1.4, build A
+     - instance
+     - sign-off
+     - +0.093
+     - 0
+     - +0.041
+     -
+     - 0
+     - SIGNOFF PASS, 28 checks and the record written, release 1.3's bytes
+   * - Release 1.0, section Release 1.4, build A
+     - top
+     - sign-off
+     - +0.231
+     - 0
+     - +0.040
+     -
+     - 0
+     - SIGNOFF PASS, 29 checks and the record written; ``clk`` arrival span 0.598 ns against the own goal of 0.5 ns
+   * - Release 1.0, section Release 1.4, build B
+     - both
+     - sign-off, release, hand-off
+     - +0.093
+     - 0
+     - +0.040
+     -
+     - 0
+     - release runs SIGNOFF PASS; the top's sign-off run failed only the record check against release 1.3's; equal to build A

@@ -839,3 +839,168 @@ passed: every stage's DEF and netlist, the routing guides, both SPEF files
 of each level, both GDS files, the sky130 netlist and the instance views are
 the same. Only the two ``6_grt.odb`` files differ in their bytes, as in
 release 1.2.
+
+Release 1.4
+===========
+
+Release 1.4 changes the top's APB slave (``mbe_apb``) and one step of the
+ECO stage. The instance's RTL, flow inputs and databases are those of
+release 1.3.
+
+First top
+---------
+
+Build B below started as a clean clone of commit f57c14d (release 1.3) with
+an empty build folder on a new machine. ``make -j 2 instance views sky130``
+gave the instance's ``8_final.odb`` and ``8_final.gds`` with the sha256 of
+release 1.3's hand-off (``99bdf2e674e5`` and ``6896938ef5fc``). The checkout
+then moved to commit e2300c8, with the new slave, and ``make -j 2 top``
+built the top from synthesis; the instance's synthesis ran again and gave
+the same netlist, so no later instance stage ran. The flow's final report
+gave setup +0.440 ns and hold +0.007 ns over its corners. With the checkout
+at 0560503 (bench cases only), ``make -j 2 -k signoff SIGNOFF_FLAGS=--record``
+passed the instance (28 checks), and the top failed one check:
+
+* electrical, slew at the slow corner in both modes: ``_37405_/Y`` and
+  ``_37406_/B`` at 2.661 ns against the limit of 2.507 ns.
+
+``_37405_`` is an sg13g2_a221oi_1 in ``mbe_coef`` at x = 1565 um, and its
+only load, the nor2 ``_37406_``, stands at x = 2023 um, 458 um away. The
+ECO stage had listed it as near its slew limit with no larger cell and
+left it. Commit fb0f8a8 puts a buf_4 halfway between such a driver and
+the middle of its loads. On a copy of the same routed top, the changed
+stage placed ``slew_buffer_1`` at (1795.7, 1684.0) um, and
+``signoff run --only electrical`` passed 19 of 19 items; ``--only slack``
+gave setup +0.231 ns and hold +0.040 ns. The make was stopped while the
+top's DRC ran.
+
+Build A
+-------
+
+Build A is a clean clone of commit e2300c8 with an empty build folder.
+``make -j 2 top`` built both levels. The checkout moved to commit fb0f8a8,
+and ``make -j 2 top`` ran the ECO stage of both levels again and the top's
+later stages; the instance's ``8_final.odb`` came out the same bytes. Then
+``make -j 2 -k signoff SIGNOFF_FLAGS=--record`` ran. Both levels passed
+sign-off, and every own check passed. Its record is commit 27a7ecd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - instance
+     - top
+   * - verdict
+     - SIGNOFF PASS, 28 checks, the record written
+     - SIGNOFF PASS, 29 checks, the record written
+   * - setup, func, slow / typical / fast (ns)
+     - +0.093 / +0.929 / +1.284
+     - +0.231 / +1.674 / +2.169
+   * - hold, func, slow / typical / fast (ns)
+     - +0.172 / +0.095 / +0.041
+     - +0.187 / +0.100 / +0.040
+   * - setup, shift, slow / typical / fast (ns)
+     - +16.966 / +19.698 / +21.258
+     - +2.028 / +4.260 / +5.426
+   * - port skew, clock skew, clock slew
+     - 0.482 ns, 0.869 ns, 65.2 ps
+     - 0.323 ns, 0.598 ns, 69.4 ps
+   * - coverage lines / branches, mutants all / control
+     - 100% / 100%, 96.7% / 85%
+     - 100% / 99.6%, 93.3% / 95%
+   * - static drop, worst rail, typical, workload
+     - 0.070%
+     - 0.389%
+   * - power of the workload, typical
+     - 21.88 mW
+     - 113.77 mW
+   * - cell area, utilization
+     - 455,197 um2, 51.43%
+     - 750,895 um2, 81.4%
+   * - synthesized cells
+     - 22,770
+     - 25,328
+
+Every instance figure equals release 1.3's. The top's port skew of
+0.323 ns is ``clk`` in mode ``shift``; in mode ``func`` it is 0.182 ns at
+``clk`` and 0.105 ns at ``pclk``. ``flow/clock_report.tcl`` on the final top
+with sign-off's slow SPEF gives a ``clk`` arrival span of 0.598 ns over the
+top's registers, against 0.352 ns in release 1.3 and our goal of 0.5 ns.
+The latest, ``u_coef.cf_idx[3:0]``, stand 0.323 ns after the mean on the
+leaf ``clknet_3_2_0_u_coef.bus_clk``, whose five sinks lie up to 666 um from
+its buffer. The top's cell area is 17,959 um2 below release 1.3's.
+
+The own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift simulation
+     - 13 chains, 4,734 cycles, all 512 captured read-data bits as predicted
+   * - four-state simulation
+     - passed, with one memory test
+   * - sky130 netlist check and gate-level bench
+     - 16 SRAM macros, 75 kit clock gates; all 11 runs passed
+   * - floorplan check
+     - passed
+   * - flat timing, func and shift, three corners
+     - setup +0.093 ns, hold +0.040 ns; in mode ``func`` no boundary path
+       differs from the views by more than 20 ps, and 10, 10 and 2 paths at
+       the slow, typical and fast corners are found flat only; in mode
+       ``shift`` 8 a corner differ by more than 20 ps
+   * - current density, workload
+     - instance 25.7%, top 53.6% of the limit, each a Metal1 piece in a
+       cell's supply pin at minimum width
+   * - drop at the slow and fast corners, workload
+     - instance 0.069% and 0.072%, top 0.392% and 0.395%
+   * - drop with the memory test's activity, typical / slow / fast
+     - instance 0.072% / 0.071% / 0.074% (27.74 / 22.41 / 34.65 mW), top
+       0.366% / 0.365% / 0.377% (128.59 / 103.96 / 160.41 mW)
+   * - current density with the memory test's activity, slow / typical /
+       fast
+     - instance 24.6% / 27.4% / 30.5%, top 47.0% / 53.7% / 61.7%
+   * - feed points against the top's database
+     - the same as committed
+
+Build B
+-------
+
+Build B is the checkout of the first top above. After commit fb0f8a8,
+``make -j 2 top`` ran the ECO stage of both levels again, and
+``make -j 2 -k signoff`` passed the instance (29 checks, the record check
+against release 1.3's record included). The top passed every check but the
+record check, which compared it with release 1.3's record: cell area
+750,895 against 768,854 um2 (tolerance 15,400 um2) and 21,140 against 21,144
+excepted endpoints. That failure held the own checks that follow the
+top's sign-off run back; the scan shift simulation, the four-state
+simulation, the sky130 checks and the floorplan check ran and passed.
+
+The checkout then moved to commit 27a7ecd, which holds build A's record,
+and ran ``make -j 3 -k release handoff pictures flat-timing current-density``
+with no stage rebuilt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - release run, instance
+     - SIGNOFF PASS, 29 checks; coverage 100% / 100%, mutants 96.7% / 85%
+   * - release run, top
+     - SIGNOFF PASS, 30 checks; coverage 100% / 99.6%, mutants 90.0% / 95%
+   * - hand-off and read-back
+     - OPEN with 10 listed misses, the same as build A's; its
+       sign-off figures came from the run that failed the record check
+   * - flat timing and current density
+     - flat timing as in build A; current density instance 25.7%, top
+       53.6%
+
+``flow/compare_builds.sh`` on the two build folders found every stage's DEF
+and netlist and every final file of both levels the same, the instance's
+views too. Only the instance's ``6_grt.odb`` differs, in bytes alone.
+
+Mutants that survived: at the top 11, 28 and 106 in both runs and 16 in the
+release run, and in the instance 12, 101, 102 and 109, all as in release
+1.3. No mutant of the new slave survived.

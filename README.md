@@ -11,11 +11,69 @@ synthesized for sky130 as a reference.
 
 ![Top after routing](runs/route_top.png)
 
-The picture shows the routed top of release 1.3: the four instances as
+The picture shows the routed top of release 1.4: the four instances as
 their abstracts along the south edge, with the top's TopMetal2 supply
 straps across them, and the routed strip of top logic above. The layout
 pictures are made by `make pictures` (flow/layout_image.py) and the unit
 picture of the instance, runs/place_units.png, by `make unit-image`.
+
+## Release 1.4
+
+Release 1.4 is the build of commit 27a7ecd, and it is signed off. It
+changes the top alone: the instance's database is the same bytes as in
+release 1.3. Two clean checkouts with empty build folders were built on one
+machine, and both ended with SIGNOFF PASS at both levels:
+
+* Build A, a checkout of commit e2300c8, built both levels with
+  `make -j 2 top`. Its checkout then moved to commit fb0f8a8, which changes
+  only the ECO stage, and `make -j 2 top` ran that stage again at both
+  levels. `make -j 2 -k signoff SIGNOFF_FLAGS=--record` then passed at both
+  levels (instance 28 checks, top 29, with the record check left out), and
+  every own check passed. Its record is runs/signoff.csv, committed as
+  27a7ecd.
+* Build B, a checkout of commit f57c14d (release 1.3), built the instance,
+  moved to e2300c8 and built the top. That top failed sign-off's slew check
+  on one net, which commit fb0f8a8 mends. With the checkout at fb0f8a8,
+  `make -j 2 top` ran the ECO stage again, and `make -j 2 -k signoff`
+  passed the instance and passed the top in every check but the record
+  check, which compared it with release 1.3's record. With the checkout at
+  27a7ecd, the release runs passed at both levels (instance 29 checks, top
+  30, the record check included).
+* The hand-off was written from build A's databases and sign-off runs with
+  `make handoff pictures`, and its read-back ended with the misses listed
+  under `handoff_views` (runs/handoff_manifest.rst).
+* `flow/compare_builds.sh` found the two builds equal in every DEF,
+  netlist, routing guide, SPEF, GDS and view of both levels. The databases
+  differ only in the instance's `6_grt.odb`, in bytes alone.
+
+The run record *Release 1.0*, section Release 1.4, gives the runs and every
+figure below.
+
+What changed since release 1.3:
+
+* **Miss flags.** A W1C of STATUS clears only the flags that its setup
+  cycle showed set. Before, a flag that a snapshot set at the end of the
+  W1C's setup cycle was cleared before any read could see it, while
+  MISS_COUNT reported the misses.
+* **One decision per transfer.** `apb_pslverr`'s flop alone takes the
+  decision of a transfer, and the write follows it. CORE_RESET rises
+  asynchronously to `pclk`, and two flops that sampled the refusal could
+  settle apart, so a COMMIT or a START near the fall of `rst_n` could be
+  answered OKAY and lost, or refused and carried out.
+* **Slew repair in the ECO stage.** A driver near its slew limit that has no
+  larger cell gets a buffer halfway to its loads. The top's first layout of
+  this release had one such net, an a221oi_1 driving 458 um at 2.661 ns
+  against the limit of 2.507 ns.
+* **Tests.** The bench judges a W1C at every edge from three before to
+  three after the landing of a snapshot, and twelve COMMITs with `rst_n`
+  falling across their setup cycle. The first fails on the slave of release
+  1.3. Zero-delay simulation cannot show two flops settling apart, so the
+  second only checks that the answer and the effect agree.
+* **Notes.** The interface notes and the specification give when the core
+  takes a committed set, how long COMMIT_PENDING lasts, when a snapshot
+  lands, which instance serves which instant, and the memory test's start
+  and length after traffic. The integration notes state the present release
+  in one section.
 
 ## Release 1.3
 
@@ -180,39 +238,39 @@ listed below.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.3 | a8373a2 |
-| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.3 | a8373a2 |
-| instance sign-off, both modes | SIGNOFF PASS | PASS in builds A and B, and PASS with `--release` | release 1.3 | a8373a2 |
-| top sign-off, both modes | SIGNOFF PASS | PASS in builds A and B, and PASS with `--release` | release 1.3 | a8373a2 |
-| instance cells | about 18,000 | 22,770 synthesized, 22,762 without buffers and ties | release 1.3 | a8373a2 |
-| top cells | about 15,000 | 25,413 synthesized, 25,344 without buffers and ties | release 1.3 | a8373a2 |
-| unique cells | about 33,000 | 48,183 synthesized | release 1.3 | a8373a2 |
-| all cells, four instances and top | about 87,000 | 116,392 without buffers and ties | release 1.3 | a8373a2 |
-| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.3 | a8373a2 |
-| instance utilization | 52% with its SRAMs (own target at most 52.0%) | 51.43% (cells 455,197 um2) | release 1.3 | a8373a2 |
-| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.3 | a8373a2 |
-| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.3 | a8373a2 |
-| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.3 | a8373a2 |
-| memory test time | own figure | 5,136 cycles of `fill_ready` low, 37.35 us at 137.5 MHz (bench `FIGURE mbist_cycles`) | bench `test=memtest`, release 1.3 | a8373a2 |
+| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.4 | 27a7ecd |
+| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.4 | 27a7ecd |
+| instance sign-off, both modes | SIGNOFF PASS | PASS in builds A and B, and PASS with `--release` | release 1.4 | 27a7ecd |
+| top sign-off, both modes | SIGNOFF PASS | PASS in build A and with `--release` in build B; build B's sign-off run failed only the record check, against release 1.3's record | release 1.4 | 27a7ecd |
+| instance cells | about 18,000 | 22,770 synthesized, 22,762 without buffers and ties | release 1.4 | 27a7ecd |
+| top cells | about 15,000 | 25,328 synthesized, 25,259 without buffers and ties | release 1.4 | 27a7ecd |
+| unique cells | about 33,000 | 48,098 synthesized | release 1.4 | 27a7ecd |
+| all cells, four instances and top | about 87,000 | 116,307 without buffers and ties | release 1.4 | 27a7ecd |
+| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.4 | 27a7ecd |
+| instance utilization | 52% with its SRAMs (own target at most 52.0%) | 51.43% (cells 455,197 um2) | release 1.4 | 27a7ecd |
+| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.4 | 27a7ecd |
+| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.4 | 27a7ecd |
+| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.4 | 27a7ecd |
+| memory test time | own figure | 5,136 cycles of `fill_ready` low, 37.35 us at 137.5 MHz (bench `FIGURE mbist_cycles`) | bench `test=memtest`, release 1.4 | 27a7ecd |
 | memory test cells and area | within the instance's 52% | 40 flops a controller; 5,616 um2 an instance at synthesis with the capture flops of bits 31:30 and the wrappers' gating | run record *Instance area*, release 1.3 | a8373a2 |
-| memory test power and drop | each level within its share of the drop | instance 27.74 mW, top 128.47 mW at the typical corner; worst rail 0.074% in the instance and 0.377% at the top, both at the fast corner | `make ir-memtest`, release 1.3 | a8373a2 |
-| static IR drop, instance, fed at the TopVia2 arrays | 2.0% of each rail, the instance's share of 3% | worst rail 0.070% at the typical, 0.069% at the slow and 0.072% at the fast corner | release 1.3 | a8373a2 |
-| static IR drop, top, fed at the strap ends | 1.0% of each rail, the top's share of 3% | worst rail 0.374% at the typical, 0.376% at the slow and 0.380% at the fast corner | release 1.3 | a8373a2 |
-| current density | within the kit's DC limits | workload: worst 25.7% of its limit in the instance, 49.1% at the top, each a Metal1 piece in a cell's supply pin judged at the minimum width, TopMetal2 6.4%, TopVia2 6.1%; memory test: worst 30.5% in the instance and 54.2% at the top, at the fast corner | own check, release 1.3 | a8373a2 |
-| setup, func, slow / typical / fast | met | instance +0.093 / +0.929 / +1.284 ns, top +0.230 / +1.763 / +2.208 ns | release 1.3 | a8373a2 |
-| hold, func, slow / typical / fast | met | instance +0.172 / +0.095 / +0.041 ns, top +0.190 / +0.100 / +0.037 ns | release 1.3 | a8373a2 |
-| setup, shift, slow / typical / fast | met | instance +16.966 / +19.698 / +21.258 ns, top +2.107 / +4.226 / +5.391 ns | release 1.3 | a8373a2 |
-| hold, shift, slow / typical / fast | met | instance +0.172 / +0.095 / +0.041 ns, top +0.190 / +0.100 / +0.037 ns | release 1.3 | a8373a2 |
-| flat timing of the top, func and shift, three corners | met, every driver annotated | setup +0.093 ns, hold +0.037 ns | own check, release 1.3 | a8373a2 |
-| port skew | 0.5 ns in mode func (own goal at the top 0.4 ns), 1.2 ns in mode shift | instance 0.387 ns in func and 0.482 ns in shift, top 0.080 ns in func (`pclk`) and 0.185 ns in shift (`clk`) | release 1.3 | a8373a2 |
-| `clk` arrival span over the top's registers, func, slow | own goal 0.5 ns | 0.352 ns | `flow/clock_report.tcl`, release 1.3 | a8373a2 |
-| clock slew | 150 ps | instance 65.2 ps, top 71.5 ps | release 1.3 | a8373a2 |
-| timing views against netlists and flat timing | own bounds, +0.010 to -0.145 ns | read back: every netlist with its SPEF and SDC gives the sign-off figures; views: every port path within the bounds but `scan_en` of the instance's view in mode shift, up to 1.107 ns below its netlist, and 186 and 187 port paths of the top's view at the slow corner up to 0.002 ns beyond +0.010 ns; boundary paths: the `scan_en` paths up to 1.108 ns below flat timing, one hold path with 0.919 ns of flat slack 0.756 ns above, and the rest at most 0.011 ns beyond +0.010 ns (listed) | `make handoff`, release 1.3 | a8373a2 |
-| DRC, LVS, antennas | no violation | 0 at both levels | release 1.3 | a8373a2 |
-| coverage, lines and branches | 90% at each level | sign-off run: instance 100% and 100%, top 100% and 99.6%; release run: instance 100% and 100%, top 100% and 99.6% | release 1.3 | a8373a2 |
-| mutants caught, all and control | 85% and 70% | sign-off run: instance 96.7% and 85%, top 93.3% and 95%; release run: instance 96.7% and 85%, top 90.0% and 95% | release 1.3 | a8373a2 |
-| scan shift, every chain | passes | 13 chains, the longest an instance chain of 1,535 flops; all 512 captured read-data bits as predicted | own check, release 1.3 | a8373a2 |
-| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 75 kit clock gates, 11 of 11 runs | own check, release 1.3, cell and area figures estimates | a8373a2 |
+| memory test power and drop | each level within its share of the drop | instance 27.74 mW, top 128.59 mW at the typical corner; worst rail 0.074% in the instance and 0.377% at the top, both at the fast corner | `make ir-memtest`, release 1.4 | 27a7ecd |
+| static IR drop, instance, fed at the TopVia2 arrays | 2.0% of each rail, the instance's share of 3% | worst rail 0.070% at the typical, 0.069% at the slow and 0.072% at the fast corner | release 1.4 | 27a7ecd |
+| static IR drop, top, fed at the strap ends | 1.0% of each rail, the top's share of 3% | worst rail 0.389% at the typical, 0.392% at the slow and 0.395% at the fast corner | release 1.4 | 27a7ecd |
+| current density | within the kit's DC limits | workload: worst 25.7% of its limit in the instance, 53.6% at the top, each a Metal1 piece in a cell's supply pin judged at the minimum width, TopMetal2 6.4%, TopVia2 6.1%; memory test: worst 30.5% in the instance and 61.7% at the top, at the fast corner | own check, release 1.4 | 27a7ecd |
+| setup, func, slow / typical / fast | met | instance +0.093 / +0.929 / +1.284 ns, top +0.231 / +1.674 / +2.169 ns | release 1.4 | 27a7ecd |
+| hold, func, slow / typical / fast | met | instance +0.172 / +0.095 / +0.041 ns, top +0.187 / +0.100 / +0.040 ns | release 1.4 | 27a7ecd |
+| setup, shift, slow / typical / fast | met | instance +16.966 / +19.698 / +21.258 ns, top +2.028 / +4.260 / +5.426 ns | release 1.4 | 27a7ecd |
+| hold, shift, slow / typical / fast | met | instance +0.172 / +0.095 / +0.041 ns, top +0.187 / +0.100 / +0.040 ns | release 1.4 | 27a7ecd |
+| flat timing of the top, func and shift, three corners | met, every driver annotated | setup +0.093 ns, hold +0.040 ns | own check, release 1.4 | 27a7ecd |
+| port skew | 0.5 ns in mode func (own goal at the top 0.4 ns), 1.2 ns in mode shift | instance 0.387 ns in func and 0.482 ns in shift, top 0.182 ns in func (`clk`) and 0.323 ns in shift (`clk`) | release 1.4 | 27a7ecd |
+| `clk` arrival span over the top's registers, func, slow | own goal 0.5 ns | **0.598 ns, missed** | `flow/clock_report.tcl`, release 1.4 | 27a7ecd |
+| clock slew | 150 ps | instance 65.2 ps, top 69.4 ps | release 1.4 | 27a7ecd |
+| timing views against netlists and flat timing | own bounds, +0.010 to -0.145 ns | read back: every netlist with its SPEF and SDC gives the sign-off figures; views: every port path within the bounds but `scan_en` of the instance's view in mode shift, up to 1.107 ns below its netlist, and 179 and 181 port paths of the top's view at the slow corner up to 0.001 ns beyond +0.010 ns; boundary paths: the `scan_en` paths up to 1.108 ns below flat timing, and 50 to 56 paths at the fast corner up to 0.009 ns beyond +0.010 ns (listed) | `make handoff`, release 1.4 | 27a7ecd |
+| DRC, LVS, antennas | no violation | 0 at both levels | release 1.4 | 27a7ecd |
+| coverage, lines and branches | 90% at each level | sign-off run: instance 100% and 100%, top 100% and 99.6%; release run: instance 100% and 100%, top 100% and 99.6% | release 1.4 | 27a7ecd |
+| mutants caught, all and control | 85% and 70% | sign-off run: instance 96.7% and 85%, top 93.3% and 95%; release run: instance 96.7% and 85%, top 90.0% and 95% | release 1.4 | 27a7ecd |
+| scan shift, every chain | passes | 13 chains, the longest an instance chain of 1,535 flops; all 512 captured read-data bits as predicted | own check, release 1.4 | 27a7ecd |
+| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 75 kit clock gates, 11 of 11 runs | own check, release 1.4, cell and area figures estimates | 27a7ecd |
 
 The run column names the run record in runs/, with the table of runs in
 runs/README.rst, and the commit is the one whose build inputs the figure
@@ -232,7 +290,7 @@ What is closed:
   tree balanced across the levels (specification, Clock tree), global and
   detailed routing with antenna repair, an ECO stage on extracted
   parasitics with every sign-off corner and a slew margin, fill and GDS;
-* sign-off of both levels in release 1.3, and own checks on its databases:
+* sign-off of both levels in release 1.4, and own checks on its databases:
   flat timing at three corners, the scan shift simulation through all 13
   chains with every captured read-data bit predicted, current density, the
   drop at the slow and fast corners, the drop and current density with the
@@ -241,21 +299,20 @@ What is closed:
   and the sky130 netlist check and gate-level bench;
 * memory test access to all 16 banks, with the instance at 51.43% against
   its target of 52.0%;
-* two clean builds of one commit that compare equal in every output;
+* two clean builds that compare equal in every output;
 * the hand-off views of both levels, each read back once.
 
 What is open:
 
-* `handoff_views` in signoff/pending, an item of our own. Release 1.2's
-  views read `scan_en` above their netlists and flat timing; the flow now
-  measures such ports per clock (run record *Timing views*, section Release
-  1.3), and release 1.3's read-back shows no view above its netlist there.
-  It shows other misses, none traced: the instance view reads `scan_en` in
-  mode shift up to 1.107 ns below its netlist, the top's view lies up to
-  0.002 ns beyond the +0.010 ns bound on 186 port paths at the slow
-  corner, and with the views one hold path out of `u_inst0` reads 0.756 ns
-  more slack than flat timing, where flat timing gives it 0.919 ns.
-* The instance of release 1.3 meets setup at the slow corner by 0.093 ns,
+* `handoff_views` in signoff/pending, an item of our own. Release 1.4's
+  read-back shows these misses, none traced: the instance view reads
+  `scan_en` in mode shift up to 1.107 ns below its netlist, the top's view
+  lies up to 0.001 ns beyond the +0.010 ns bound on 179 and 181 port paths
+  at the slow corner, and with the views 50 to 56 boundary paths at the
+  fast corner read up to 0.019 ns more slack than flat timing. Release
+  1.3's hold path out of `u_inst0` that read 0.756 ns above flat timing
+  is within the bounds in release 1.4.
+* The instance meets setup at the slow corner by 0.093 ns,
   against 0.186 ns in release 1.2, after the smaller clock-tree leaves
   moved the clock (run record *Instance area*).
 * Four mutants of the memory test survive the release runs. At the top,
@@ -284,21 +341,46 @@ What is open:
   leaves a list of object numbers in another order each run. No DEF,
   netlist or GDS of either level has shown it (run record *Repeatable
   builds*).
-* Build B of release 1.3 is not one checkout of the record's commit. Its
-  first sign-off ran on commit 21b8eec beside build A, before the record
-  existed, and its checkout then moved to the record's commit and to a
-  commit of notes before its second sign-off run, the release runs and
-  the hand-off. No build input changed between them.
-* The top's worst current density rose from 35.7% of the limit in the
-  development build to 49.1%, at one Metal1 piece of `VSS`, and 54.2% with
-  the memory test's activity at the fast corner. We did not trace the
-  cause.
-* Flat timing finds one boundary path a corner in mode func, and 8 or 9 in
-  mode shift, that differs from the top's timing with the views by more
-  than 20 ps (run record *Release 1.0*, section Release 1.3).
+* Neither build of release 1.4 is one checkout of one commit. Their
+  checkouts moved between commits that changed build inputs, and make
+  reran only the stages whose inputs changed (section Release 1.4). Build
+  B's sign-off run of the top compared its figures with release 1.3's
+  record and failed that check alone; its release runs then passed
+  against release 1.4's record.
+* The `clk` arrival span over the top's registers is 0.598 ns at the slow
+  corner, against our own goal of 0.5 ns (0.352 ns in release 1.3). The
+  latest registers, `u_coef.cf_idx`, sit 0.323 ns after the mean on a leaf
+  of `u_coef.bus_clk` whose five sinks lie up to 666 um from its buffer.
+  Sign-off's port skew, 0.182 ns in mode func, is within its limit and
+  our goal. No step of this release corrects the leaf.
+* The top's worst current density is 53.6% of the limit in the workload,
+  at one Metal1 piece of `VDD`, against 35.7% in the development build of
+  release 1.3 and 49.1% in release 1.3, and 61.7% with the memory test's activity at the fast corner with the memory
+  test's activity. We did not trace the cause of the rise.
+* Flat timing finds no boundary path in mode func, and 8 a corner in mode
+  shift, that differs from the top's timing with the views by more than
+  20 ps, and 10, 10 and 2 paths in mode func at the slow, typical and fast
+  corners that only flat timing reports (run record *Release 1.0*, section
+  Release 1.4).
 * At a release run, `signoff` does not count the test-mode bench, an extra
   bench, towards coverage and mutants. The top's mutants caught there are
-  27 of 30 in release 1.3, where 26 meet the bar.
+  27 of 30 in release 1.4, where 26 meet the bar.
+* Zero-delay simulation cannot show two flops settling apart, so no test
+  shows the fault that one decision per transfer mends. The bench's case
+  checks only that the answer of a COMMIT near the fall of `rst_n` agrees
+  with its effect. In it, only the fall at the very edge gave OKAY, and
+  that outcome rests on the simulator's order of two events at one time.
+  The W1C case takes the landing edge from the documented rule and checks
+  it with reads two edges away on either side, and it leaves out
+  boundaries with a `pclk` edge within 1 ns of the `clk` edge.
+* The top-level bench now runs about 39.5 s of the 40 s that `signoff`
+  asks of all runs together.
+* The bench does not check the bounds of COMMIT_PENDING and of the status
+  handshake that the interface notes and the specification give.
+* `mbe_coef` is not held during a memory test. Reading the RTL shows that an
+  `rt_vs` taken just before `fill_ready` falls can send `cf_load` pulses
+  to the instances after `mt_start`, which the instance's rules forbid. It
+  was not simulated, and as far as we read it touches no bank.
 * Both levels exceed the plan's cell estimates. RECIP_BITS 16 is the lowest
   value that keeps integer sample positions exact.
 * No ATPG has been run. The scan shift simulation pulses both clocks
