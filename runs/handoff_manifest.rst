@@ -16,7 +16,7 @@ Source
    * - item
      - value
    * - commit
-     - a09d52611d1d (Hand-off read-back accepts STA-1551 on the banks' BIST_EN pins alone, which the SDC bounds without a Liberty check and the timer still times; the top's release run waits for the instance's sign-off run in one make)
+     - 4cdce2ba47da (Release 1.4: README, integration notes, run record and pending row with the figures of builds A and B)
    * - changed files
      - none
    * - files not in the commit
@@ -24,7 +24,7 @@ Source
    * - ``mbe_instant`` database
      - build/mbe_instant/8_final.odb, sha256 99bdf2e674e5eafaba4ea8b779241b2511bc873301c25bd7ad1b54196e856e1b
    * - ``babbitt_mbe`` database
-     - build/babbitt_mbe/8_final.odb, sha256 39e5c9f23dd418dbcbe973c80c58561f0c47deab12f4cd96ccd2fab42842870e
+     - build/babbitt_mbe/8_final.odb, sha256 e80a435edc3ac0b9424207b35dfe68fc272110ffdbeb1fd8cabf8b6e77bc04fd
 
 Sign-off
 --------
@@ -35,9 +35,9 @@ Sign-off
    * - design
      - sign-off run that judged it
    * - ``mbe_instant``
-     - runs/signoff.csv at commit a8373a2: setup_slack_ns 0.093325, hold_slack_ns 0.040864, period_ns 7.2727
+     - runs/signoff.csv at commit 27a7ecd: setup_slack_ns 0.093325, hold_slack_ns 0.040864, period_ns 7.2727
    * - ``babbitt_mbe``
-     - runs/signoff.csv at commit a8373a2: setup_slack_ns 0.229577, hold_slack_ns 0.03653, period_ns 7.2727
+     - runs/signoff.csv at commit 27a7ecd: setup_slack_ns 0.231398, hold_slack_ns 0.040362, period_ns 7.2727
 
 Files
 -----
@@ -49,44 +49,44 @@ Files
      - bytes
      - sha256
    * - ``babbitt_mbe/babbitt_mbe.gds``
-     - 87,545,550
-     - ``956e9bff96813fdcfb8f6aa1bb0103da1f7194b7e2a788ed1209594604a08352``
+     - 87,066,570
+     - ``d4284e09eaee24bf080bc262d0bf8d26acfa70ed6a8fe7c005f65c922c79ee8b``
    * - ``babbitt_mbe/babbitt_mbe.lef``
-     - 48,297
-     - ``cff812c613557a0d7cedfbd4bbf509ad592eacf3be41b601850d10cdf57e937e``
+     - 48,299
+     - ``1d6c8b9b1bd57bb9951d36d49a8d4d56d65b60efb860d36bd9937dd1f8fecd4a``
    * - ``babbitt_mbe/babbitt_mbe.v``
-     - 4,691,585
-     - ``7bc66e82b0f95772841efc86b4bf79883aec589f9e81b2d36ef9d08b0b791d72``
+     - 4,603,954
+     - ``67fddda15d0ff548f2baf8f08c7d028f8eae5df2f51fae5042c7531ea1f8c3dd``
    * - ``babbitt_mbe/babbitt_mbe_fast.lib``
-     - 468,543
-     - ``104bd722187378825168d8494e87c6264c0676f4efedab10d4df636a5777f621``
+     - 468,511
+     - ``92eefd18a63fdc3e2da985b61c8ca541cdfcf966d5cf1b5ea2aba2ffd270c2af``
    * - ``babbitt_mbe/babbitt_mbe_fast.spef``
-     - 38,888,135
-     - ``791b34d30ab7e17a5e64677f8ae4a1bbf056f8b192b9d173d852f3f325307d69``
+     - 38,233,727
+     - ``af8f7239da92a13b49645ea96b9f1399ee2c614537cdf3a1c6eba0a49881d6b1``
    * - ``babbitt_mbe/babbitt_mbe_func.sdc``
-     - 814,844
-     - ``d4c94b9d73ee88883e328204938911ed9210630cb145e45e50eb24a3bb954448``
+     - 815,832
+     - ``5548b617c929690d4f5ceaebe71534eee25c2a957d53b615433be55d6fba99d4``
    * - ``babbitt_mbe/babbitt_mbe_pg.v``
-     - 5,819,627
-     - ``ac4572ea6e073100d7cabc720e60411fade2f8445bce4f91506b29b27d0f8746``
+     - 5,697,616
+     - ``8270fb3f994e6514626ce88e6534fc440557d9010eceb5d9d41893e4d223de2c``
    * - ``babbitt_mbe/babbitt_mbe_shift.sdc``
-     - 815,418
-     - ``925e9e42ce5f1292ab7d8d6d286824684eb56610dc6773cab8a37c27af36ad57``
+     - 816,412
+     - ``70729684d25bf917686972664d2c6bf4819cef14e79b9f8b0de5393b24ebba0e``
    * - ``babbitt_mbe/babbitt_mbe_slow.lib``
-     - 468,482
-     - ``49bca6257f80a379286b1bd4363dbb01815859dc5d20e6498c9afc5972081cf1``
+     - 468,385
+     - ``92a3a7ca0427dfb9f7bf236905648e1279518faa7a358ecd00bf9e3c936b7560``
    * - ``babbitt_mbe/babbitt_mbe_slow.spef``
-     - 38,862,980
-     - ``bbfa5239b8806d62c636c1740a80029bcbe998e45b214da2e6b12bd4ec0d55b7``
+     - 38,209,063
+     - ``fc2fdde2eadd11a2c8cfa54ebab61b9f864f1a639538ca40945a2460e708ff7f``
    * - ``babbitt_mbe/babbitt_mbe_typ.lib``
-     - 468,646
-     - ``10f52bb0404a9b8312e31a1ab0e432ddfa7beb11045f09ed015ab131103336e9``
+     - 468,421
+     - ``7f5ce3dba56fbf4d055ad3a3783e52b01180f600609998ffc40460acd52f0af4``
    * - ``babbitt_mbe/babbitt_mbe_typ.spef``
-     - 38,873,430
-     - ``6407a741835fceafc1cc176fe0cac6c89f88e9b3bfd41369df539b7a1256958a``
+     - 38,219,662
+     - ``81c789fddfc898bf13d114a71d43ed04d38cece2e27b9d65d451bf3c46627f62``
    * - ``integration.rst``
-     - 35,932
-     - ``a16eac62af1c450b273e2d09908bb8cbb8d284da195676cc20d4e4850ac1113b``
+     - 36,798
+     - ``be1c2e8a325fff50e35f468ddef899ea2358c26bc4211c6aae6af5164bcb7712``
    * - ``mbe_instant/mbe_instant.gds``
      - 36,157,224
      - ``6896938ef5fc043e9e3ab348f7e4fa632b16a538c6f328244e8c8a3c1e96495d``
@@ -136,8 +136,8 @@ Files
      - 4,489
      - ``d896b2d0cc1d67106df48c76df584c215e3cb2eda5323b76cb50755b420da21a``
    * - ``sky130/babbitt_mbe_sky130.v``
-     - 16,295,272
-     - ``3d2193a88a723b132a0821e41774376e7176817717275fe715eb7949e226f344``
+     - 16,246,480
+     - ``fa115b0f00f3a368948d4ce8b6f7aefab73168203d332b49c00a92d277fdccaf``
    * - ``sky130/sky130_gates.rst``
      - 11,411
      - ``c672e19896bc386c1b634ae9af3aed2a9cbdb35920f52b4af1145e0535ef300d``
@@ -179,39 +179,39 @@ the mean arrival.
    * - ``babbitt_mbe``
      - ``clk``
      - slow
-     - 2.067
-     - 2.185
-     - 4.590
+     - 2.005
+     - 2.218
+     - 4.633
    * - ``babbitt_mbe``
      - ``clk``
      - typ
-     - 1.331
-     - 1.402
-     - 2.932
+     - 1.292
+     - 1.422
+     - 2.960
    * - ``babbitt_mbe``
      - ``clk``
      - fast
-     - 0.936
-     - 0.985
-     - 2.038
+     - 0.912
+     - 0.997
+     - 2.057
    * - ``babbitt_mbe``
      - ``pclk``
      - slow
-     - 2.155
-     - 2.486
-     - 2.445
+     - 2.020
+     - 2.361
+     - 2.299
    * - ``babbitt_mbe``
      - ``pclk``
      - typ
-     - 1.389
-     - 1.593
-     - 1.558
+     - 1.300
+     - 1.510
+     - 1.464
    * - ``babbitt_mbe``
      - ``pclk``
      - fast
-     - 0.964
-     - 1.105
-     - 1.071
+     - 0.903
+     - 1.047
+     - 1.004
 
 Read-back
 ---------
@@ -375,75 +375,75 @@ tolerance 0.145 ns:
    * - func
      - slow
      - setup
-     - 0.2296
-     - 0.2296
+     - 0.2314
+     - 0.2314
      - +0.0000
    * - func
      - slow
      - hold
-     - 0.1900
-     - 0.1900
+     - 0.1871
+     - 0.1871
      - +0.0000
    * - func
      - typ
      - setup
-     - 1.7625
-     - 1.7628
-     - -0.0003
+     - 1.6753
+     - 1.6738
+     - +0.0015
    * - func
      - typ
      - hold
-     - 0.1000
-     - 0.1000
+     - 0.0996
+     - 0.0996
      - +0.0000
    * - func
      - fast
      - setup
-     - 2.2093
-     - 2.2080
-     - +0.0012
+     - 2.1675
+     - 2.1692
+     - -0.0016
    * - func
      - fast
      - hold
-     - 0.0359
-     - 0.0365
-     - -0.0006
+     - 0.0404
+     - 0.0404
+     - +0.0000
    * - shift
      - slow
      - setup
-     - 2.1074
-     - 2.1074
+     - 2.0281
+     - 2.0281
      - -0.0000
    * - shift
      - slow
      - hold
-     - 0.1900
-     - 0.1900
+     - 0.1871
+     - 0.1871
      - +0.0000
    * - shift
      - typ
      - setup
-     - 4.2258
-     - 4.2258
+     - 4.2596
+     - 4.2596
      - +0.0000
    * - shift
      - typ
      - hold
-     - 0.1000
-     - 0.1000
+     - 0.0995
+     - 0.0995
      - +0.0000
    * - shift
      - fast
      - setup
-     - 5.3908
-     - 5.3908
+     - 5.4263
+     - 5.4263
      - +0.0000
    * - shift
      - fast
      - hold
-     - 0.0359
-     - 0.0365
-     - -0.0006
+     - 0.0404
+     - 0.0404
+     - +0.0000
 
 The timing view of ``babbitt_mbe`` against its netlist, port by port, with the
 delivered constraints and every budget counted from the clock port. A view
@@ -461,39 +461,39 @@ may show up to 0.010 ns more slack than the netlist and up to 0.145 ns less:
    * - func
      - slow
      - 544
-     - 186
-     - +0.0118 at ``scan_out[9]`` (min)
-     - -0.0129 at ``px_data[26]`` (max)
+     - 179
+     - +0.0111 at ``scan_out[8]`` (min)
+     - -0.0122 at ``apb_pwdata[6]`` (max)
    * - func
      - typ
      - 544
      - 0
-     - +0.0096 at ``px_data[23]`` (min)
-     - -0.0106 at ``scan_out[10]`` (max)
+     - +0.0090 at ``px_data[21]`` (min)
+     - -0.0099 at ``px_data[12]`` (max)
    * - func
      - fast
      - 544
      - 0
-     - +0.0089 at ``scan_out[8]`` (min)
-     - -0.0099 at ``px_data[19]`` (max)
+     - +0.0082 at ``scan_out[10]`` (min)
+     - -0.0091 at ``scan_out[10]`` (max)
    * - shift
      - slow
      - 546
-     - 187
-     - +0.0118 at ``scan_out[9]`` (min)
-     - -0.0129 at ``px_data[10]`` (max)
+     - 181
+     - +0.0111 at ``scan_out[8]`` (min)
+     - -0.0122 at ``apb_pwdata[6]`` (max)
    * - shift
      - typ
      - 546
      - 0
-     - +0.0096 at ``px_valid`` (min)
-     - -0.0105 at ``px_data[12]`` (max)
+     - +0.0090 at ``scan_out[9]`` (min)
+     - -0.0098 at ``px_data[7]`` (max)
    * - shift
      - fast
      - 546
      - 0
-     - +0.0089 at ``px_data[11]`` (min)
-     - -0.0098 at ``px_data[13]`` (max)
+     - +0.0082 at ``px_data[0]`` (min)
+     - -0.0090 at ``px_data[0]`` (max)
 
 Not compared: ``apb_pready``, ``presetn``, ``rst_n``, whose
 bound ignores clock latency, which a view cannot do.
@@ -519,40 +519,40 @@ same bounds:
      - views below flat
    * - func
      - slow
-     - 1631
-     - 1
-     - +0.7557 at ``u_inst0/wire18842/A`` (hold)
-     - -0.0098 at ``u_inst0/u_mbist_cdc.fail_return[0]$_DFF_P_/D`` (setup)
+     - 1634
+     - 0
+     - +0.0080 at ``u_inst3/u_mbist_cdc.fail_return[12]$_DFF_P_/D`` (hold)
+     - -0.0098 at ``u_inst3/u_mbist_cdc.fail_return[12]$_DFF_P_/D`` (setup)
    * - func
      - typ
-     - 1630
-     - 4
-     - +0.4653 at ``u_inst0/wire18842/A`` (hold)
-     - -0.0094 at ``u_inst1/_23640_/A0`` (hold)
+     - 1634
+     - 1
+     - +0.0102 at ``u_inst3/_23353_/A`` (setup)
+     - -0.0095 at ``u_inst3/_23346_/A1`` (hold)
    * - func
      - fast
-     - 1630
-     - 37
-     - +0.0208 at ``u_inst3/_23549_/A`` (setup)
-     - -0.0079 at ``u_inst1/_23640_/A0`` (hold)
+     - 1633
+     - 50
+     - +0.0189 at ``u_inst3/_23345_/A`` (setup)
+     - -0.0071 at ``u_inst1/_23435_/A0`` (hold)
    * - shift
      - slow
-     - 1631
+     - 1634
      - 4
-     - +0.0083 at ``u_inst3/_23557_/A`` (setup)
-     - -1.1078 at ``u_inst2/pin_buffer_u_inst2_scan_en18172/X`` (setup)
+     - +0.0080 at ``u_inst3/u_mbist_cdc.fail_return[12]$_DFF_P_/D`` (hold)
+     - -1.1077 at ``u_inst0/pin_buffer_u_inst0_scan_en17880/X`` (setup)
    * - shift
      - typ
-     - 1629
-     - 7
-     - +0.0176 at ``u_inst3/_23549_/A`` (setup)
-     - -0.6864 at ``u_inst2/pin_buffer_u_inst2_scan_en18172/X`` (setup)
+     - 1634
+     - 5
+     - +0.0102 at ``u_inst3/_23353_/A`` (setup)
+     - -0.6863 at ``u_inst1/pin_buffer_u_inst1_scan_en18055/X`` (setup)
    * - shift
      - fast
-     - 1630
-     - 43
-     - +0.0208 at ``u_inst3/_23549_/A`` (setup)
-     - -0.4586 at ``u_inst1/pin_buffer_u_inst1_scan_en17997/X`` (setup)
+     - 1633
+     - 56
+     - +0.0189 at ``u_inst3/_23345_/A`` (setup)
+     - -0.4586 at ``u_inst1/pin_buffer_u_inst1_scan_en18055/X`` (setup)
 
 Each bad input below was made from a hand-off file by the check itself, and
 must fail:
@@ -582,11 +582,10 @@ Listed misses, which signoff/pending carries under ``handoff_views``:
 * mbe_instant shift slow: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.003 ns at smp_pix[21] (min) and -1.107 ns at scan_en (max)
 * mbe_instant shift typ: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.002 ns at smp_miss (min) and -0.686 ns at scan_en (max)
 * mbe_instant shift fast: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.001 ns at smp_pix[6] (min) and -0.459 ns at scan_en (max)
-* babbitt_mbe func slow: 186 of 544 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.012 ns at scan_out[9] (min) and -0.013 ns at px_data[26] (max)
-* babbitt_mbe shift slow: 187 of 546 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.012 ns at scan_out[9] (min) and -0.013 ns at px_data[10] (max)
-* boundary func slow: 1 of 1631 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.756 ns (hold at wire18842/A) and -0.010 ns (setup at u_mbist_cdc.fail_return[0]$_DFF_P_/D)
-* boundary func typ: 4 of 1630 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.465 ns (hold at wire18842/A) and -0.009 ns (hold at _23640_/A0)
-* boundary func fast: 37 of 1630 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.021 ns (setup at _23549_/A) and -0.008 ns (hold at _23640_/A0)
-* boundary shift slow: 4 of 1631 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.008 ns (setup at _23557_/A) and -1.108 ns (setup at pin_buffer_u_inst2_scan_en18172/X)
-* boundary shift typ: 7 of 1629 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.018 ns (setup at _23549_/A) and -0.686 ns (setup at pin_buffer_u_inst2_scan_en18172/X)
-* boundary shift fast: 43 of 1630 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.021 ns (setup at _23549_/A) and -0.459 ns (setup at pin_buffer_u_inst1_scan_en17997/X)
+* babbitt_mbe func slow: 179 of 544 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.011 ns at scan_out[8] (min) and -0.012 ns at apb_pwdata[6] (max)
+* babbitt_mbe shift slow: 181 of 546 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.011 ns at scan_out[8] (min) and -0.012 ns at apb_pwdata[6] (max)
+* boundary func typ: 1 of 1634 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.010 ns (setup at _23353_/A) and -0.009 ns (hold at _23346_/A1)
+* boundary func fast: 50 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.019 ns (setup at _23345_/A) and -0.007 ns (hold at _23435_/A0)
+* boundary shift slow: 4 of 1634 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.008 ns (hold at u_mbist_cdc.fail_return[12]$_DFF_P_/D) and -1.108 ns (setup at pin_buffer_u_inst0_scan_en17880/X)
+* boundary shift typ: 5 of 1634 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.010 ns (setup at _23353_/A) and -0.686 ns (setup at pin_buffer_u_inst1_scan_en18055/X)
+* boundary shift fast: 56 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.019 ns (setup at _23345_/A) and -0.459 ns (setup at pin_buffer_u_inst1_scan_en18055/X)

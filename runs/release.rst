@@ -1001,6 +1001,14 @@ with no stage rebuilt:
 and netlist and every final file of both levels the same, the instance's
 views too. Only the instance's ``6_grt.odb`` differs, in bytes alone.
 
+The hand-off files are build A's. With its checkout at commit 4cdce2b,
+which adds only notes and records to 27a7ecd, ``make -j 3 handoff pictures``
+wrote them from build A's databases and sign-off runs, both PASS. The
+read-back gave every netlist's sign-off slack within 0.0022 ns and ended
+OPEN with the 10 misses listed under ``handoff_views``, the same as build
+B's. The manifest is runs/handoff_manifest.rst, and the pictures
+runs/route_top.png and runs/route_instance.png come from the same make.
+
 Mutants that survived: at the top 11, 28 and 106 in both runs and 16 in the
 release run, and in the instance 12, 101, 102 and 109, all as in release
 1.3. No mutant of the new slave survived.
