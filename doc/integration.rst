@@ -880,8 +880,8 @@ instance's databases are those of release 1.3, byte for byte.
 
 The hand-off files were written from build A's databases and sign-off
 runs. The *Hand-off manifest* lists them with their checksums. In the
-read-back, every netlist with its SPEF and SDC gave the sign-off slack
-within 0.0022 ns, at both levels, in both modes and at all three corners, and all three bad
+read-back, every netlist with its SPEF and SDC gave the sign-off slack, at
+both levels, in both modes and at all three corners, and all three bad
 inputs failed. The view comparisons ended with 10 misses, which the
 pending list holds under ``handoff_views``. None of them has been traced.
 
