@@ -95,7 +95,7 @@ ci:
 # Each sign-off run and each own check is a target of its own, so that
 # 'make -k signoff' reports every one of them.
 signoff: signoff-instance signoff-top scan-shift fourstate sky130-check sky130-gates flat-timing current-density check-floorplan \
-  ir-corners ir-memtest current-density-memtest power-sources-check
+  ir-corners ir-memtest current-density-memtest power-sources-check antenna-instance antenna-top
 
 # A run that renews runs/signoff.csv gives SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
@@ -179,6 +179,18 @@ ir-corners: build/mbe_instant/8_final.odb build/babbitt_mbe/8_final.odb
 # The drop at all three corners with the activity of a memory test
 ir-memtest: build/mbe_instant/8_final.odb build/babbitt_mbe/8_final.odb
 	IR_CORNERS_DIR=build/ir_memtest IR_WORKLOAD=test=memtest flow/ir_corners.sh
+
+# ANTENNAS IN THE GDS
+# The kit's antenna deck, made strict, on each final GDS with the banks'
+# and the instances' own metal and gates. Each run takes over half an hour.
+.PHONY: antenna antenna-instance antenna-top
+antenna: antenna-instance antenna-top
+
+antenna-instance: build/mbe_instant/8_final.gds flow/check_antenna_gds.py
+	$(KLAYOUT_PYTHON) flow/check_antenna_gds.py --gds $< --top mbe_instant --out build/antenna/mbe_instant --threads 4
+
+antenna-top: build/babbitt_mbe/8_final.gds flow/check_antenna_gds.py
+	$(KLAYOUT_PYTHON) flow/check_antenna_gds.py --gds $< --top babbitt_mbe --out build/antenna/babbitt_mbe --threads 4
 
 # SUPPLY FEED POINTS
 # The ir checks feed the top at its strap ends and each instance at the

@@ -372,11 +372,13 @@ longer than 1 mm.
        repaired with a 0.05 ns margin.
    * - global route
      - ``flow/grt.tcl``
-     - Puts an antenna diode at every block input and at every gate that an
-       instance output drives (``flow/grt_diodes.tcl``), since an abstract
-       carries no antenna figures. Routes globally, repairs slew,
-       capacitance, setup and hold on the routed estimates, and repairs
-       antennas.
+     - Puts an antenna diode at every input of the design, just outside
+       every input pin of a bank or an instance that no tie cell drives,
+       and beside every gate that a bank or an instance output drives
+       (``flow/grt_diodes.tcl``). The antenna check of the flow stops at a
+       block's pin, while the block's own metal behind the pin counts in
+       the GDS. Routes globally, repairs slew, capacitance, setup and hold
+       on the routed estimates, and repairs antennas.
    * - detailed route
      - ``flow/route.tcl``
      - Routes, repairs antennas and reroutes up to three times, and fills

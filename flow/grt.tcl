@@ -14,9 +14,11 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$top_layer 0.15
 
 # PORT DIODES
-# An abstract of the instance carries no antenna figures, so a net that
-# crosses its edge is judged at neither level. Every input of a block and
-# every gate that a block's output drives gets a diode beside it.
+# check_antennas judges a net only up to the edge of a hardened block,
+# whether an SRAM bank or the instance's abstract, and not the block's own
+# metal behind the pin. Every input of the design, every input of a
+# hardened block and every gate that a block's output drives gets a diode
+# beside it.
 source flow/grt_diodes.tcl
 
 # GLOBAL ROUTE

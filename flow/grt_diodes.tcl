@@ -26,14 +26,43 @@ foreach bterm [$block getBTerms] {
   add_diode $net $x $y
 }
 
-# GATES THAT AN INSTANCE DRIVES
+# PINS OF HARDENED BLOCKS
+# A block's own wire, inside its layout, counts toward the antenna ratio of
+# the gates behind its pins, and check_antennas does not see it. Each input
+# therefore gets a diode just outside the pin, and each gate that an output
+# drives gets one beside it. An input driven by a tie cell is left alone,
+# since the tie sits beside the pin and its diffusion joins the net there.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "mbe_instant"} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set outline [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm getIoType] eq "INPUT"} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {[$pin xMax] >= [$outline xMax]} {
+        set x [expr {[$outline xMax] + $dbu}]
+      } elseif {[$pin xMin] <= [$outline xMin]} {
+        set x [expr {[$outline xMin] - 3 * $dbu}]
+      } elseif {[$pin yMax] >= [$outline yMax]} {
+        set y [expr {[$outline yMax] + $dbu}]
+      } else {
+        set y [expr {[$outline yMin] - 5 * $dbu}]
+      }
+      add_diode $net $x $y
+      continue
+    }
+    if {[$iterm getIoType] ne "OUTPUT"} {
       continue
     }
     foreach sink [$net getITerms] {
