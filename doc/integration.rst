@@ -779,6 +779,15 @@ and 0.88, as sign-off does. The netlists leave out the fill cells, which
 hold no devices. The timing netlist also leaves out the decap cells, and
 the LVS netlist keeps them.
 
+The abstract carries no antenna figures. Every input of the block meets an
+antenna diode inside it, and the outputs are driven by port buffers of the
+block. The block's GDS, with the instances' and banks' own metal and gates,
+passes the kit's antenna deck made strict, so that a diode or driver counts
+only from the metal that joins it (``make antenna-top``, section Present
+release). The processor's router sees no driver behind an output pin, so
+its flow should put a diode beside each gate that an output of the block
+drives, as our flow does at the top for the instances' outputs.
+
 The constraints of the block count every port budget from the mean clock
 arrival at its registers, which a procedure of the sign-off command
 (``at_mean_arrival``) measures in the loaded layout. A stand-alone file

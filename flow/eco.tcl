@@ -37,35 +37,40 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# DRIVERS NEAR THEIR SLEW LIMIT
+# DRIVERS NEAR THEIR LIMITS
 # Sign-off's extraction reads about 11% more slew on long wires than ours
 # (2.714 against 2.437 ns on the top's worst net, 0.540 against 0.490 ns on
-# the instance's). A driver whose pins reach 85% of their limit on the
-# routed parasitics is therefore upsized here, before estimates replace
-# them. A driver with no larger cell of its kind, such as an a221oi, gets a
-# buffer halfway to the middle of its loads instead.
-set slew_report $reports_dir/eco_slew.rpt
-report_check_types -max_slew -max_count 200 -digits 4 > $slew_report
-set report [open $slew_report]
-set lines [split [read $report] "\n"]
-close $report
-if {[lsearch -exact $lines "max slew"] < 0} {
-  error "$slew_report has no max slew section"
-}
+# the instance's). A driver whose pins reach 85% of their slew or
+# capacitance limit on the routed parasitics is therefore upsized here,
+# before estimates replace them, since a larger cell has the larger limit.
+# The repair on placement estimates below left a buf_1 of the top driving
+# 945 um of wire at 301.7 fF against its 300 fF. A driver with no larger
+# cell of its kind, such as an a221oi, gets a buffer halfway to the middle
+# of its loads instead.
 set drivers {}
-foreach line $lines {
-  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit slew]} {
-    continue
+foreach {check section} {slew "max slew" capacitance "max capacitance"} {
+  set limit_report $reports_dir/eco_$check.rpt
+  report_check_types -max_$check -max_count 200 -digits 4 > $limit_report
+  set report [open $limit_report]
+  set lines [split [read $report] "\n"]
+  close $report
+  if {[lsearch -exact $lines $section] < 0} {
+    error "$limit_report has no $section section"
   }
-  if {$slew < 0.85 * $limit} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit value]} {
+      continue
+    }
+    if {$value < 0.85 * $limit} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
   }
 }
 proc center_of {inst} {
@@ -77,7 +82,7 @@ proc center_of {inst} {
 set library [[ord::get_db] getLibs]
 set slew_buffers 0
 foreach name [dict keys $drivers] {
-  set inst [$block findInst $name]
+  set inst [sta::sta_to_db_inst [get_cells $name]]
   set master [[$inst getMaster] getName]
   set larger {}
   if {[regexp {^(sg13g2_.+)_([0-9]+)$} $master -> kind size]} {
@@ -98,10 +103,10 @@ foreach name [dict keys $drivers] {
     set load_y 0.0
     set loads [get_pins -of_objects $net -filter "direction == input"]
     if {![llength $loads]} {
-      error "eco: $name ($master) is near its slew limit, has no larger cell and drives no cell pin"
+      error "eco: $name ($master) is near its limit, has no larger cell and drives no cell pin"
     }
     foreach load $loads {
-      lassign [center_of [$block findInst [get_full_name [get_cells -of_objects $load]]]] x y
+      lassign [center_of [sta::sta_to_db_inst [get_cells -of_objects $load]]] x y
       set load_x [expr {$load_x + $x / [llength $loads]}]
       set load_y [expr {$load_y + $y / [llength $loads]}]
     }
@@ -114,7 +119,7 @@ foreach name [dict keys $drivers] {
     continue
   }
   replace_cell $name [lindex $larger 0]
-  puts "eco: $name upsized from $master to [lindex $larger 0] for slew"
+  puts "eco: $name upsized from $master to [lindex $larger 0] near its limit"
 }
 
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp
