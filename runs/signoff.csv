@@ -2,33 +2,33 @@ name,figure,value
 babbitt_mbe,bench_latency_cycles,26
 babbitt_mbe,bench_mbist_cycles,5136
 babbitt_mbe,bench_pixels_per_kcycle,1000
-babbitt_mbe,cell_area_um2,750895
+babbitt_mbe,cell_area_um2,751018
 babbitt_mbe,core_area_um2,9.06523e+06
 babbitt_mbe,die_area_um2,9.31384e+06
-babbitt_mbe,excepted_endpoints,21140
+babbitt_mbe,excepted_endpoints,21148
 babbitt_mbe,exceptions,13
-babbitt_mbe,hold_slack_ns,0.040362
+babbitt_mbe,hold_slack_ns,0.041066
 babbitt_mbe,latency_spread_cycles,0
 babbitt_mbe,max_delays_ns,67.2727
 babbitt_mbe,period_ns,7.2727
-babbitt_mbe,power_mw,113.768
-babbitt_mbe,setup_slack_ns,0.231398
+babbitt_mbe,power_mw,112.768
+babbitt_mbe,setup_slack_ns,0.330764
 babbitt_mbe,synth_cells,25328
-babbitt_mbe,timed_endpoints,36462
-babbitt_mbe,wire_length_um,2.92918e+06
+babbitt_mbe,timed_endpoints,36466
+babbitt_mbe,wire_length_um,2.93144e+06
 mbe_instant,bench_latency_cycles,26
 mbe_instant,bench_mbist_cycles,5136
 mbe_instant,bench_pixels_per_kcycle,1000
-mbe_instant,cell_area_um2,455197
+mbe_instant,cell_area_um2,458265
 mbe_instant,core_area_um2,1.63378e+06
 mbe_instant,die_area_um2,1.65676e+06
 mbe_instant,excepted_endpoints,32
 mbe_instant,exceptions,5
-mbe_instant,hold_slack_ns,0.040864
+mbe_instant,hold_slack_ns,0.039501
 mbe_instant,max_delays_ns,47.2727
 mbe_instant,period_ns,7.2727
-mbe_instant,power_mw,21.885
-mbe_instant,setup_slack_ns,0.093325
+mbe_instant,power_mw,21.8904
+mbe_instant,setup_slack_ns,0.048571
 mbe_instant,synth_cells,22770
 mbe_instant,timed_endpoints,16572
-mbe_instant,wire_length_um,1.50728e+06
+mbe_instant,wire_length_um,1.50745e+06
