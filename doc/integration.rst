@@ -859,59 +859,44 @@ hand-off.
 Present release
 ---------------
 
-The present hand-off is release 1.4, the build of commit 27a7ecd, and both
-levels are signed off. It differs from release 1.3 in the top alone: the
-APB slave and one step of the ECO stage. Two clean checkouts, builds A and
-B, were built on one machine, and the runs below ended with SIGNOFF PASS
-(run record *Release 1.0*, section Release 1.4).
+The present hand-off is release 1.5, the build of commit d044eaf, and both
+levels are signed off. It differs from release 1.4 in the layout of both
+levels: an antenna diode beside every bank and instance input that no tie
+cell drives and beside every gate that a bank or instance output drives,
+and an ECO stage that upsizes drivers near their capacitance limit. The
+RTL and constraints are those of release 1.4. The runs below ended with
+SIGNOFF PASS (run record *Release 1.0*, section Release 1.5).
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - build A, sign-off run
-     - build B, release run
+     - antenna check of the GDS
    * - ``mbe_instant``
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 29 checks
+     - no fault
    * - ``babbitt_mbe``
      - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 30 checks
+     - no fault
 
-Build A's runs wrote the record, which commit 27a7ecd holds, and so left
-the record check out. Build B's release runs passed it. Build B's sign-off
-run of the top compared its figures with release 1.3's record and failed
-that check alone. Every own check passed in build A, among them the scan
+Build A's runs wrote the record, which commit d044eaf holds, and so left the
+record check out. Every own check passed in build A, among them the scan
 shift simulation through all 13 chains with all 512 captured read-data
-bits as predicted. The two builds give the same DEF, netlists, routing
-guides, SPEF and GDS at both levels and the same instance views. The
-instance's databases are those of release 1.3, byte for byte.
+bits as predicted. A second build folder of the same stage inputs gave the
+same DEF, netlists, routing guides, SPEF and GDS at both levels and the
+same instance views.
 
 The hand-off files were written from build A's databases and sign-off
-runs. The *Hand-off manifest* lists them with their checksums. In the
-read-back, every netlist with its SPEF and SDC gave the sign-off slack, at
-both levels, in both modes and at all three corners, and all three bad
-inputs failed. The view comparisons ended with 10 misses, which the
-pending list holds under ``handoff_views``. None of them has been traced.
-
-* The instance's view reads ``scan_en`` in mode ``shift`` up to 1.107 ns
-  less setup slack than its netlist at the slow corner (0.686 ns at the
-  typical and 0.459 ns at the fast corner).
-* The top's view reads up to 0.011 ns more slack than its netlist, 0.001 ns
-  beyond the bound, on 179 port paths in mode ``func`` and 181 in mode
-  ``shift`` at the slow corner. Every other port path of both views is
-  within the bounds.
-* The top's timing with the instance views lies outside the bounds of flat
-  timing on 1 to 56 boundary paths a corner. The ``scan_en`` paths into
-  the instances read up to 1.108 ns below flat timing, and the rest lie up
-  to 0.009 ns beyond the bound of +0.010 ns, most of them at the fast
-  corner.
+runs. The *Hand-off manifest* lists them with their checksums and gives
+the read-back of every view. The misses of the view comparisons stay in
+the pending list under ``handoff_views``, and none of them has been
+traced.
 
 Figures elsewhere in these notes that name release 1.3, such as the clock
 arrivals and the supply currents, were measured on release 1.3's top. The
-run record gives release 1.4's. The ``clk`` arrival span over the top's
-registers is 0.598 ns at the slow corner, against 0.352 ns in release 1.3,
-and its mean is 4.633 ns.
+run record gives release 1.5's. The ``clk`` arrival span over the top's
+registers is 0.499 ns at the slow corner, and its mean is 4.546 ns.
 
 These items also stay open:
 
