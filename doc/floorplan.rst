@@ -390,9 +390,10 @@ longer than 1 mm.
    * - ECO
      - ``flow/eco.tcl``
      - With the slow, fast and typical corners on the routed parasitics,
-       upsizes every driver whose pins reach 85% of their slew limit and
-       lists one that has no larger cell of its kind, then repairs setup and hold, and slew and capacitance on placement
-       estimates with a 20% margin. Only new and resized cells move. The
+       upsizes every driver whose pins reach 85% of their slew or
+       capacitance limit and gives one that has no larger cell of its kind
+       a buffer halfway to its loads, then repairs setup and hold, and slew
+       and capacitance on placement estimates with a 20% margin. Only new and resized cells move. The
        nets that they touch are rerouted, with up to three rounds of
        antenna repair.
    * - views

@@ -418,3 +418,48 @@ router's markers at the end of its run.
      -
      - 0
      - release runs SIGNOFF PASS; the top's sign-off run failed only the record check against release 1.3's; equal to build A
+   * - Release 1.0, section Release 1.5, antennas of release 1.4
+     - instance
+     - GDS antenna check
+     -
+     -
+     -
+     -
+     -
+     - FAIL, two bank inputs at 220.4 and 213.2 against 200, release 1.4's bytes
+   * - Release 1.0, section Release 1.5, build A, first top
+     - top
+     - sign-off
+     -
+     -
+     -
+     -
+     - 0
+     - electrical FAIL, place12940 at 301.7 fF against 300 fF; run stopped during DRC
+   * - Release 1.0, section Release 1.5, build A
+     - instance
+     - sign-off
+     - +0.049
+     - 0
+     - +0.040
+     -
+     - 0
+     - SIGNOFF PASS, 28 checks and the record written; 736 diodes; GDS antenna check no fault
+   * - Release 1.0, section Release 1.5, build A
+     - top
+     - sign-off
+     - +0.331
+     - 0
+     - +0.041
+     -
+     - 0
+     - SIGNOFF PASS, 29 checks and the record written; GDS antenna check no fault
+   * - Release 1.0, section Release 1.5, build B
+     - both
+     - build
+     -
+     -
+     -
+     -
+     -
+     - equal to build A in every DEF, netlist and final file; no sign-off run

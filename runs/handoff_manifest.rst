@@ -16,15 +16,15 @@ Source
    * - item
      - value
    * - commit
-     - 4cdce2ba47da (Release 1.4: README, integration notes, run record and pending row with the figures of builds A and B)
+     - 0c27d7eb190d (Integration notes: present release 1.5, signed off with antenna diodes at the pins of the banks and instances)
    * - changed files
      - none
    * - files not in the commit
      - none
    * - ``mbe_instant`` database
-     - build/mbe_instant/8_final.odb, sha256 99bdf2e674e5eafaba4ea8b779241b2511bc873301c25bd7ad1b54196e856e1b
+     - build/mbe_instant/8_final.odb, sha256 00fcbf053ea734ad363d77c7ac1a6ac596209db21a3ea7db948d104f9b1b49e8
    * - ``babbitt_mbe`` database
-     - build/babbitt_mbe/8_final.odb, sha256 e80a435edc3ac0b9424207b35dfe68fc272110ffdbeb1fd8cabf8b6e77bc04fd
+     - build/babbitt_mbe/8_final.odb, sha256 142a15e628cdddeea51223dc619aaafc1296e4f0955e5039b4003bf2cae4b88b
 
 Sign-off
 --------
@@ -35,9 +35,9 @@ Sign-off
    * - design
      - sign-off run that judged it
    * - ``mbe_instant``
-     - runs/signoff.csv at commit 27a7ecd: setup_slack_ns 0.093325, hold_slack_ns 0.040864, period_ns 7.2727
+     - runs/signoff.csv at commit d044eaf: setup_slack_ns 0.048571, hold_slack_ns 0.039501, period_ns 7.2727
    * - ``babbitt_mbe``
-     - runs/signoff.csv at commit 27a7ecd: setup_slack_ns 0.231398, hold_slack_ns 0.040362, period_ns 7.2727
+     - runs/signoff.csv at commit d044eaf: setup_slack_ns 0.330764, hold_slack_ns 0.041066, period_ns 7.2727
 
 Files
 -----
@@ -49,80 +49,80 @@ Files
      - bytes
      - sha256
    * - ``babbitt_mbe/babbitt_mbe.gds``
-     - 87,066,570
-     - ``d4284e09eaee24bf080bc262d0bf8d26acfa70ed6a8fe7c005f65c922c79ee8b``
+     - 87,441,558
+     - ``35eea409d15dd5a863c83a0d2d9dc4b815d3060a6c44ebdacd9b09d770218164``
    * - ``babbitt_mbe/babbitt_mbe.lef``
      - 48,299
      - ``1d6c8b9b1bd57bb9951d36d49a8d4d56d65b60efb860d36bd9937dd1f8fecd4a``
    * - ``babbitt_mbe/babbitt_mbe.v``
-     - 4,603,954
-     - ``67fddda15d0ff548f2baf8f08c7d028f8eae5df2f51fae5042c7531ea1f8c3dd``
+     - 4,639,480
+     - ``698ed16886a38439c780b095c9adbac228a51bd8b424b9589c039f9247b93c15``
    * - ``babbitt_mbe/babbitt_mbe_fast.lib``
-     - 468,511
-     - ``92eefd18a63fdc3e2da985b61c8ca541cdfcf966d5cf1b5ea2aba2ffd270c2af``
+     - 468,497
+     - ``231a005f3cb85d64c68898d634aac21825409eca4aa1b6d024e694d840c66efd``
    * - ``babbitt_mbe/babbitt_mbe_fast.spef``
-     - 38,233,727
-     - ``af8f7239da92a13b49645ea96b9f1399ee2c614537cdf3a1c6eba0a49881d6b1``
+     - 38,386,892
+     - ``b3a39ec785e5b6d46217960d0688a429e072fcb4882064a1a5b33240550b21f4``
    * - ``babbitt_mbe/babbitt_mbe_func.sdc``
-     - 815,832
-     - ``5548b617c929690d4f5ceaebe71534eee25c2a957d53b615433be55d6fba99d4``
+     - 817,274
+     - ``a126ccd03cd9c5e20dfcd20c38dd591a49e9687f9f1fca3054650ec04e7f801c``
    * - ``babbitt_mbe/babbitt_mbe_pg.v``
-     - 5,697,616
-     - ``8270fb3f994e6514626ce88e6534fc440557d9010eceb5d9d41893e4d223de2c``
+     - 5,749,432
+     - ``541a334054f14393d6c48a4d108d8defcfe945b85ee5d459b2d0821da22ef0db``
    * - ``babbitt_mbe/babbitt_mbe_shift.sdc``
-     - 816,412
-     - ``70729684d25bf917686972664d2c6bf4819cef14e79b9f8b0de5393b24ebba0e``
+     - 817,854
+     - ``139afe230ea57338a2f88c7ebced2e933334886b42c7e8ed13b7d9399d89cafe``
    * - ``babbitt_mbe/babbitt_mbe_slow.lib``
-     - 468,385
-     - ``92a3a7ca0427dfb9f7bf236905648e1279518faa7a358ecd00bf9e3c936b7560``
+     - 468,356
+     - ``d3cad9f300d586ba2cc272e7962ac943178cba2d96be7d4758ec9a37d68b69cb``
    * - ``babbitt_mbe/babbitt_mbe_slow.spef``
-     - 38,209,063
-     - ``fc2fdde2eadd11a2c8cfa54ebab61b9f864f1a639538ca40945a2460e708ff7f``
+     - 38,362,489
+     - ``b2e4a7ca73c5a44c5d58b683210c9a221dfd1f02ea453dfd445beca0e39e23e4``
    * - ``babbitt_mbe/babbitt_mbe_typ.lib``
-     - 468,421
-     - ``7f5ce3dba56fbf4d055ad3a3783e52b01180f600609998ffc40460acd52f0af4``
+     - 468,470
+     - ``d65a7b83ec27f757255352ad574f2f2245ef9deebaf8114a730c37d2f24cb30b``
    * - ``babbitt_mbe/babbitt_mbe_typ.spef``
-     - 38,219,662
-     - ``81c789fddfc898bf13d114a71d43ed04d38cece2e27b9d65d451bf3c46627f62``
+     - 38,372,478
+     - ``4032f783bc91db8194d30679ccbd5fc0fc28941e09b34075509057dc59686b06``
    * - ``integration.rst``
-     - 36,798
-     - ``be1c2e8a325fff50e35f468ddef899ea2358c26bc4211c6aae6af5164bcb7712``
+     - 36,434
+     - ``31db2a54d44dd5831240908a840b2c141459d7f2ecfd6845981cebdbcee01aa0``
    * - ``mbe_instant/mbe_instant.gds``
-     - 36,157,224
-     - ``6896938ef5fc043e9e3ab348f7e4fa632b16a538c6f328244e8c8a3c1e96495d``
+     - 36,351,512
+     - ``8fcf4cd404c7c731e6bc6536d0aae63dd26a7749cb49bce207482d6ea3b79d6a``
    * - ``mbe_instant/mbe_instant.lef``
      - 36,776
      - ``bd4050a41e11de63dd0cc75ddccf8e6668ed99ad6a49cbb7cc64f22cab5ff77a``
    * - ``mbe_instant/mbe_instant.v``
-     - 3,428,938
-     - ``01c6f33e5d6467bdce3bfeef58e9e4f4064ac42f02cd58b9994dc318c82c1815``
+     - 3,462,767
+     - ``e6fcff060e2c4c4d4d8804f125a72b04479cf9553bed5fb697ee303a4e34d2e9``
    * - ``mbe_instant/mbe_instant_fast.lib``
      - 332,000
-     - ``ba29e7488579e19d9d44e6af3b6519305d4311ce23e5f904aef3d0c5d8509717``
+     - ``73036851571878667196b01a5ef0ed59c8f20f4e31396806325bdc59d1bfc217``
    * - ``mbe_instant/mbe_instant_fast.spef``
-     - 28,824,746
-     - ``f58206744ac6c2ec9427bb1b1708c093eaf42f77c7f06063bcd90d6176e10588``
+     - 28,971,158
+     - ``2d0b27f7ed279b9e5d035f60eca00a1a65c26bcec2156d9941e666a527068b4c``
    * - ``mbe_instant/mbe_instant_func.sdc``
-     - 90,599
-     - ``997604b10c67b9c04c59b13ee57645eec2a50fb73647f692fb17e1d2f1137437``
+     - 93,567
+     - ``c9fe330d3319fe80b04486e47a1afb279e0302b8e93db071545e2a2614d2b3a9``
    * - ``mbe_instant/mbe_instant_pg.v``
-     - 4,319,526
-     - ``28bca17f0b0bc5f85cb1588d545e7e65c122f1d1de0c2a9f17e6619e706392ee``
+     - 4,370,035
+     - ``b6df625d934e74e4161cf4c42c73a3d248837c939a4b534bfebe8382243a65d0``
    * - ``mbe_instant/mbe_instant_shift.sdc``
-     - 90,853
-     - ``7c0c97c7dff3f1085bf26c8947e8d5c57aa70ca53ce8d4070948ab35b9cb2656``
+     - 93,835
+     - ``0bbd131089a343c1d43b37185a751fb7bb94ed27dbdc126af57c0faa940e12ab``
    * - ``mbe_instant/mbe_instant_slow.lib``
-     - 332,009
-     - ``721dedebf94fb4cd8fa22442437bdaafeb9ded3d9da159711a1cd3ecc073ac8a``
+     - 332,017
+     - ``9792ab987cfdaa546806dfe546a4e0e25d3b1e4aabd86f37716605059e50d0c6``
    * - ``mbe_instant/mbe_instant_slow.spef``
-     - 28,808,050
-     - ``c367441cd1a3f04d2ee916b47527594b12db88db32459b057953859d1f401529``
+     - 28,954,725
+     - ``84890da9de9c4fcde3afdb0b7eab76d9bcb5c9589206f299d658272e0c69e1b0``
    * - ``mbe_instant/mbe_instant_typ.lib``
-     - 332,001
-     - ``b0506117ad77b470ceeead061c8a3caffedb111edad0d197504b630ae912b817``
+     - 332,007
+     - ``8b45bd3860f89fa30b61da6d5d3b57e720f1c128423fbf02eb03c3c5b1371bbb``
    * - ``mbe_instant/mbe_instant_typ.spef``
-     - 28,814,266
-     - ``8ffb5981c9c1a0a36ca9488dce59ef610b77dfb35c8f97a7ce9559d58cb3223a``
+     - 28,960,360
+     - ``9887475dce5c9b9bf8f1e3857c392acb8570da87230d98bf52b218bca6a3bb6c``
    * - ``rtl/ihp/mbe_cg.sv``
      - 310
      - ``38c81e499f6051d08bbabbf94f625ec8825f2f2cddcbb42923d49b1ed55e49b2``
@@ -161,57 +161,57 @@ the mean arrival.
    * - ``mbe_instant``
      - ``clk``
      - slow
-     - 1.056
-     - 2.897
-     - 2.402
+     - 1.064
+     - 2.891
+     - 2.396
    * - ``mbe_instant``
      - ``clk``
      - typ
-     - 0.659
-     - 1.825
-     - 1.522
+     - 0.665
+     - 1.821
+     - 1.518
    * - ``mbe_instant``
      - ``clk``
      - fast
-     - 0.445
-     - 1.244
-     - 1.035
+     - 0.449
+     - 1.241
+     - 1.033
    * - ``babbitt_mbe``
      - ``clk``
      - slow
-     - 2.005
-     - 2.218
-     - 4.633
+     - 2.039
+     - 2.130
+     - 4.546
    * - ``babbitt_mbe``
      - ``clk``
      - typ
-     - 1.292
-     - 1.422
-     - 2.960
+     - 1.303
+     - 1.366
+     - 2.903
    * - ``babbitt_mbe``
      - ``clk``
      - fast
-     - 0.912
-     - 0.997
-     - 2.057
+     - 0.910
+     - 0.959
+     - 2.018
    * - ``babbitt_mbe``
      - ``pclk``
      - slow
-     - 2.020
-     - 2.361
-     - 2.299
+     - 2.018
+     - 2.407
+     - 2.311
    * - ``babbitt_mbe``
      - ``pclk``
      - typ
-     - 1.300
-     - 1.510
-     - 1.464
+     - 1.297
+     - 1.537
+     - 1.473
    * - ``babbitt_mbe``
      - ``pclk``
      - fast
-     - 0.903
-     - 1.047
-     - 1.004
+     - 0.900
+     - 1.063
+     - 1.012
 
 Read-back
 ---------
@@ -236,74 +236,74 @@ tolerance 0.145 ns:
    * - func
      - slow
      - setup
-     - 0.0933
-     - 0.0933
+     - 0.0486
+     - 0.0486
      - +0.0000
    * - func
      - slow
      - hold
-     - 0.1717
-     - 0.1717
+     - 0.1983
+     - 0.1983
      - +0.0000
    * - func
      - typ
      - setup
-     - 0.9275
-     - 0.9291
-     - -0.0017
+     - 0.9405
+     - 0.9411
+     - -0.0005
    * - func
      - typ
      - hold
-     - 0.0947
-     - 0.0947
+     - 0.1097
+     - 0.1097
      - +0.0000
    * - func
      - fast
      - setup
-     - 1.2814
-     - 1.2836
-     - -0.0022
+     - 1.2933
+     - 1.2929
+     - +0.0004
    * - func
      - fast
      - hold
-     - 0.0409
-     - 0.0409
+     - 0.0395
+     - 0.0395
      - +0.0000
    * - shift
      - slow
      - setup
-     - 16.9677
-     - 16.9659
-     - +0.0018
+     - 16.7385
+     - 16.7383
+     - +0.0002
    * - shift
      - slow
      - hold
-     - 0.1717
-     - 0.1717
+     - 0.1983
+     - 0.1983
      - +0.0000
    * - shift
      - typ
      - setup
-     - 19.6965
-     - 19.6982
-     - -0.0017
+     - 19.5741
+     - 19.5746
+     - -0.0005
    * - shift
      - typ
      - hold
-     - 0.0946
-     - 0.0946
+     - 0.1096
+     - 0.1096
      - +0.0000
    * - shift
      - fast
      - setup
-     - 21.2560
-     - 21.2582
-     - -0.0022
+     - 21.1934
+     - 21.1930
+     - +0.0004
    * - shift
      - fast
      - hold
-     - 0.0409
-     - 0.0409
+     - 0.0395
+     - 0.0395
      - +0.0000
 
 The timing view of ``mbe_instant`` against its netlist, port by port, with the
@@ -324,37 +324,37 @@ may show up to 0.010 ns more slack than the netlist and up to 0.145 ns less:
      - 424
      - 0
      - +0.0028 at ``smp_pix[21]`` (min)
-     - -0.0028 at ``scan_out[0]`` (max)
+     - -0.0029 at ``mt_fail[2]`` (max)
    * - func
      - typ
      - 424
      - 0
-     - +0.0020 at ``mt_fail[3]`` (min)
-     - -0.0022 at ``mt_fail[3]`` (max)
+     - +0.0018 at ``mt_fail[3]`` (min)
+     - -0.0020 at ``mt_fail[2]`` (max)
    * - func
      - fast
      - 424
      - 0
-     - +0.0014 at ``smp_pix[6]`` (min)
-     - -0.0016 at ``smp_pix[14]`` (max)
+     - +0.0014 at ``smp_pix[8]`` (min)
+     - -0.0016 at ``smp_pix[6]`` (max)
    * - shift
      - slow
      - 426
      - 1
      - +0.0028 at ``smp_pix[21]`` (min)
-     - -1.1068 at ``scan_en`` (max)
+     - -1.6011 at ``scan_en`` (max)
    * - shift
      - typ
      - 426
      - 1
-     - +0.0020 at ``smp_miss`` (min)
-     - -0.6862 at ``scan_en`` (max)
+     - +0.0019 at ``smp_valid`` (min)
+     - -0.9734 at ``scan_en`` (max)
    * - shift
      - fast
      - 426
      - 1
-     - +0.0015 at ``smp_pix[6]`` (min)
-     - -0.4586 at ``scan_en`` (max)
+     - +0.0014 at ``smp_pix[8]`` (min)
+     - -0.6304 at ``scan_en`` (max)
 
 KLayout read the LEF as a 1053.60 x 1572.48 um block with 217 pins (pin shapes by
 edge: north 215) and the GDS with 236 cells and 217 pin
@@ -375,74 +375,74 @@ tolerance 0.145 ns:
    * - func
      - slow
      - setup
-     - 0.2314
-     - 0.2314
+     - 0.3308
+     - 0.3308
      - +0.0000
    * - func
      - slow
      - hold
-     - 0.1871
-     - 0.1871
+     - 0.1705
+     - 0.1705
      - +0.0000
    * - func
      - typ
      - setup
-     - 1.6753
-     - 1.6738
-     - +0.0015
+     - 1.7187
+     - 1.7180
+     - +0.0007
    * - func
      - typ
      - hold
-     - 0.0996
-     - 0.0996
+     - 0.0969
+     - 0.0969
      - +0.0000
    * - func
      - fast
      - setup
-     - 2.1675
-     - 2.1692
-     - -0.0016
+     - 2.1947
+     - 2.1957
+     - -0.0009
    * - func
      - fast
      - hold
-     - 0.0404
-     - 0.0404
+     - 0.0411
+     - 0.0411
      - +0.0000
    * - shift
      - slow
      - setup
-     - 2.0281
-     - 2.0281
+     - 1.9470
+     - 1.9470
      - -0.0000
    * - shift
      - slow
      - hold
-     - 0.1871
-     - 0.1871
+     - 0.1705
+     - 0.1705
      - +0.0000
    * - shift
      - typ
      - setup
-     - 4.2596
-     - 4.2596
+     - 4.2335
+     - 4.2335
      - +0.0000
    * - shift
      - typ
      - hold
-     - 0.0995
-     - 0.0995
+     - 0.0969
+     - 0.0969
      - +0.0000
    * - shift
      - fast
      - setup
-     - 5.4263
-     - 5.4263
-     - +0.0000
+     - 5.4474
+     - 5.4474
+     - -0.0000
    * - shift
      - fast
      - hold
-     - 0.0404
-     - 0.0404
+     - 0.0411
+     - 0.0411
      - +0.0000
 
 The timing view of ``babbitt_mbe`` against its netlist, port by port, with the
@@ -461,39 +461,39 @@ may show up to 0.010 ns more slack than the netlist and up to 0.145 ns less:
    * - func
      - slow
      - 544
-     - 179
-     - +0.0111 at ``scan_out[8]`` (min)
-     - -0.0122 at ``apb_pwdata[6]`` (max)
+     - 1
+     - +0.0121 at ``apb_pwdata[6]`` (min)
+     - -0.0151 at ``apb_pwdata[6]`` (max)
    * - func
      - typ
      - 544
      - 0
-     - +0.0090 at ``px_data[21]`` (min)
-     - -0.0099 at ``px_data[12]`` (max)
+     - +0.0093 at ``apb_pwdata[6]`` (min)
+     - -0.0120 at ``apb_pwdata[6]`` (max)
    * - func
      - fast
      - 544
      - 0
-     - +0.0082 at ``scan_out[10]`` (min)
-     - -0.0091 at ``scan_out[10]`` (max)
+     - +0.0074 at ``apb_pwdata[6]`` (min)
+     - -0.0100 at ``apb_pwdata[6]`` (max)
    * - shift
      - slow
      - 546
-     - 181
-     - +0.0111 at ``scan_out[8]`` (min)
-     - -0.0122 at ``apb_pwdata[6]`` (max)
+     - 1
+     - +0.0121 at ``apb_pwdata[6]`` (min)
+     - -0.0151 at ``apb_pwdata[6]`` (max)
    * - shift
      - typ
      - 546
      - 0
-     - +0.0090 at ``scan_out[9]`` (min)
-     - -0.0098 at ``px_data[7]`` (max)
+     - +0.0093 at ``apb_pwdata[6]`` (min)
+     - -0.0120 at ``apb_pwdata[6]`` (max)
    * - shift
      - fast
      - 546
      - 0
-     - +0.0082 at ``px_data[0]`` (min)
-     - -0.0090 at ``px_data[0]`` (max)
+     - +0.0074 at ``apb_pwdata[6]`` (min)
+     - -0.0100 at ``apb_pwdata[6]`` (max)
 
 Not compared: ``apb_pready``, ``presetn``, ``rst_n``, whose
 bound ignores clock latency, which a view cannot do.
@@ -519,40 +519,40 @@ same bounds:
      - views below flat
    * - func
      - slow
-     - 1634
-     - 0
-     - +0.0080 at ``u_inst3/u_mbist_cdc.fail_return[12]$_DFF_P_/D`` (hold)
-     - -0.0098 at ``u_inst3/u_mbist_cdc.fail_return[12]$_DFF_P_/D`` (setup)
-   * - func
-     - typ
-     - 1634
+     - 1631
      - 1
-     - +0.0102 at ``u_inst3/_23353_/A`` (setup)
-     - -0.0095 at ``u_inst3/_23346_/A1`` (hold)
+     - +0.0145 at ``u_inst3/_35341_/A`` (setup)
+     - -0.0080 at ``u_inst3/u_mbist_cdc.fail_return[12]$_DFF_P_/D`` (setup)
    * - func
-     - fast
-     - 1633
-     - 50
-     - +0.0189 at ``u_inst3/_23345_/A`` (setup)
-     - -0.0071 at ``u_inst1/_23435_/A0`` (hold)
-   * - shift
-     - slow
-     - 1634
-     - 4
-     - +0.0080 at ``u_inst3/u_mbist_cdc.fail_return[12]$_DFF_P_/D`` (hold)
-     - -1.1077 at ``u_inst0/pin_buffer_u_inst0_scan_en17880/X`` (setup)
-   * - shift
      - typ
-     - 1634
-     - 5
-     - +0.0102 at ``u_inst3/_23353_/A`` (setup)
-     - -0.6863 at ``u_inst1/pin_buffer_u_inst1_scan_en18055/X`` (setup)
-   * - shift
+     - 1633
+     - 4
+     - +0.4853 at ``u_inst0/wire18988/A`` (hold)
+     - -0.0124 at ``u_inst0/place13794/A`` (hold)
+   * - func
      - fast
      - 1633
      - 56
-     - +0.0189 at ``u_inst3/_23345_/A`` (setup)
-     - -0.4586 at ``u_inst1/pin_buffer_u_inst1_scan_en18055/X`` (setup)
+     - +0.3428 at ``u_inst0/wire18988/A`` (hold)
+     - -0.0109 at ``u_inst0/place13794/A`` (hold)
+   * - shift
+     - slow
+     - 1631
+     - 5
+     - +0.0145 at ``u_inst3/_35341_/A`` (setup)
+     - -1.6020 at ``u_inst0/pin_buffer_u_inst0_scan_en17939/X`` (setup)
+   * - shift
+     - typ
+     - 1633
+     - 7
+     - +0.0182 at ``u_inst3/_35341_/A`` (setup)
+     - -0.9736 at ``u_inst0/pin_buffer_u_inst0_scan_en17939/X`` (setup)
+   * - shift
+     - fast
+     - 1633
+     - 58
+     - +0.0217 at ``u_inst3/_35341_/A`` (setup)
+     - -0.6305 at ``u_inst1/pin_buffer_u_inst1_scan_en18114/X`` (setup)
 
 Each bad input below was made from a hand-off file by the check itself, and
 must fail:
@@ -566,7 +566,7 @@ must fail:
      - failed
    * - instance SDC, clk period 6.5 ns for 7.2727 ns
      - slack against sign-off
-     - setup slack -0.6794 ns against 0.0933 ns
+     - setup slack -0.7241 ns against 0.0486 ns
      - yes
    * - instance LEF without pin smp_valid
      - layout read-back
@@ -574,18 +574,19 @@ must fail:
      - yes
    * - instance GDS cut to half its length
      - layout read-back
-     - GDS: build/handoff_work/check/bad_inputs/half.gds cannot be read: Unexpected end-of-file (position=18078612, record number=1811400, cell=mbe_instant), in file: build/handoff_work/check/bad_inputs/half.gds in Layout.read
+     - GDS: build/handoff_work/check/bad_inputs/half.gds cannot be read: Unexpected end-of-file (position=18175756, record number=1822145, cell=mbe_instant), in file: build/handoff_work/check/bad_inputs/half.gds in Layout.read
      - yes
 
 Listed misses, which signoff/pending carries under ``handoff_views``:
 
-* mbe_instant shift slow: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.003 ns at smp_pix[21] (min) and -1.107 ns at scan_en (max)
-* mbe_instant shift typ: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.002 ns at smp_miss (min) and -0.686 ns at scan_en (max)
-* mbe_instant shift fast: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.001 ns at smp_pix[6] (min) and -0.459 ns at scan_en (max)
-* babbitt_mbe func slow: 179 of 544 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.011 ns at scan_out[8] (min) and -0.012 ns at apb_pwdata[6] (max)
-* babbitt_mbe shift slow: 181 of 546 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.011 ns at scan_out[8] (min) and -0.012 ns at apb_pwdata[6] (max)
-* boundary func typ: 1 of 1634 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.010 ns (setup at _23353_/A) and -0.009 ns (hold at _23346_/A1)
-* boundary func fast: 50 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.019 ns (setup at _23345_/A) and -0.007 ns (hold at _23435_/A0)
-* boundary shift slow: 4 of 1634 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.008 ns (hold at u_mbist_cdc.fail_return[12]$_DFF_P_/D) and -1.108 ns (setup at pin_buffer_u_inst0_scan_en17880/X)
-* boundary shift typ: 5 of 1634 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.010 ns (setup at _23353_/A) and -0.686 ns (setup at pin_buffer_u_inst1_scan_en18055/X)
-* boundary shift fast: 56 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.019 ns (setup at _23345_/A) and -0.459 ns (setup at pin_buffer_u_inst1_scan_en18055/X)
+* mbe_instant shift slow: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.003 ns at smp_pix[21] (min) and -1.601 ns at scan_en (max)
+* mbe_instant shift typ: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.002 ns at smp_valid (min) and -0.973 ns at scan_en (max)
+* mbe_instant shift fast: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.001 ns at smp_pix[8] (min) and -0.630 ns at scan_en (max)
+* babbitt_mbe func slow: 1 of 544 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.012 ns at apb_pwdata[6] (min) and -0.015 ns at apb_pwdata[6] (max)
+* babbitt_mbe shift slow: 1 of 546 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.012 ns at apb_pwdata[6] (min) and -0.015 ns at apb_pwdata[6] (max)
+* boundary func slow: 1 of 1631 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.015 ns (setup at _35341_/A) and -0.008 ns (setup at u_mbist_cdc.fail_return[12]$_DFF_P_/D)
+* boundary func typ: 4 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.485 ns (hold at wire18988/A) and -0.012 ns (hold at place13794/A)
+* boundary func fast: 56 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.343 ns (hold at wire18988/A) and -0.011 ns (hold at place13794/A)
+* boundary shift slow: 5 of 1631 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.014 ns (setup at _35341_/A) and -1.602 ns (setup at pin_buffer_u_inst0_scan_en17939/X)
+* boundary shift typ: 7 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.018 ns (setup at _35341_/A) and -0.974 ns (setup at pin_buffer_u_inst0_scan_en17939/X)
+* boundary shift fast: 58 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.022 ns (setup at _35341_/A) and -0.631 ns (setup at pin_buffer_u_inst1_scan_en18114/X)

@@ -1012,3 +1012,221 @@ runs/route_top.png and runs/route_instance.png come from the same make.
 Mutants that survived: at the top 11, 28 and 106 in both runs and 16 in the
 release run, and in the instance 12, 101, 102 and 109, all as in release
 1.3. No mutant of the new slave survived.
+
+Release 1.5
+===========
+
+Release 1.5 puts antenna diodes at the pins of the banks and the instances,
+checks each GDS for antennas with the banks' and the instances' own metal,
+and lets the ECO stage act on capacitance as well as slew. The RTL and the
+constraints are those of release 1.4. Both levels were laid out again from
+the global route stage on.
+
+Antennas of release 1.4
+-----------------------
+
+We cloned commit b5685c6 (release 1.4's hand-off) and built the instance
+from the global route stage on, over synthesis to clock tree stages of the
+same stage inputs. Its ``8_final.odb`` and ``8_final.gds`` came out with the
+sha256 of release 1.4's hand-off (``99bdf2e674e5`` and ``6896938ef5fc``).
+``flow/check_antenna_gds.py``, the kit's antenna deck made strict, failed on
+that GDS with 16 items, the two gates of each of two bank inputs flagged
+under Ant.b from Metal4 to TopMetal2 against 200:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank input
+     - gates (um)
+     - cumulative ratio
+     - ratio by layer without a joined diode or driver
+   * - bank 0 ``B_ADDR[1]`` (``net13546``)
+     - (100.79, 340.92), (102.60, 340.92)
+     - 220.4
+     - Metal2 56.5, Metal3 73.1, Metal4 89.8
+   * - an input of bank 2, not named
+     - (505.53, 641.82), (507.34, 641.82)
+     - 213.2
+     - Metal2 20.9, Metal4 190.6
+
+The gates lie inside the banks. The flow's own ``check_antennas`` found no
+violation on that database, since it judges a net only up to a bank's pin,
+and ``signoff``'s antenna check passed release 1.4 on the same grounds. The
+top of release 1.4 was not checked with the strict deck.
+
+Build A
+-------
+
+Build A is a clean clone of commit 9cf30b9 with an empty build folder,
+built with ``make -j 2 -k signoff SIGNOFF_FLAGS=--record``. The global route
+stage placed 736 port diodes in the instance, against 176 before, and 1,132
+at the top. The instance passed sign-off (28 checks), and the antenna check
+found no fault in either GDS. The top failed one check:
+
+* electrical, capacitance at the slow corner in both modes:
+  ``place12940/X`` at 301.7 fF against 300 fF.
+
+``place12940`` is a buf_1 of the placement's repair that drives 945 um of
+wire to one buf_1. The ECO stage judges capacitance on placement estimates
+only. On the routed parasitics 12 drivers of the top stood at 85% of their
+limit or more, and none of the instance. Commit 0a2283b makes the ECO stage
+read the routed capacitance report beside the slew report and give each
+such driver the next larger cell. The make was stopped during the top's
+DRC, the checkout moved to 0a2283b, and the same command ran the ECO stage
+of both levels again. The instance's ``8_final.odb`` came out the same
+bytes, and the top's ECO upsized the 12 drivers to buf_2 or sdfrbpq_2,
+beside one nor2 near its slew limit as before. The worst load of the
+patched top is 243.7 fF at the slow corner.
+``make -j 2 -k signoff SIGNOFF_FLAGS=--record`` then passed both levels and
+wrote the record, which commit d044eaf holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - instance
+     - top
+   * - verdict
+     - SIGNOFF PASS, 28 checks, the record written
+     - SIGNOFF PASS, 29 checks, the record written
+   * - setup, func, slow / typical / fast (ns)
+     - +0.049 / +0.941 / +1.293
+     - +0.331 / +1.718 / +2.196
+   * - hold, func, slow / typical / fast (ns)
+     - +0.198 / +0.110 / +0.040
+     - +0.170 / +0.097 / +0.041
+   * - setup, shift, slow / typical / fast (ns)
+     - +16.738 / +19.575 / +21.193
+     - +1.947 / +4.233 / +5.447
+   * - port skew, clock skew, clock slew
+     - 0.482 ns, 0.864 ns, 65.9 ps
+     - 0.289 ns, 0.499 ns, 79.2 ps
+   * - coverage lines / branches, mutants all / control
+     - 100% / 100%, 96.7% / 85%
+     - 100% / 99.6%, 93.3% / 95%
+   * - static drop, worst rail, typical, workload
+     - 0.071%
+     - 0.403%
+   * - power of the workload, typical
+     - 21.89 mW
+     - 112.77 mW
+   * - cell area, utilization
+     - 458,265 um2, 51.62%
+     - 751,018 um2, 81.4%
+   * - antenna diodes of the global route stage
+     - 736
+     - 1,132
+   * - antenna check of the GDS
+     - no fault
+     - no fault
+
+The instance lost 0.044 ns of setup slack at the slow corner against
+release 1.4. Its worst path ends at ``u_map.coordinate[0][38]`` in the
+mapping unit, away from the banks, and we have not traced what moved it.
+The cells grew by 3,068 um2, and the antenna repair after global routing
+placed 60 diodes against 80 in release 1.4. The top's port skew of 0.289 ns
+is ``clk`` in mode ``shift``; in mode ``func`` it is 0.176 ns at ``clk``
+and 0.076 ns at ``pclk``. ``flow/clock_report.tcl`` on the final top with
+sign-off's slow SPEF gives a ``clk`` arrival span of 0.499 ns over the
+top's registers, against 0.598 ns in release 1.4 and our goal of 0.5 ns.
+The latest, ``u_coef.cf_idx[3:0]``, stand 0.289 ns after the mean on the
+same leaf ``clknet_3_2_0_u_coef.bus_clk``, whose five sinks now lie up to
+688 um from its buffer, and the instances' registers stand up to 0.068 ns
+from the top's mean. The top's worst drop, 0.403% on ``VDD``, lies at
+``port_diode_516`` at (1614.48, 1610.28) um.
+
+The own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - antenna check of the GDS
+     - no fault at either level, 31 rules each
+   * - scan shift simulation
+     - 13 chains, 4,734 cycles, all 512 captured read-data bits as predicted
+   * - four-state simulation
+     - passed, with one memory test
+   * - sky130 netlist check and gate-level bench
+     - 16 SRAM macros, 75 kit clock gates; all 11 runs passed
+   * - floorplan check
+     - passed
+   * - flat timing, func and shift, three corners
+     - setup +0.049 ns, hold +0.039 ns; in mode ``func`` 0, 1 and 2
+       boundary paths at the slow, typical and fast corners differ from
+       the views by more than 20 ps, and 9, 11 and 5 are found flat only;
+       in mode ``shift`` 8, 8 and 9 differ by more than 20 ps
+   * - current density, workload
+     - instance 25.8%, top 65.3% of the limit, each a Metal1 piece of
+       ``VSS`` in a cell's supply pin at minimum width
+   * - drop at the slow and fast corners, workload
+     - instance 0.070% and 0.072%, top 0.405% and 0.411%
+   * - drop with the memory test's activity, typical / slow / fast
+     - instance 0.073% / 0.072% / 0.074% (27.78 / 22.44 / 34.69 mW), top
+       0.366% / 0.365% / 0.378% (127.72 / 103.28 / 159.31 mW)
+   * - current density with the memory test's activity, slow / typical /
+       fast
+     - instance 24.5% / 27.4% / 30.6%, top 56.4% / 63.4% / 71.8%
+   * - feed points against the top's database
+     - the same as committed
+
+The top's worst current density rose from 53.6% in release 1.4 to 65.3% in
+the workload, and from 61.7% to 71.8% with the memory test's activity at
+the fast corner, each at the Metal1 piece of ``VSS`` at (1397.01,
+1606.83) um. We have not traced the cause.
+
+Build B
+-------
+
+Build B is the build folder of the working tree in which the commits of
+this release were written. It was empty at commit b5685c6. Synthesis to
+the clock tree ran with the stage inputs of b5685c6, which those stages
+share with 9cf30b9, and the global route stage and those after it ran with
+the flow of 9cf30b9, before it was committed. The ECO stage of both levels
+then ran twice more as ``flow/eco.tcl`` changed: the first change stopped
+at the top on a bracketed instance name, and the second is commit
+0a2283b. The last run of every stage had the stage inputs of 0a2283b, as
+``flow/stamp.sh`` records them, and ``make sky130`` added the sky130 netlist.
+``flow/compare_builds.sh`` on the two build folders found every stage's DEF
+and netlist and every final file of both levels the same, the instance's
+views too. Only the instance's ``6_grt.odb`` differs, in bytes alone. Build
+B ran the strict antenna check of both GDS files of 9cf30b9's ECO stage,
+with no fault, and no sign-off or release run.
+
+Hand-off
+--------
+
+The hand-off files are build A's. With its checkout at commit 0c27d7e,
+which adds only the integration notes to the record's commit d044eaf,
+``make -j 2 handoff pictures`` wrote them from build A's databases and
+sign-off runs, both PASS. The read-back gave every netlist's sign-off slack
+within 0.0009 ns, all three bad inputs failed, and it ended OPEN with 11
+misses listed under ``handoff_views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - misses
+   * - instance view against its netlist, mode ``shift``
+     - ``scan_en`` up to 1.601 / 0.973 / 0.630 ns below at the slow /
+       typical / fast corner (1.107 ns at the slow corner in release 1.4)
+   * - top view against its netlist, slow corner
+     - ``apb_pwdata[6]`` at +0.012 ns in both modes, 0.002 ns beyond the
+       bound
+   * - top with the views against flat timing, mode ``func``
+     - 1, 4 and 56 paths at the slow, typical and fast corners; hold at
+       ``wire18988/A`` up to +0.485 ns (typical) and +0.343 ns (fast), the
+       rest up to +0.015 ns
+   * - top with the views against flat timing, mode ``shift``
+     - 5, 7 and 58 paths; the ``scan_en`` paths into the instances up to
+       1.602 ns below, the rest up to +0.022 ns
+
+We have not traced these misses. The views read more hold slack than flat
+timing at ``wire18988/A``, and flat timing meets hold by 0.039 ns. The
+manifest is runs/handoff_manifest.rst, and the pictures
+runs/route_top.png and runs/route_instance.png come from the same make.
+
+Mutants that survived the sign-off runs: at the top 11, 28 and 106, and in
+the instance 12, 101, 102 and 109, as in release 1.4.

@@ -11,11 +11,64 @@ synthesized for sky130 as a reference.
 
 ![Top after routing](runs/route_top.png)
 
-The picture shows the routed top of release 1.4: the four instances as
+The picture shows the routed top of release 1.5: the four instances as
 their abstracts along the south edge, with the top's TopMetal2 supply
 straps across them, and the routed strip of top logic above. The layout
 pictures are made by `make pictures` (flow/layout_image.py) and the unit
 picture of the instance, runs/place_units.png, by `make unit-image`.
+
+## Release 1.5
+
+Release 1.5 is the build of commit d044eaf, and it is signed off. It adds
+antenna diodes at the pins of the banks and the instances, and both levels
+were laid out again from the global route stage on. The RTL and the
+constraints are those of release 1.4.
+
+* Build A, a clean checkout of commit 9cf30b9 with an empty build folder,
+  ran `make -j 2 -k signoff SIGNOFF_FLAGS=--record`. The instance passed,
+  and the top failed sign-off's capacitance check on one net, which commit
+  0a2283b mends in the ECO stage. The checkout moved to 0a2283b, and the
+  same command ran the ECO stage of both levels again. Both levels passed
+  sign-off (instance 28 checks, top 29, with the record check left out),
+  and every own check passed, among them the new antenna check of both
+  GDS files. Its record is runs/signoff.csv, committed as d044eaf.
+* Build B is a second build folder, made in the working tree while the
+  commits above were written. Its stages ran from an empty folder, the ECO
+  stages again each time the ECO script changed, and the last run of each
+  stage had the stage inputs of commit 0a2283b. `flow/compare_builds.sh`
+  found it equal to build A in every DEF, netlist, routing guide, SPEF, GDS
+  and view of both levels, and only the instance's `6_grt.odb` differs, in bytes alone. No
+  sign-off or release run was made in build B.
+* The hand-off was written from build A's databases and sign-off runs with
+  `make handoff pictures` at commit 0c27d7e. Its read-back gave every
+  netlist's sign-off slack within 0.0009 ns and ended OPEN with 11 misses
+  listed under `handoff_views` (runs/handoff_manifest.rst).
+
+The run record *Release 1.0*, section Release 1.5, gives the runs and every
+figure below.
+
+What changed since release 1.4:
+
+* **Antenna diodes at the banks.** The flow's antenna check stops at a
+  hardened block's pin, while in the GDS a bank's own wire behind the pin
+  counts toward the ratio of its gates. The instance of release 1.4 had
+  two bank inputs above the limit of 200 on Metal4 and above: bank 0's
+  `B_ADDR[1]` at 220.4 and an input of bank 2 at 213.2. The global route
+  stage now puts a diode just outside every input pin of a bank or an
+  instance that no tie cell drives, and beside every gate that a bank or
+  an instance output drives, 560 more diodes in the instance.
+* **Antenna check of the GDS.** `make antenna-instance` and
+  `make antenna-top` run the kit's antenna deck on each final GDS, made
+  strict at run time so that a diode or driver counts only from the metal
+  that joins it. Both are part of `make -k signoff`. The check fails on
+  release 1.4's instance and finds no fault at either level of release
+  1.5.
+* **Capacitance in the ECO stage.** A driver at 85% of its capacitance
+  limit on the routed parasitics gets the next larger cell, as one near its
+  slew limit did. The first top of this release had a buf_1 driving 945 um
+  of wire at 301.7 fF against 300 fF.
+* **Notes.** The integration notes say what the block has at its pins for
+  antennas and what the processor's flow should add.
 
 ## Release 1.4
 
@@ -238,39 +291,39 @@ listed below.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.4 | 27a7ecd |
-| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.4 | 27a7ecd |
-| instance sign-off, both modes | SIGNOFF PASS | PASS in builds A and B, and PASS with `--release` | release 1.4 | 27a7ecd |
-| top sign-off, both modes | SIGNOFF PASS | PASS in build A and with `--release` in build B; build B's sign-off run failed only the record check, against release 1.3's record | release 1.4 | 27a7ecd |
-| instance cells | about 18,000 | 22,770 synthesized, 22,762 without buffers and ties | release 1.4 | 27a7ecd |
-| top cells | about 15,000 | 25,328 synthesized, 25,259 without buffers and ties | release 1.4 | 27a7ecd |
-| unique cells | about 33,000 | 48,098 synthesized | release 1.4 | 27a7ecd |
-| all cells, four instances and top | about 87,000 | 116,307 without buffers and ties | release 1.4 | 27a7ecd |
-| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.4 | 27a7ecd |
-| instance utilization | 52% with its SRAMs (own target at most 52.0%) | 51.43% (cells 455,197 um2) | release 1.4 | 27a7ecd |
-| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.4 | 27a7ecd |
-| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.4 | 27a7ecd |
-| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.4 | 27a7ecd |
-| memory test time | own figure | 5,136 cycles of `fill_ready` low, 37.35 us at 137.5 MHz (bench `FIGURE mbist_cycles`) | bench `test=memtest`, release 1.4 | 27a7ecd |
+| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.5 | d044eaf |
+| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.5 | d044eaf |
+| instance sign-off, both modes | SIGNOFF PASS | PASS in build A; no release run | release 1.5 | d044eaf |
+| top sign-off, both modes | SIGNOFF PASS | PASS in build A after the ECO stage's capacitance step; before it, build A's first top failed capacitance on one net, 301.7 fF against 300 fF; no release run | release 1.5 | d044eaf |
+| instance cells | about 18,000 | 22,770 synthesized, 22,762 without buffers and ties | release 1.5 | d044eaf |
+| top cells | about 15,000 | 25,328 synthesized, 25,259 without buffers and ties | release 1.5 | d044eaf |
+| unique cells | about 33,000 | 48,098 synthesized | release 1.5 | d044eaf |
+| all cells, four instances and top | about 87,000 | 116,307 without buffers and ties | release 1.5 | d044eaf |
+| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.5 | d044eaf |
+| instance utilization | 52% with its SRAMs (own target at most 52.0%) | 51.62% (cells 458,265 um2) | release 1.5 | d044eaf |
+| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.5 | d044eaf |
+| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.5 | d044eaf |
+| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.5 | d044eaf |
+| memory test time | own figure | 5,136 cycles of `fill_ready` low, 37.35 us at 137.5 MHz (bench `FIGURE mbist_cycles`) | bench `test=memtest`, release 1.5 | d044eaf |
 | memory test cells and area | within the instance's 52% | 40 flops a controller; 5,616 um2 an instance at synthesis with the capture flops of bits 31:30 and the wrappers' gating | run record *Instance area*, release 1.3 | a8373a2 |
-| memory test power and drop | each level within its share of the drop | instance 27.74 mW, top 128.59 mW at the typical corner; worst rail 0.074% in the instance and 0.377% at the top, both at the fast corner | `make ir-memtest`, release 1.4 | 27a7ecd |
-| static IR drop, instance, fed at the TopVia2 arrays | 2.0% of each rail, the instance's share of 3% | worst rail 0.070% at the typical, 0.069% at the slow and 0.072% at the fast corner | release 1.4 | 27a7ecd |
-| static IR drop, top, fed at the strap ends | 1.0% of each rail, the top's share of 3% | worst rail 0.389% at the typical, 0.392% at the slow and 0.395% at the fast corner | release 1.4 | 27a7ecd |
-| current density | within the kit's DC limits | workload: worst 25.7% of its limit in the instance, 53.6% at the top, each a Metal1 piece in a cell's supply pin judged at the minimum width, TopMetal2 6.4%, TopVia2 6.1%; memory test: worst 30.5% in the instance and 61.7% at the top, at the fast corner | own check, release 1.4 | 27a7ecd |
-| setup, func, slow / typical / fast | met | instance +0.093 / +0.929 / +1.284 ns, top +0.231 / +1.674 / +2.169 ns | release 1.4 | 27a7ecd |
-| hold, func, slow / typical / fast | met | instance +0.172 / +0.095 / +0.041 ns, top +0.187 / +0.100 / +0.040 ns | release 1.4 | 27a7ecd |
-| setup, shift, slow / typical / fast | met | instance +16.966 / +19.698 / +21.258 ns, top +2.028 / +4.260 / +5.426 ns | release 1.4 | 27a7ecd |
-| hold, shift, slow / typical / fast | met | instance +0.172 / +0.095 / +0.041 ns, top +0.187 / +0.100 / +0.040 ns | release 1.4 | 27a7ecd |
-| flat timing of the top, func and shift, three corners | met, every driver annotated | setup +0.093 ns, hold +0.040 ns | own check, release 1.4 | 27a7ecd |
-| port skew | 0.5 ns in mode func (own goal at the top 0.4 ns), 1.2 ns in mode shift | instance 0.387 ns in func and 0.482 ns in shift, top 0.182 ns in func (`clk`) and 0.323 ns in shift (`clk`) | release 1.4 | 27a7ecd |
-| `clk` arrival span over the top's registers, func, slow | own goal 0.5 ns | **0.598 ns, missed** | `flow/clock_report.tcl`, release 1.4 | 27a7ecd |
-| clock slew | 150 ps | instance 65.2 ps, top 69.4 ps | release 1.4 | 27a7ecd |
-| timing views against netlists and flat timing | own bounds, +0.010 to -0.145 ns | read back: every netlist with its SPEF and SDC gives the sign-off figures; views: every port path within the bounds but `scan_en` of the instance's view in mode shift, up to 1.107 ns below its netlist, and 179 and 181 port paths of the top's view at the slow corner up to 0.001 ns beyond +0.010 ns; boundary paths: the `scan_en` paths up to 1.108 ns below flat timing, and 50 to 56 paths at the fast corner up to 0.009 ns beyond +0.010 ns (listed) | `make handoff`, release 1.4 | 27a7ecd |
-| DRC, LVS, antennas | no violation | 0 at both levels | release 1.4 | 27a7ecd |
-| coverage, lines and branches | 90% at each level | sign-off run: instance 100% and 100%, top 100% and 99.6%; release run: instance 100% and 100%, top 100% and 99.6% | release 1.4 | 27a7ecd |
-| mutants caught, all and control | 85% and 70% | sign-off run: instance 96.7% and 85%, top 93.3% and 95%; release run: instance 96.7% and 85%, top 90.0% and 95% | release 1.4 | 27a7ecd |
-| scan shift, every chain | passes | 13 chains, the longest an instance chain of 1,535 flops; all 512 captured read-data bits as predicted | own check, release 1.4 | 27a7ecd |
-| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 75 kit clock gates, 11 of 11 runs | own check, release 1.4, cell and area figures estimates | 27a7ecd |
+| memory test power and drop | each level within its share of the drop | instance 27.78 mW, top 127.72 mW at the typical corner; worst rail 0.074% in the instance and 0.378% at the top, both at the fast corner | `make ir-memtest`, release 1.5 | d044eaf |
+| static IR drop, instance, fed at the TopVia2 arrays | 2.0% of each rail, the instance's share of 3% | worst rail 0.071% at the typical, 0.070% at the slow and 0.072% at the fast corner | release 1.5 | d044eaf |
+| static IR drop, top, fed at the strap ends | 1.0% of each rail, the top's share of 3% | worst rail 0.403% at the typical, 0.405% at the slow and 0.411% at the fast corner | release 1.5 | d044eaf |
+| current density | within the kit's DC limits | workload: worst 25.8% of its limit in the instance, 65.3% at the top, each a Metal1 piece in a cell's supply pin judged at the minimum width, TopMetal2 6.4%, TopVia2 6.1%; memory test: worst 30.6% in the instance and 71.8% at the top, at the fast corner | own check, release 1.5 | d044eaf |
+| setup, func, slow / typical / fast | met | instance +0.049 / +0.941 / +1.293 ns, top +0.331 / +1.718 / +2.196 ns | release 1.5 | d044eaf |
+| hold, func, slow / typical / fast | met | instance +0.198 / +0.110 / +0.040 ns, top +0.170 / +0.097 / +0.041 ns | release 1.5 | d044eaf |
+| setup, shift, slow / typical / fast | met | instance +16.738 / +19.575 / +21.193 ns, top +1.947 / +4.233 / +5.447 ns | release 1.5 | d044eaf |
+| hold, shift, slow / typical / fast | met | instance +0.198 / +0.110 / +0.040 ns, top +0.170 / +0.097 / +0.041 ns | release 1.5 | d044eaf |
+| flat timing of the top, func and shift, three corners | met, every driver annotated | setup +0.049 ns, hold +0.039 ns | own check, release 1.5 | d044eaf |
+| port skew | 0.5 ns in mode func (own goal at the top 0.4 ns), 1.2 ns in mode shift | instance 0.382 ns in func and 0.482 ns in shift, top 0.176 ns in func (`clk`) and 0.289 ns in shift (`clk`) | release 1.5 | d044eaf |
+| `clk` arrival span over the top's registers, func, slow | own goal 0.5 ns | 0.499 ns | `flow/clock_report.tcl`, release 1.5 | d044eaf |
+| clock slew | 150 ps | instance 65.9 ps, top 79.2 ps | release 1.5 | d044eaf |
+| timing views against netlists and flat timing | own bounds, +0.010 to -0.145 ns | read back: every netlist with its SPEF and SDC gives the sign-off figures within 0.0009 ns; views: every port path within the bounds but `scan_en` of the instance's view in mode shift, up to 1.601 ns below its netlist, and `apb_pwdata[6]` of the top's view at the slow corner, 0.002 ns beyond +0.010 ns; boundary paths: the `scan_en` paths up to 1.602 ns below flat timing, hold paths at `wire18988/A` up to 0.485 ns above, and up to 58 paths a corner up to 0.012 ns beyond +0.010 ns (listed) | `make handoff`, release 1.5 | d044eaf |
+| DRC, LVS, antennas | no violation | 0 at both levels in sign-off; the kit's antenna deck made strict on each GDS: no fault at either level (release 1.4's instance: two bank inputs at 220.4 and 213.2 against 200) | release 1.5, own check `make antenna` | d044eaf |
+| coverage, lines and branches | 90% at each level | sign-off run: instance 100% and 100%, top 100% and 99.6% | release 1.5 | d044eaf |
+| mutants caught, all and control | 85% and 70% | sign-off run: instance 96.7% and 85%, top 93.3% and 95% | release 1.5 | d044eaf |
+| scan shift, every chain | passes | 13 chains, the longest an instance chain of 1,535 flops; all 512 captured read-data bits as predicted | own check, release 1.5 | d044eaf |
+| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 75 kit clock gates, 11 of 11 runs | own check, release 1.5, cell and area figures estimates | d044eaf |
 
 The run column names the run record in runs/, with the table of runs in
 runs/README.rst, and the commit is the one whose build inputs the figure
@@ -287,35 +340,40 @@ What is closed:
   at both levels;
 * our own flow from synthesis to GDS at both levels: scan, floorplan, power
   grid, placement with port, read-data and instance pin buffers, a clock
-  tree balanced across the levels (specification, Clock tree), global and
-  detailed routing with antenna repair, an ECO stage on extracted
-  parasitics with every sign-off corner and a slew margin, fill and GDS;
-* sign-off of both levels in release 1.4, and own checks on its databases:
-  flat timing at three corners, the scan shift simulation through all 13
+  tree balanced across the levels (specification, Clock tree), antenna
+  diodes at every pin of a hardened block, global and detailed routing
+  with antenna repair, an ECO stage on extracted parasitics with every
+  sign-off corner and a slew and capacitance margin, fill and GDS;
+* sign-off of both levels in release 1.5, and own checks on its databases:
+  the strict antenna check of each GDS, flat timing at three corners, the scan shift simulation through all 13
   chains with every captured read-data bit predicted, current density, the
   drop at the slow and fast corners, the drop and current density with the
   memory test's activity at three corners, the feed points against the
   top's database, the floorplan and scan check, the four-state simulation,
   and the sky130 netlist check and gate-level bench;
-* memory test access to all 16 banks, with the instance at 51.43% against
+* memory test access to all 16 banks, with the instance at 51.62% against
   its target of 52.0%;
-* two clean builds that compare equal in every output;
+* two builds of one set of stage inputs that compare equal in every
+  output;
 * the hand-off views of both levels, each read back once.
 
 What is open:
 
-* `handoff_views` in signoff/pending, an item of our own. Release 1.4's
+* `handoff_views` in signoff/pending, an item of our own. Release 1.5's
   read-back shows these misses, none traced: the instance view reads
-  `scan_en` in mode shift up to 1.107 ns below its netlist, the top's view
-  lies up to 0.001 ns beyond the +0.010 ns bound on 179 and 181 port paths
-  at the slow corner, and with the views 50 to 56 boundary paths at the
-  fast corner read up to 0.019 ns more slack than flat timing. Release
-  1.3's hold path out of `u_inst0` that read 0.756 ns above flat timing
-  is within the bounds in release 1.4.
-* The instance meets setup at the slow corner by 0.093 ns,
-  against 0.186 ns in release 1.2, after the smaller clock-tree leaves
-  moved the clock (run record *Instance area*).
-* Four mutants of the memory test survive the release runs. At the top,
+  `scan_en` in mode shift up to 1.601 ns below its netlist (1.107 ns in
+  release 1.4), the top's view lies 0.002 ns beyond the +0.010 ns bound on
+  one port path, `apb_pwdata[6]`, at the slow corner, and with the views
+  the hold paths at `wire18988/A` read up to 0.485 ns more slack than flat
+  timing at the typical corner and 0.343 ns at the fast corner, and 56 to
+  58 boundary paths at the fast corner read up to 0.012 ns beyond the
+  bound. Flat timing itself meets hold by 0.039 ns.
+* The instance meets setup at the slow corner by 0.049 ns, against
+  0.093 ns in release 1.4 and 0.186 ns in release 1.2. The smaller
+  clock-tree leaves of release 1.3 moved the clock (run record *Instance
+  area*). The worst path of release 1.5 ends at `u_map.coordinate[0][38]`,
+  away from the banks, and we have not traced what the new diodes moved.
+* Four mutants of the memory test survive. At the top,
   `u_mbist_cdc.u_testing_sync` without reset differs only in a read whose
   setup cycle holds the fall of `rst_n` after a `presetn`, which the
   interface notes leave open. In the instance, the BIST read enable held
@@ -331,7 +389,7 @@ What is open:
 * In release 1.1 one delay cell per instance was left behind `rst_n`,
   whose removal checks reach every register of the instance (run record
   *Timing views*). Release 1.2 was not examined for it.
-* The instances' registers stand up to 0.081 ns from the top's mean after
+* The instances' registers stand up to 0.068 ns from the top's mean after
   routing, and no step corrects the offset on the routed database.
 * The top's IR analysis puts each instance's current into its pins where
   the analysis joins them, so its figures for one strap end are upper
@@ -341,30 +399,36 @@ What is open:
   leaves a list of object numbers in another order each run. No DEF,
   netlist or GDS of either level has shown it (run record *Repeatable
   builds*).
-* Neither build of release 1.4 is one checkout of one commit. Their
-  checkouts moved between commits that changed build inputs, and make
-  reran only the stages whose inputs changed (section Release 1.4). Build
-  B's sign-off run of the top compared its figures with release 1.3's
-  record and failed that check alone; its release runs then passed
-  against release 1.4's record.
-* The `clk` arrival span over the top's registers is 0.598 ns at the slow
-  corner, against our own goal of 0.5 ns (0.352 ns in release 1.3). The
-  latest registers, `u_coef.cf_idx`, sit 0.323 ns after the mean on a leaf
-  of `u_coef.bus_clk` whose five sinks lie up to 666 um from its buffer.
-  Sign-off's port skew, 0.182 ns in mode func, is within its limit and
-  our goal. No step of this release corrects the leaf.
-* The top's worst current density is 53.6% of the limit in the workload,
-  at one Metal1 piece of `VDD`, against 35.7% in the development build of
-  release 1.3 and 49.1% in release 1.3, and 61.7% with the memory test's activity at the fast corner with the memory
-  test's activity. We did not trace the cause of the rise.
-* Flat timing finds no boundary path in mode func, and 8 a corner in mode
-  shift, that differs from the top's timing with the views by more than
-  20 ps, and 10, 10 and 2 paths in mode func at the slow, typical and fast
-  corners that only flat timing reports (run record *Release 1.0*, section
-  Release 1.4).
+* Neither build of release 1.5 is one checkout of one commit. Build A's
+  checkout moved from 9cf30b9 to 0a2283b, which changes the ECO stage, and
+  make reran that stage and those after it. Build B is the working tree's
+  build folder (section Release 1.5). Build B ran no sign-off run, and no
+  release run was made in this release.
+* The `clk` arrival span over the top's registers is 0.499 ns at the slow
+  corner, within our own goal of 0.5 ns by 0.001 ns (0.598 ns in release
+  1.4, 0.352 ns in release 1.3). The latest registers, `u_coef.cf_idx`,
+  sit 0.289 ns after the mean on a leaf of `u_coef.bus_clk` whose five
+  sinks lie up to 688 um from its buffer. No step corrects the leaf.
+* The top's worst current density is 65.3% of the limit in the workload
+  and 71.8% with the memory test's activity at the fast corner, at one
+  Metal1 piece of `VSS`, against 53.6% and 61.7% in release 1.4 and 49.1%
+  and 54.2% in release 1.3. We did not trace the cause of the rise.
+* Flat timing finds 0, 1 and 2 boundary paths in mode func at the slow,
+  typical and fast corners, and 8, 8 and 9 in mode shift, that differ from
+  the top's timing with the views by more than 20 ps, and 9, 11 and 5
+  paths in mode func that only flat timing reports (run record *Release
+  1.0*, section Release 1.5).
 * At a release run, `signoff` does not count the test-mode bench, an extra
   bench, towards coverage and mutants. The top's mutants caught there are
   27 of 30 in release 1.4, where 26 meet the bar.
+* A bank input driven by a tie cell has no diode of its own. Its tie cell
+  stands beside the pin, and the antenna check of the GDS counts the tie's
+  diffusion from the metal that joins it. The check found no fault on such
+  a net in release 1.5, but no step of the flow makes sure that the router
+  joins the tie below the pin's layer.
+* The antenna check of the GDS takes about 8 minutes for the instance and
+  20 minutes for the top on this machine. The top of release 1.4 was not
+  put through it.
 * Zero-delay simulation cannot show two flops settling apart, so no test
   shows the fault that one decision per transfer mends. The bench's case
   checks only that the answer of a COMMIT near the fall of `rst_n` agrees
@@ -403,6 +467,7 @@ project needs `signoff`, and its configuration is in signoff/.
 | `make instance`, `make top` | one level to GDS, with the instance's timing views for the top |
 | `make -k signoff` | both levels to GDS, `signoff` on each, and every own check (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make release` | `signoff run --release` at each level, against the committed record |
+| `make antenna` | the kit's antenna deck, made strict, on each level's final GDS (also part of `make -k signoff`) |
 | `make sky130` | the sky130 reference netlist with its cell and area estimate |
 | `make handoff` | both levels' hand-off into build/handoff (GDS, LEF, Liberty at three corners, netlists, SPEF at three RC corners, SDC per mode, kit wrappers, sky130 reference), each view read back once, and the manifest runs/handoff_manifest.rst |
 | `make pictures`, `make unit-image` | the routed layout pictures and the instance's cells by unit |
