@@ -1566,12 +1566,16 @@ module babbitt_mbe_tb;
   // fourth when the two edges come close. Boundaries with a pclk edge within SNAP_MARGIN_PS of that clk edge are not
   // judged. For the others the bench knows the landing edge L, sends a W1C of MISS_FLAG0 whose setup cycle ends at
   // L + offset, and brackets it with SNAP_COUNT reads two edges either side, which check L as well.
+  // MISS_FLAG0 is clear before the W1C. The same W1C also clears the flag of instance held, which the snapshot before
+  // has set and no write has cleared since, so each W1C meets its snapshot with one flag clear and one set.
   localparam longint SNAP_MARGIN_PS = 1000;
   localparam int W1C_ROUNDS = 2;
   string w1c_flags [0:6];            // MISS_FLAG0 read after each judged W1C, by offset + 3
+  string w1c_held_flags [0:6];       // the held flag read after each W1C that found it set, by offset + 3
   int w1c_skipped;
+  int w1c_held_judged;
 
-  task automatic clear_flag_at_snapshot(int offset, output bit decided);
+  task automatic clear_flag_at_snapshot(int offset, int held, output bit decided);
     logic [31:0] snap_before;
     logic [31:0] snap_after;
     logic [31:0] status;
@@ -1579,6 +1583,8 @@ module babbitt_mbe_tb;
     logic [127:0] counts;
     logic [31:0] old_snaps;
     logic [3:0] expected;
+    logic [3:0] cleared;
+    bit held_set;
     longint stage_23;
     longint landing;
     longint setup_end;
@@ -1588,7 +1594,9 @@ module babbitt_mbe_tb;
     decided = 1'b0;
     period = longint'(2.0 * pclk_half * 1000.0);
     wait (apb_requests.size() == 0 && apb_completed == apb_issued);
-    clear_flags(4'hF);
+    held_set = state_count == 1 && state_flags[0][held];
+    cleared = 4'b0001 | 4'(1 << held);
+    clear_flags(4'hF & ~4'(1 << held));
     old_snaps = state_snaps[0];
     f = raster_field + 1;
     wait (field_accepted[f] || raster_field > f);
@@ -1605,7 +1613,7 @@ module babbitt_mbe_tb;
       #((setup_end - 55_000 - now_ps()) / 1000.0);
       first = apb_issued;
       void'(apb_post(1'b0, SNAP_COUNT, 32'd0));
-      void'(apb_post(1'b1, STATUS, 32'h0000_0010));
+      void'(apb_post(1'b1, STATUS, {24'd0, cleared, 4'd0}));
       void'(apb_post(1'b0, SNAP_COUNT, 32'd0));
       wait (apb_completed > first + 2);
       if (longint'(apb_done_time[(first + 1) % APB_RING] * 1000.0) != setup_end + period)
@@ -1636,42 +1644,60 @@ module babbitt_mbe_tb;
     if (status[2:0] !== {committed_flag, 2'b00} || status[31:8] !== 24'd0)
       fail($sformatf("STATUS reads %h; expected CORE_RESET 0, COMMIT_PENDING 0, COMMITTED %b", status, committed_flag));
     if (decided) begin
-      // A W1C clears only the flags that its setup cycle showed set.
-      expected = nonzero(state_counts[0]) & ~{3'b000, offset >= 1};
+      // A W1C leaves every flag that a snapshot sets at the end of its setup cycle or later, set before or not.
+      expected = nonzero(state_counts[0]) & ~(cleared & {4{offset >= 1}});
       w1c_flags[offset + 3] = {w1c_flags[offset + 3], status[4] ? "1" : "0"};
-      $display("W1C at L%s: MISS_FLAG0 %b, the first pclk edge %0.3f ns after the boundary entered stage 23",
-               signed_text(offset), status[4], (landing - 2 * period - stage_23) / 1000.0);
+      if (held_set && state_counts[0][32 * held +: 32] != 0) begin
+        w1c_held_flags[offset + 3] = {w1c_held_flags[offset + 3], status[4 + held] ? "1" : "0"};
+        w1c_held_judged++;
+      end
+      $display("W1C at L%s: MISS_FLAG0 %b, MISS_FLAG%0d %b (%0s before), the first pclk edge %0.3f ns after the boundary entered stage 23",
+               signed_text(offset), status[4], held, status[4 + held], held_set ? "set" : "clear",
+               (landing - 2 * period - stage_23) / 1000.0);
       if (status[7:4] !== expected)
-        fail($sformatf("miss flags %b after a W1C of MISS_FLAG0 whose setup cycle ended at L%s, expected %b",
-                       status[7:4], signed_text(offset), expected));
+        fail($sformatf("miss flags %b after a W1C of flags %b whose setup cycle ended at L%s, expected %b",
+                       status[7:4], cleared, signed_text(offset), expected));
     end
     adopt_status(status, snaps, counts);
   endtask
 
   // Each offset is judged in W1C_ROUNDS boundaries. The phase of pclk against the boundary moves from one field to the
-  // next, so the rounds see different phases.
+  // next, so the rounds see different phases. The held flag moves from instance 1 to 3, so that the W1C before has
+  // not cleared it.
   task automatic clear_flag_sweep();
     string shown;
+    string held_shown;
     bit decided;
     int offset;
     int judged;
     w1c_skipped = 0;
+    w1c_held_judged = 0;
     judged = 0;
-    for (int n = 0; n < 7; n++)
+    for (int n = 0; n < 7; n++) begin
       w1c_flags[n] = "";
+      w1c_held_flags[n] = "";
+    end
     for (int tries = 0; judged < 7 * W1C_ROUNDS && tries < 7 * W1C_ROUNDS + 6; tries++) begin
       offset = judged % 7 - 3;
-      clear_flag_at_snapshot(offset, decided);
+      clear_flag_at_snapshot(offset, 1 + tries % 3, decided);
       judged += int'(decided);
       wait_field(raster_field, STATUS_SETTLE + 50);
     end
     shown = "";
-    for (int offset = -3; offset <= 3; offset++)
+    held_shown = "";
+    for (int offset = -3; offset <= 3; offset++) begin
       shown = {shown, " L", signed_text(offset), ":", w1c_flags[offset + 3]};
+      held_shown = {held_shown, " L", signed_text(offset), ":", w1c_held_flags[offset + 3]};
+    end
     $display("MISS_FLAG0 after a W1C whose setup cycle ends at L + offset:%s (expected 1 to L+0, 0 from L+1); %0d boundaries judged, %0d not judged with edges within %0d ps",
              shown, judged, w1c_skipped, SNAP_MARGIN_PS);
+    $display("Held flag, set before and by the snapshot, after the same W1C:%s (expected 1 to L+0, 0 from L+1); %0d judged",
+             held_shown, w1c_held_judged);
     if (judged < 7 * W1C_ROUNDS)
       fail($sformatf("W1C at a snapshot judged at %0d boundaries, fewer than %0d", judged, 7 * W1C_ROUNDS));
+    if (w1c_held_judged < 7 * W1C_ROUNDS)
+      fail($sformatf("W1C of a flag set before a snapshot judged at %0d boundaries, fewer than %0d", w1c_held_judged,
+                     7 * W1C_ROUNDS));
   endtask
 
   // TEST MODE

@@ -498,6 +498,7 @@ module tb_apb;
     int          end_edge;
     logic        error;
     int          same_edge_clears;
+    int          same_edge_set_clears;
     int          same_edge_reads;
 
     counts = {32'd7, 32'd0, 32'd2, 32'd0};
@@ -513,30 +514,46 @@ module tb_apb;
     read_expect(STATUS, status_value(4'b0000), 1'b0);
 
     // W1C against a landing snapshot, and a read against one, at every offset.
-    // Both must meet a snapshot on the edge that decides them at least once.
+    // The W1C meets the snapshot once with MISS_FLAG0 clear and once with it
+    // set by an earlier snapshot. Each must meet a snapshot on the edge that
+    // decides it at least once.
     same_edge_clears = 0;
+    same_edge_set_clears = 0;
     same_edge_reads = 0;
     for (int offset = 0; offset < 12; offset++) begin
       logic [31:0] read_data;
       counts = {32'd1, 32'd1, 32'd1, 32'd1};
-      read_value(SNAP_COUNT, snaps);
-      land_edge = -1;
-      fork
-        status_field(counts);
-        begin
-          repeat (offset) @(negedge pclk);
-          access(1'b1, STATUS, 32'h0000_0010, read_data, error, end_edge);
+      for (int set_before = 0; set_before < 2; set_before++) begin
+        string earlier;
+        earlier = set_before == 1 ? "set" : "clear";
+        if (set_before == 1) begin
+          status_field(counts);
+          repeat (8) @(negedge pclk);
+          read_expect(STATUS, status_value(4'b1111), 1'b0);
         end
-      join
-      repeat (8) @(negedge pclk);
-      read_value(STATUS, value);
-      if (land_edge < 0) fail("snapshot did not land");
-      // The clear is judged at the edge that ends the setup cycle
-      if (land_edge == end_edge - 1) same_edge_clears++;
-      if (value[4] !== (land_edge >= end_edge - 1)) begin
-        fail($sformatf("W1C ending at edge %0d, snapshot at %0d: flag %b", end_edge, land_edge, value[4]));
+        read_value(SNAP_COUNT, snaps);
+        land_edge = -1;
+        fork
+          status_field(counts);
+          begin
+            repeat (offset) @(negedge pclk);
+            access(1'b1, STATUS, 32'h0000_0010, read_data, error, end_edge);
+          end
+        join
+        repeat (8) @(negedge pclk);
+        read_value(STATUS, value);
+        if (land_edge < 0) fail("snapshot did not land");
+        // The clear is judged at the edge that ends the setup cycle
+        if (land_edge == end_edge - 1) begin
+          if (set_before == 1) same_edge_set_clears++;
+          else same_edge_clears++;
+        end
+        if (value[4] !== (land_edge >= end_edge - 1)) begin
+          fail($sformatf("W1C ending at edge %0d, snapshot at %0d, flag %s before: flag %b", end_edge, land_edge,
+                         earlier, value[4]));
+        end
+        write_expect(STATUS, 32'h0000_00F0, 1'b0);
       end
-      write_expect(STATUS, 32'h0000_00F0, 1'b0);
 
       read_value(SNAP_COUNT, snaps);
       land_edge = -1;
@@ -556,6 +573,7 @@ module tb_apb;
       write_expect(STATUS, 32'h0000_00F0, 1'b0);
     end
     if (same_edge_clears == 0) fail("no W1C met a landing snapshot on its edge");
+    if (same_edge_set_clears == 0) fail("no W1C of a set flag met a landing snapshot on its edge");
     if (same_edge_reads == 0) fail("no read met a landing snapshot on its edge");
   endtask
 
