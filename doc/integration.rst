@@ -528,9 +528,10 @@ A new set is sent as follows.
 
 After each ``rt_vs`` software can read SNAP_COUNT, MISS_COUNT0 to 3 and the
 miss flags. A change of SNAP_COUNT between two reads shows a new snapshot.
-A miss flag stays set until it is written with 1. A W1C clears only the
-flags that its setup cycle showed set, so a flag that a snapshot sets at
-the end of the W1C's setup cycle or later stays set.
+A miss flag stays set until it is written with 1. A W1C leaves set every
+flag that a snapshot sets at the end of the W1C's setup cycle or later,
+whether or not the flag was set before, so no snapshot's misses are
+cleared before a read has seen them.
 
 PSLVERR is raised for:
 

@@ -323,9 +323,8 @@ Requests that meet
    * - status read in the ``pclk`` cycle that a snapshot lands
      - the read returns the old value; a snapshot between two reads shows as a change of SNAP_COUNT
    * - W1C of a miss flag that a snapshot sets at the end of the W1C's
-       setup cycle or later
-     - the flag stays set, since a W1C clears only the flags that its setup
-       cycle showed set
+       setup cycle or later, whether or not the flag was set before
+     - the flag stays set
    * - APB access while ``presetn`` or its synchronizer is asserted
      - waits until ``apb_pready`` is high
    * - COMMIT whose setup cycle ends after ``rst_n`` has fallen, or while

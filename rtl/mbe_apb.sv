@@ -133,7 +133,7 @@ module mbe_apb
       prdata <= (psel && !pwrite && !refused) ? read_value : 32'd0;
       pslverr <= psel && refused;
       write_wanted <= psel && pwrite;
-      clear_mask <= (psel && pwrite && status_hit) ? pwdata[4 +: INSTANCES] & miss_flag : '0;
+      clear_mask <= (psel && pwrite && status_hit) ? pwdata[4 +: INSTANCES] & miss_flag & ~miss_seen : '0;
     end
   end
 
@@ -168,8 +168,10 @@ module mbe_apb
   end
 
   // MISS FLAGS
-  // A W1C clears only the flags that its setup cycle showed set, so a flag
-  // that a snapshot sets from the end of that cycle on stays set.
+  // A W1C leaves every flag that a snapshot sets at the end of its setup
+  // cycle or later, whether or not the flag was set before. The mask takes
+  // only the flags its setup cycle showed set and leaves out those that
+  // miss_seen sets at the edge that ends it.
   logic [INSTANCES-1:0] flag_clear;
 
   assign flag_clear = write ? clear_mask : '0;
