@@ -860,13 +860,14 @@ hand-off.
 Present release
 ---------------
 
-The present hand-off is release 1.5, the build of commit d044eaf, and both
-levels are signed off. It differs from release 1.4 in the layout of both
-levels: an antenna diode beside every bank and instance input that no tie
-cell drives and beside every gate that a bank or instance output drives,
-and an ECO stage that upsizes drivers near their capacitance limit. The
-RTL and constraints are those of release 1.4. The runs below ended with
-SIGNOFF PASS (run record *Release 1.0*, section Release 1.5).
+The present hand-off is release 1.6, the build of commit f602182, and both
+levels are signed off. It differs from release 1.5 in the top's APB slave
+alone. A W1C of STATUS now leaves every miss flag that a snapshot sets at
+the end of its setup cycle or later, also when the flag was set before
+(see Programming). The instance is the same bytes as in release 1.5, and
+the top was laid out again from synthesis by the same flow and
+constraints. The runs below ended with SIGNOFF PASS (run record *Release
+1.0*, section Release 1.6).
 
 .. list-table::
    :header-rows: 1
@@ -881,7 +882,7 @@ SIGNOFF PASS (run record *Release 1.0*, section Release 1.5).
      - SIGNOFF PASS, 29 checks
      - no fault
 
-Build A's runs wrote the record, which commit d044eaf holds, and so left the
+Build A's runs wrote the record, which commit f602182 holds, and so left the
 record check out. Every own check passed in build A, among them the scan
 shift simulation through all 13 chains with all 512 captured read-data
 bits as predicted. A second build folder of the same stage inputs gave the
@@ -896,8 +897,8 @@ traced.
 
 Figures elsewhere in these notes that name release 1.3, such as the clock
 arrivals and the supply currents, were measured on release 1.3's top. The
-run record gives release 1.5's. The ``clk`` arrival span over the top's
-registers is 0.499 ns at the slow corner, and its mean is 4.546 ns.
+run record gives release 1.6's. The ``clk`` arrival span over the top's
+registers is 0.412 ns at the slow corner, and its mean is 4.623 ns.
 
 These items also stay open:
 
@@ -909,7 +910,7 @@ These items also stay open:
   netlist, not from its layout.
 * No ATPG has been run (see Scan and test).
 * Both levels exceed the plan's cell estimates, with 22,770 synthesized
-  cells in the instance against about 18,000 and 25,328 at the top against
+  cells in the instance against about 18,000 and 25,428 at the top against
   about 15,000 (build A's sign-off record). RECIP_BITS 16 is the lowest
   value that keeps every integer sample position exact (*Babbitt-MBE
   specification*, section Sizes).
