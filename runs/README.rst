@@ -463,3 +463,57 @@ router's markers at the end of its run.
      -
      -
      - equal to build A in every DEF, netlist and final file; no sign-off run
+   * - Release 1.0, section Release 1.6, the fault on the bench
+     - top
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     - slave of release 1.5: apb run and unit bench FAIL, held flag 1 1 1 0 0 0 0; mended slave: PASS
+   * - Release 1.0, section Release 1.6, build A
+     - instance
+     - sign-off
+     - +0.049
+     - 0
+     - +0.040
+     -
+     - 0
+     - SIGNOFF PASS, 28 checks and the record written; same bytes as release 1.5; GDS antenna check no fault
+   * - Release 1.0, section Release 1.6, build A
+     - top
+     - sign-off
+     - +0.403
+     - 0
+     - +0.038
+     -
+     - 0
+     - SIGNOFF PASS, 29 checks and the record written; GDS antenna check no fault
+   * - Release 1.0, section Release 1.6, build B
+     - both
+     - build and sign-off
+     - +0.403
+     - 0
+     - +0.038
+     -
+     - 0
+     - equal to build A in every DEF, netlist and final file; against release 1.5's record the instance PASS, the top FAIL in the record check alone
+   * - Release 1.0, section Release 1.6, release runs
+     - both
+     - release
+     - +0.403
+     - 0
+     - +0.038
+     -
+     - 0
+     - SIGNOFF PASS at both levels against the record, instance 29 checks, top 30
+   * - Release 1.0, section Release 1.6, hand-off
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     - read-back OPEN, 9 misses listed under handoff_views; netlists within 0.0008 ns of sign-off

@@ -16,7 +16,7 @@ Source
    * - item
      - value
    * - commit
-     - 0c27d7eb190d (Integration notes: present release 1.5, signed off with antenna diodes at the pins of the banks and instances)
+     - c9103408c270 (Integration notes: present release 1.6, the top with the mended W1C of the miss flags, signed off at both levels)
    * - changed files
      - none
    * - files not in the commit
@@ -24,7 +24,7 @@ Source
    * - ``mbe_instant`` database
      - build/mbe_instant/8_final.odb, sha256 00fcbf053ea734ad363d77c7ac1a6ac596209db21a3ea7db948d104f9b1b49e8
    * - ``babbitt_mbe`` database
-     - build/babbitt_mbe/8_final.odb, sha256 142a15e628cdddeea51223dc619aaafc1296e4f0955e5039b4003bf2cae4b88b
+     - build/babbitt_mbe/8_final.odb, sha256 6d4e13796eea32cf286bea9bbc55dcfc34da3ad8d2f4b44a67e4e92a51ecc0c7
 
 Sign-off
 --------
@@ -35,9 +35,9 @@ Sign-off
    * - design
      - sign-off run that judged it
    * - ``mbe_instant``
-     - runs/signoff.csv at commit d044eaf: setup_slack_ns 0.048571, hold_slack_ns 0.039501, period_ns 7.2727
+     - runs/signoff.csv at commit f602182: setup_slack_ns 0.048571, hold_slack_ns 0.039501, period_ns 7.2727
    * - ``babbitt_mbe``
-     - runs/signoff.csv at commit d044eaf: setup_slack_ns 0.330764, hold_slack_ns 0.041066, period_ns 7.2727
+     - runs/signoff.csv at commit f602182: setup_slack_ns 0.403188, hold_slack_ns 0.037711, period_ns 7.2727
 
 Files
 -----
@@ -49,44 +49,44 @@ Files
      - bytes
      - sha256
    * - ``babbitt_mbe/babbitt_mbe.gds``
-     - 87,441,558
-     - ``35eea409d15dd5a863c83a0d2d9dc4b815d3060a6c44ebdacd9b09d770218164``
+     - 87,580,188
+     - ``ffd6b56047f6088bf6458101e6ac6ed04289f06831e56a3044293e7c32c3eab2``
    * - ``babbitt_mbe/babbitt_mbe.lef``
-     - 48,299
-     - ``1d6c8b9b1bd57bb9951d36d49a8d4d56d65b60efb860d36bd9937dd1f8fecd4a``
+     - 48,297
+     - ``8a6f1d6df06ad3f9679f7ac3dd37533f3340d98a48c35144ca9a207c5d329939``
    * - ``babbitt_mbe/babbitt_mbe.v``
-     - 4,639,480
-     - ``698ed16886a38439c780b095c9adbac228a51bd8b424b9589c039f9247b93c15``
+     - 4,641,035
+     - ``0e6060cc2c96fbdd68f925db711c7fb7650ff645b603e3d6b15f02f452e69b70``
    * - ``babbitt_mbe/babbitt_mbe_fast.lib``
-     - 468,497
-     - ``231a005f3cb85d64c68898d634aac21825409eca4aa1b6d024e694d840c66efd``
+     - 468,676
+     - ``6f324fa22cd449cd81e0e3912fad73c1403b9e552eaf2a0746e4c14aec73f36d``
    * - ``babbitt_mbe/babbitt_mbe_fast.spef``
-     - 38,386,892
-     - ``b3a39ec785e5b6d46217960d0688a429e072fcb4882064a1a5b33240550b21f4``
+     - 38,476,267
+     - ``a041ec72a360e04d2cd46bb0aadf249fe107c4d803634c3ba66024512c8c27e9``
    * - ``babbitt_mbe/babbitt_mbe_func.sdc``
-     - 817,274
-     - ``a126ccd03cd9c5e20dfcd20c38dd591a49e9687f9f1fca3054650ec04e7f801c``
+     - 816,244
+     - ``0359165092840ddb36ccc0964145c8a1d74a204d2f4658de98be52ac249d4c02``
    * - ``babbitt_mbe/babbitt_mbe_pg.v``
-     - 5,749,432
-     - ``541a334054f14393d6c48a4d108d8defcfe945b85ee5d459b2d0821da22ef0db``
+     - 5,751,287
+     - ``a785be1f2eb238d515e40296a14f5fdc082fc2dc69e6a897e16cbebd59f03f78``
    * - ``babbitt_mbe/babbitt_mbe_shift.sdc``
-     - 817,854
-     - ``139afe230ea57338a2f88c7ebced2e933334886b42c7e8ed13b7d9399d89cafe``
+     - 816,824
+     - ``44e7ba9557e8d027a3b6871e0408ac27833152ba9d63b8fa4ceed13b9b81c0c9``
    * - ``babbitt_mbe/babbitt_mbe_slow.lib``
-     - 468,356
-     - ``d3cad9f300d586ba2cc272e7962ac943178cba2d96be7d4758ec9a37d68b69cb``
+     - 468,541
+     - ``f79832b94db67f1803d7b3e73e0e76a7720d6da88af9ff7415734f9993975bb9``
    * - ``babbitt_mbe/babbitt_mbe_slow.spef``
-     - 38,362,489
-     - ``b2e4a7ca73c5a44c5d58b683210c9a221dfd1f02ea453dfd445beca0e39e23e4``
+     - 38,451,992
+     - ``8e6c89998e7f198ebd1783b59066de0559bb4f019984e4a2a90cb8f0d957be87``
    * - ``babbitt_mbe/babbitt_mbe_typ.lib``
-     - 468,470
-     - ``d65a7b83ec27f757255352ad574f2f2245ef9deebaf8114a730c37d2f24cb30b``
+     - 468,585
+     - ``ae06fdc71e7e5e5b20c1ab19b832a82997994c158a4fdddc3d0bc44693643628``
    * - ``babbitt_mbe/babbitt_mbe_typ.spef``
-     - 38,372,478
-     - ``4032f783bc91db8194d30679ccbd5fc0fc28941e09b34075509057dc59686b06``
+     - 38,461,861
+     - ``23649246c2bdf994daf71a3c2b8444f07ba6be2abee6ee57ef9ea79d8dbb778e``
    * - ``integration.rst``
-     - 36,434
-     - ``31db2a54d44dd5831240908a840b2c141459d7f2ecfd6845981cebdbcee01aa0``
+     - 36,516
+     - ``cea079744404c6174a94434d6a343ce618ec9029ef5568ce3a84951ccd94984b``
    * - ``mbe_instant/mbe_instant.gds``
      - 36,351,512
      - ``8fcf4cd404c7c731e6bc6536d0aae63dd26a7749cb49bce207482d6ea3b79d6a``
@@ -136,8 +136,8 @@ Files
      - 4,489
      - ``d896b2d0cc1d67106df48c76df584c215e3cb2eda5323b76cb50755b420da21a``
    * - ``sky130/babbitt_mbe_sky130.v``
-     - 16,246,480
-     - ``fa115b0f00f3a368948d4ce8b6f7aefab73168203d332b49c00a92d277fdccaf``
+     - 16,212,054
+     - ``5584eb04371b719e354f8c11f0d3b4b2e89b682112a72aaef8c6a4b88c63dae2``
    * - ``sky130/sky130_gates.rst``
      - 11,411
      - ``c672e19896bc386c1b634ae9af3aed2a9cbdb35920f52b4af1145e0535ef300d``
@@ -179,39 +179,39 @@ the mean arrival.
    * - ``babbitt_mbe``
      - ``clk``
      - slow
-     - 2.039
-     - 2.130
-     - 4.546
+     - 2.115
+     - 2.168
+     - 4.623
    * - ``babbitt_mbe``
      - ``clk``
      - typ
-     - 1.303
-     - 1.366
-     - 2.903
+     - 1.357
+     - 1.389
+     - 2.954
    * - ``babbitt_mbe``
      - ``clk``
      - fast
-     - 0.910
-     - 0.959
-     - 2.018
+     - 0.948
+     - 0.972
+     - 2.055
    * - ``babbitt_mbe``
      - ``pclk``
      - slow
-     - 2.018
-     - 2.407
-     - 2.311
+     - 2.122
+     - 2.409
+     - 2.400
    * - ``babbitt_mbe``
      - ``pclk``
      - typ
-     - 1.297
-     - 1.537
-     - 1.473
+     - 1.364
+     - 1.543
+     - 1.529
    * - ``babbitt_mbe``
      - ``pclk``
      - fast
-     - 0.900
-     - 1.063
-     - 1.012
+     - 0.946
+     - 1.073
+     - 1.052
 
 Read-back
 ---------
@@ -375,74 +375,74 @@ tolerance 0.145 ns:
    * - func
      - slow
      - setup
-     - 0.3308
-     - 0.3308
+     - 0.4032
+     - 0.4032
      - +0.0000
    * - func
      - slow
      - hold
-     - 0.1705
-     - 0.1705
+     - 0.1957
+     - 0.1957
      - +0.0000
    * - func
      - typ
      - setup
-     - 1.7187
-     - 1.7180
-     - +0.0007
+     - 1.6725
+     - 1.6732
+     - -0.0007
    * - func
      - typ
      - hold
-     - 0.0969
-     - 0.0969
+     - 0.1014
+     - 0.1014
      - +0.0000
    * - func
      - fast
      - setup
-     - 2.1947
-     - 2.1957
-     - -0.0009
+     - 2.1475
+     - 2.1467
+     - +0.0008
    * - func
      - fast
      - hold
-     - 0.0411
-     - 0.0411
+     - 0.0377
+     - 0.0377
      - +0.0000
    * - shift
      - slow
      - setup
-     - 1.9470
-     - 1.9470
-     - -0.0000
+     - 1.9364
+     - 1.9364
+     - +0.0000
    * - shift
      - slow
      - hold
-     - 0.1705
-     - 0.1705
+     - 0.1957
+     - 0.1957
      - +0.0000
    * - shift
      - typ
      - setup
-     - 4.2335
-     - 4.2335
+     - 4.0700
+     - 4.0700
      - +0.0000
    * - shift
      - typ
      - hold
-     - 0.0969
-     - 0.0969
+     - 0.1013
+     - 0.1013
      - +0.0000
    * - shift
      - fast
      - setup
-     - 5.4474
-     - 5.4474
-     - -0.0000
+     - 5.2968
+     - 5.2968
+     - +0.0000
    * - shift
      - fast
      - hold
-     - 0.0411
-     - 0.0411
+     - 0.0377
+     - 0.0377
      - +0.0000
 
 The timing view of ``babbitt_mbe`` against its netlist, port by port, with the
@@ -461,39 +461,39 @@ may show up to 0.010 ns more slack than the netlist and up to 0.145 ns less:
    * - func
      - slow
      - 544
-     - 1
-     - +0.0121 at ``apb_pwdata[6]`` (min)
-     - -0.0151 at ``apb_pwdata[6]`` (max)
+     - 0
+     - +0.0099 at ``scan_out[10]`` (min)
+     - -0.0108 at ``px_data[17]`` (max)
    * - func
      - typ
      - 544
      - 0
-     - +0.0093 at ``apb_pwdata[6]`` (min)
-     - -0.0120 at ``apb_pwdata[6]`` (max)
+     - +0.0080 at ``px_data[21]`` (min)
+     - -0.0088 at ``scan_out[8]`` (max)
    * - func
      - fast
      - 544
      - 0
-     - +0.0074 at ``apb_pwdata[6]`` (min)
-     - -0.0100 at ``apb_pwdata[6]`` (max)
+     - +0.0075 at ``scan_out[9]`` (min)
+     - -0.0084 at ``fill_ready`` (max)
    * - shift
      - slow
      - 546
-     - 1
-     - +0.0121 at ``apb_pwdata[6]`` (min)
-     - -0.0151 at ``apb_pwdata[6]`` (max)
+     - 0
+     - +0.0099 at ``scan_out[10]`` (min)
+     - -0.0108 at ``px_data[22]`` (max)
    * - shift
      - typ
      - 546
      - 0
-     - +0.0093 at ``apb_pwdata[6]`` (min)
-     - -0.0120 at ``apb_pwdata[6]`` (max)
+     - +0.0080 at ``fill_ready`` (min)
+     - -0.0087 at ``px_data[0]`` (max)
    * - shift
      - fast
      - 546
      - 0
-     - +0.0074 at ``apb_pwdata[6]`` (min)
-     - -0.0100 at ``apb_pwdata[6]`` (max)
+     - +0.0076 at ``scan_out[9]`` (min)
+     - -0.0083 at ``scan_en`` (min)
 
 Not compared: ``apb_pready``, ``presetn``, ``rst_n``, whose
 bound ignores clock latency, which a view cannot do.
@@ -519,40 +519,40 @@ same bounds:
      - views below flat
    * - func
      - slow
-     - 1631
-     - 1
-     - +0.0145 at ``u_inst3/_35341_/A`` (setup)
-     - -0.0080 at ``u_inst3/u_mbist_cdc.fail_return[12]$_DFF_P_/D`` (setup)
+     - 1635
+     - 3
+     - +1.3471 at ``u_inst0/wire18818/A`` (hold)
+     - -0.0081 at ``u_inst0/u_mbist_cdc.fail_return[0]$_DFF_P_/D`` (setup)
    * - func
      - typ
-     - 1633
-     - 4
-     - +0.4853 at ``u_inst0/wire18988/A`` (hold)
-     - -0.0124 at ``u_inst0/place13794/A`` (hold)
+     - 1634
+     - 2
+     - +0.7726 at ``u_inst0/wire18818/A`` (hold)
+     - -0.0114 at ``u_inst1/_23589_/A0`` (hold)
    * - func
      - fast
-     - 1633
-     - 56
-     - +0.3428 at ``u_inst0/wire18988/A`` (hold)
-     - -0.0109 at ``u_inst0/place13794/A`` (hold)
+     - 1634
+     - 62
+     - +0.4714 at ``u_inst0/wire18818/A`` (hold)
+     - -0.0104 at ``u_inst1/_23589_/A0`` (hold)
    * - shift
      - slow
-     - 1631
+     - 1635
      - 5
-     - +0.0145 at ``u_inst3/_35341_/A`` (setup)
-     - -1.6020 at ``u_inst0/pin_buffer_u_inst0_scan_en17939/X`` (setup)
+     - +0.0121 at ``u_inst3/_35523_/A`` (setup)
+     - -1.6020 at ``u_inst0/pin_buffer_u_inst0_scan_en17805/X`` (setup)
    * - shift
      - typ
-     - 1633
-     - 7
-     - +0.0182 at ``u_inst3/_35341_/A`` (setup)
-     - -0.9736 at ``u_inst0/pin_buffer_u_inst0_scan_en17939/X`` (setup)
+     - 1634
+     - 5
+     - +0.0176 at ``u_inst3/_35523_/A`` (setup)
+     - -0.9736 at ``u_inst2/pin_buffer_u_inst2_scan_en18155/X`` (setup)
    * - shift
      - fast
-     - 1633
-     - 58
-     - +0.0217 at ``u_inst3/_35341_/A`` (setup)
-     - -0.6305 at ``u_inst1/pin_buffer_u_inst1_scan_en18114/X`` (setup)
+     - 1634
+     - 65
+     - +0.0212 at ``u_inst3/_35523_/A`` (setup)
+     - -0.6305 at ``u_inst0/pin_buffer_u_inst0_scan_en17805/X`` (setup)
 
 Each bad input below was made from a hand-off file by the check itself, and
 must fail:
@@ -582,11 +582,9 @@ Listed misses, which signoff/pending carries under ``handoff_views``:
 * mbe_instant shift slow: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.003 ns at smp_pix[21] (min) and -1.601 ns at scan_en (max)
 * mbe_instant shift typ: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.002 ns at smp_valid (min) and -0.973 ns at scan_en (max)
 * mbe_instant shift fast: 1 of 426 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.001 ns at smp_pix[8] (min) and -0.630 ns at scan_en (max)
-* babbitt_mbe func slow: 1 of 544 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.012 ns at apb_pwdata[6] (min) and -0.015 ns at apb_pwdata[6] (max)
-* babbitt_mbe shift slow: 1 of 546 port paths of the view lie outside -0.145 to +0.010 ns of the netlist, the view up to +0.012 ns at apb_pwdata[6] (min) and -0.015 ns at apb_pwdata[6] (max)
-* boundary func slow: 1 of 1631 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.015 ns (setup at _35341_/A) and -0.008 ns (setup at u_mbist_cdc.fail_return[12]$_DFF_P_/D)
-* boundary func typ: 4 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.485 ns (hold at wire18988/A) and -0.012 ns (hold at place13794/A)
-* boundary func fast: 56 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.343 ns (hold at wire18988/A) and -0.011 ns (hold at place13794/A)
-* boundary shift slow: 5 of 1631 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.014 ns (setup at _35341_/A) and -1.602 ns (setup at pin_buffer_u_inst0_scan_en17939/X)
-* boundary shift typ: 7 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.018 ns (setup at _35341_/A) and -0.974 ns (setup at pin_buffer_u_inst0_scan_en17939/X)
-* boundary shift fast: 58 of 1633 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.022 ns (setup at _35341_/A) and -0.631 ns (setup at pin_buffer_u_inst1_scan_en18114/X)
+* boundary func slow: 3 of 1635 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +1.347 ns (hold at wire18818/A) and -0.008 ns (setup at u_mbist_cdc.fail_return[0]$_DFF_P_/D)
+* boundary func typ: 2 of 1634 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.773 ns (hold at wire18818/A) and -0.011 ns (hold at _23589_/A0)
+* boundary func fast: 62 of 1634 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.471 ns (hold at wire18818/A) and -0.010 ns (hold at _23589_/A0)
+* boundary shift slow: 5 of 1635 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.012 ns (setup at _35523_/A) and -1.602 ns (setup at pin_buffer_u_inst0_scan_en17805/X)
+* boundary shift typ: 5 of 1634 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.018 ns (setup at _35523_/A) and -0.974 ns (setup at pin_buffer_u_inst2_scan_en18155/X)
+* boundary shift fast: 65 of 1634 paths of the top's view-based timing lie outside -0.145 to +0.010 ns of flat timing, the views up to +0.021 ns (setup at _35523_/A) and -0.631 ns (setup at pin_buffer_u_inst0_scan_en17805/X)

@@ -11,11 +11,55 @@ synthesized for sky130 as a reference.
 
 ![Top after routing](runs/route_top.png)
 
-The picture shows the routed top of release 1.5: the four instances as
+The picture shows the routed top of release 1.6: the four instances as
 their abstracts along the south edge, with the top's TopMetal2 supply
 straps across them, and the routed strip of top logic above. The layout
 pictures are made by `make pictures` (flow/layout_image.py) and the unit
 picture of the instance, runs/place_units.png, by `make unit-image`.
+
+## Release 1.6
+
+Release 1.6 is the build of commit f602182, and it is signed off. It
+changes the top's APB slave alone. The instance is the same bytes as in
+release 1.5, and the top was laid out again from synthesis by the same
+flow and constraints. No ECO or metal patch was made.
+
+* Build A, a clean checkout of commit b1933a0 with an empty build folder,
+  ran `make -j 2 -k signoff SIGNOFF_FLAGS=--record`. Both levels passed
+  sign-off in both modes (instance 28 checks, top 29, with the record
+  check left out), and every own check passed, among them the strict
+  antenna check of both GDS files. Its record is runs/signoff.csv,
+  committed as f602182.
+* Build B is the working tree's build folder, which held release 1.5's
+  build B. The top ran again from synthesis with the stage inputs of
+  b1933a0. `flow/compare_builds.sh` found it equal to build A in every
+  DEF, netlist, routing guide, SPEF, GDS and view of both levels, and only
+  the instance's `6_grt.odb` differs, in bytes alone. Its sign-off runs,
+  against release 1.5's record, passed the instance and failed the top in
+  the record check alone, on the count of excepted endpoints.
+* With build A's checkout at commit c910340, which adds the integration
+  notes to the record's commit, `make -j 3 -k release handoff pictures`
+  ran the release runs against the record. Both passed, the instance with
+  29 checks and the top with 30, the record check included.
+* The same make wrote the hand-off from build A's databases and sign-off
+  runs. Its read-back gave every netlist's sign-off slack within
+  0.0008 ns and ended OPEN with 9 misses listed under `handoff_views`
+  (runs/handoff_manifest.rst).
+
+The run record *Release 1.0*, section Release 1.6, gives the runs and every
+figure below.
+
+What changed since release 1.5:
+
+* **Miss flags.** A W1C of STATUS leaves every miss flag that a snapshot
+  sets at the end of the W1C's setup cycle or later, also when an earlier
+  snapshot had set the flag and software had not cleared it. Before, such
+  a flag was cleared at the end of the W1C's access cycle, so no read
+  showed that the new field had misses.
+* **Tests.** Each W1C of the bench's sweep around a snapshot's landing
+  also clears a flag that the snapshot before had set, and the unit bench
+  of the register units sends its W1C at every offset with the flag clear
+  and with it set. Both fail on the slave of release 1.5.
 
 ## Release 1.5
 
@@ -291,39 +335,39 @@ listed below.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.5 | d044eaf |
-| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.5 | d044eaf |
-| instance sign-off, both modes | SIGNOFF PASS | PASS in build A; no release run | release 1.5 | d044eaf |
-| top sign-off, both modes | SIGNOFF PASS | PASS in build A after the ECO stage's capacitance step; before it, build A's first top failed capacitance on one net, 301.7 fF against 300 fF; no release run | release 1.5 | d044eaf |
-| instance cells | about 18,000 | 22,770 synthesized, 22,762 without buffers and ties | release 1.5 | d044eaf |
-| top cells | about 15,000 | 25,328 synthesized, 25,259 without buffers and ties | release 1.5 | d044eaf |
-| unique cells | about 33,000 | 48,098 synthesized | release 1.5 | d044eaf |
-| all cells, four instances and top | about 87,000 | 116,307 without buffers and ties | release 1.5 | d044eaf |
-| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.5 | d044eaf |
-| instance utilization | 52% with its SRAMs (own target at most 52.0%) | 51.62% (cells 458,265 um2) | release 1.5 | d044eaf |
-| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.5 | d044eaf |
-| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.5 | d044eaf |
-| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.5 | d044eaf |
-| memory test time | own figure | 5,136 cycles of `fill_ready` low, 37.35 us at 137.5 MHz (bench `FIGURE mbist_cycles`) | bench `test=memtest`, release 1.5 | d044eaf |
+| throughput | 1,000 pixels per kilocycle, 137.5 Mpix/s | 1,000 | bench `test=workload`, release 1.6 | f602182 |
+| latency, `rt_de` to `px_valid` | at most 29 cycles, constant | 26 in every run | bench, release 1.6 | f602182 |
+| instance sign-off, both modes | SIGNOFF PASS | PASS in build A, and in its release run against the record | release 1.6 | f602182 |
+| top sign-off, both modes | SIGNOFF PASS | PASS in build A, and in its release run against the record | release 1.6 | f602182 |
+| instance cells | about 18,000 | 22,770 synthesized, 22,762 without buffers and ties | release 1.6 | f602182 |
+| top cells | about 15,000 | 25,428 synthesized, 25,359 without buffers and ties | release 1.6 | f602182 |
+| unique cells | about 33,000 | 48,198 synthesized | release 1.6 | f602182 |
+| all cells, four instances and top | about 87,000 | 116,407 without buffers and ties | release 1.6 | f602182 |
+| SRAMs | 4 per instance, 16 | 4 per instance, 16 | release 1.6 | f602182 |
+| instance utilization | 52% with its SRAMs (own target at most 52.0%) | 51.62% (cells 458,265 um2) | release 1.6 | f602182 |
+| instance outline | 1:1 to 1.5:1, fixed at RTL freeze | 1053.60 x 1572.48 um die, core 1.499:1 | release 1.6 | f602182 |
+| top outline | 2:1, fixed at RTL freeze | 4315.20 x 2158.38 um die, 1.999:1 | release 1.6 | f602182 |
+| channels between instances | at most 30 um | 20.16 um, the die width being 4 x 1053.60 + 5 x 20.16 um | release 1.6 | f602182 |
+| memory test time | own figure | 5,136 cycles of `fill_ready` low, 37.35 us at 137.5 MHz (bench `FIGURE mbist_cycles`) | bench `test=memtest`, release 1.6 | f602182 |
 | memory test cells and area | within the instance's 52% | 40 flops a controller; 5,616 um2 an instance at synthesis with the capture flops of bits 31:30 and the wrappers' gating | run record *Instance area*, release 1.3 | a8373a2 |
-| memory test power and drop | each level within its share of the drop | instance 27.78 mW, top 127.72 mW at the typical corner; worst rail 0.074% in the instance and 0.378% at the top, both at the fast corner | `make ir-memtest`, release 1.5 | d044eaf |
-| static IR drop, instance, fed at the TopVia2 arrays | 2.0% of each rail, the instance's share of 3% | worst rail 0.071% at the typical, 0.070% at the slow and 0.072% at the fast corner | release 1.5 | d044eaf |
-| static IR drop, top, fed at the strap ends | 1.0% of each rail, the top's share of 3% | worst rail 0.403% at the typical, 0.405% at the slow and 0.411% at the fast corner | release 1.5 | d044eaf |
-| current density | within the kit's DC limits | workload: worst 25.8% of its limit in the instance, 65.3% at the top, each a Metal1 piece in a cell's supply pin judged at the minimum width, TopMetal2 6.4%, TopVia2 6.1%; memory test: worst 30.6% in the instance and 71.8% at the top, at the fast corner | own check, release 1.5 | d044eaf |
-| setup, func, slow / typical / fast | met | instance +0.049 / +0.941 / +1.293 ns, top +0.331 / +1.718 / +2.196 ns | release 1.5 | d044eaf |
-| hold, func, slow / typical / fast | met | instance +0.198 / +0.110 / +0.040 ns, top +0.170 / +0.097 / +0.041 ns | release 1.5 | d044eaf |
-| setup, shift, slow / typical / fast | met | instance +16.738 / +19.575 / +21.193 ns, top +1.947 / +4.233 / +5.447 ns | release 1.5 | d044eaf |
-| hold, shift, slow / typical / fast | met | instance +0.198 / +0.110 / +0.040 ns, top +0.170 / +0.097 / +0.041 ns | release 1.5 | d044eaf |
-| flat timing of the top, func and shift, three corners | met, every driver annotated | setup +0.049 ns, hold +0.039 ns | own check, release 1.5 | d044eaf |
-| port skew | 0.5 ns in mode func (own goal at the top 0.4 ns), 1.2 ns in mode shift | instance 0.382 ns in func and 0.482 ns in shift, top 0.176 ns in func (`clk`) and 0.289 ns in shift (`clk`) | release 1.5 | d044eaf |
-| `clk` arrival span over the top's registers, func, slow | own goal 0.5 ns | 0.499 ns | `flow/clock_report.tcl`, release 1.5 | d044eaf |
-| clock slew | 150 ps | instance 65.9 ps, top 79.2 ps | release 1.5 | d044eaf |
-| timing views against netlists and flat timing | own bounds, +0.010 to -0.145 ns | read back: every netlist with its SPEF and SDC gives the sign-off figures within 0.0009 ns; views: every port path within the bounds but `scan_en` of the instance's view in mode shift, up to 1.601 ns below its netlist, and `apb_pwdata[6]` of the top's view at the slow corner, 0.002 ns beyond +0.010 ns; boundary paths: the `scan_en` paths up to 1.602 ns below flat timing, hold paths at `wire18988/A` up to 0.485 ns above, and up to 58 paths a corner up to 0.012 ns beyond +0.010 ns (listed) | `make handoff`, release 1.5 | d044eaf |
-| DRC, LVS, antennas | no violation | 0 at both levels in sign-off; the kit's antenna deck made strict on each GDS: no fault at either level (release 1.4's instance: two bank inputs at 220.4 and 213.2 against 200) | release 1.5, own check `make antenna` | d044eaf |
-| coverage, lines and branches | 90% at each level | sign-off run: instance 100% and 100%, top 100% and 99.6% | release 1.5 | d044eaf |
-| mutants caught, all and control | 85% and 70% | sign-off run: instance 96.7% and 85%, top 93.3% and 95% | release 1.5 | d044eaf |
-| scan shift, every chain | passes | 13 chains, the longest an instance chain of 1,535 flops; all 512 captured read-data bits as predicted | own check, release 1.5 | d044eaf |
-| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 75 kit clock gates, 11 of 11 runs | own check, release 1.5, cell and area figures estimates | d044eaf |
+| memory test power and drop | each level within its share of the drop | instance 27.78 mW, top 129.08 mW at the typical corner; worst rail 0.074% in the instance and 0.378% at the top, both at the fast corner | `make ir-memtest`, release 1.6 | f602182 |
+| static IR drop, instance, fed at the TopVia2 arrays | 2.0% of each rail, the instance's share of 3% | worst rail 0.071% at the typical, 0.070% at the slow and 0.072% at the fast corner | release 1.6 | f602182 |
+| static IR drop, top, fed at the strap ends | 1.0% of each rail, the top's share of 3% | worst rail 0.375% at the typical, 0.377% at the slow and 0.382% at the fast corner | release 1.6 | f602182 |
+| current density | within the kit's DC limits | workload: worst 25.8% of its limit in the instance, 56.4% at the top, each a Metal1 piece in a cell's supply pin judged at the minimum width, TopMetal2 6.4%, TopVia2 6.1%; memory test: worst 30.6% in the instance and 66.2% at the top, at the fast corner | own check, release 1.6 | f602182 |
+| setup, func, slow / typical / fast | met | instance +0.049 / +0.941 / +1.293 ns, top +0.403 / +1.673 / +2.147 ns | release 1.6 | f602182 |
+| hold, func, slow / typical / fast | met | instance +0.198 / +0.110 / +0.040 ns, top +0.196 / +0.101 / +0.038 ns | release 1.6 | f602182 |
+| setup, shift, slow / typical / fast | met | instance +16.738 / +19.575 / +21.193 ns, top +1.936 / +4.070 / +5.297 ns | release 1.6 | f602182 |
+| hold, shift, slow / typical / fast | met | instance +0.198 / +0.110 / +0.040 ns, top +0.196 / +0.101 / +0.038 ns | release 1.6 | f602182 |
+| flat timing of the top, func and shift, three corners | met, every driver annotated | setup +0.049 ns, hold +0.038 ns | own check, release 1.6 | f602182 |
+| port skew | 0.5 ns in mode func (own goal at the top 0.4 ns), 1.2 ns in mode shift | instance 0.382 ns in func and 0.482 ns in shift, top 0.127 ns in func (`clk`) and 0.228 ns in shift (`clk`) | release 1.6 | f602182 |
+| `clk` arrival span over the top's registers, func, slow | own goal 0.5 ns | 0.412 ns | `flow/clock_report.tcl`, release 1.6 | f602182 |
+| clock slew | 150 ps | instance 65.9 ps, top 78.9 ps | release 1.6 | f602182 |
+| timing views against netlists and flat timing | own bounds, +0.010 to -0.145 ns | read back: every netlist with its SPEF and SDC gives the sign-off figures within 0.0008 ns; views: every port path within the bounds but `scan_en` of the instance's view in mode shift, up to 1.601 ns below its netlist; boundary paths: the `scan_en` paths up to 1.602 ns below flat timing, hold paths out of `u_inst0` at `wire18818/A` up to 1.347 ns above, one at `place13676/A` 0.112 ns above, and 126 setup paths over the corners up to 0.021 ns beyond +0.010 ns (listed) | `make handoff`, release 1.6 | f602182 |
+| DRC, LVS, antennas | no violation | 0 at both levels in sign-off; the kit's antenna deck made strict on each GDS: no fault at either level (release 1.4's instance: two bank inputs at 220.4 and 213.2 against 200) | release 1.6, own check `make antenna` | f602182 |
+| coverage, lines and branches | 90% at each level | sign-off run: instance 100% and 100%, top 100% and 99.6% | release 1.6 | f602182 |
+| mutants caught, all and control | 85% and 70% | sign-off run: instance 96.7% and 85%, top 93.3% and 95% | release 1.6 | f602182 |
+| scan shift, every chain | passes | 13 chains, the longest an instance chain of 1,535 flops; all 512 captured read-data bits as predicted | own check, release 1.6 | f602182 |
+| sky130 reference netlist | kit SRAMs and clock gates, passes the top-level bench | 16 SRAM macros, 75 kit clock gates, 11 of 11 runs | own check, release 1.6, cell and area figures estimates | f602182 |
 
 The run column names the run record in runs/, with the table of runs in
 runs/README.rst, and the commit is the one whose build inputs the figure
@@ -344,7 +388,7 @@ What is closed:
   diodes at every pin of a hardened block, global and detailed routing
   with antenna repair, an ECO stage on extracted parasitics with every
   sign-off corner and a slew and capacitance margin, fill and GDS;
-* sign-off of both levels in release 1.5, and own checks on its databases:
+* sign-off of both levels in release 1.6, and own checks on its databases:
   the strict antenna check of each GDS, flat timing at three corners, the scan shift simulation through all 13
   chains with every captured read-data bit predicted, current density, the
   drop at the slow and fast corners, the drop and current density with the
@@ -359,20 +403,22 @@ What is closed:
 
 What is open:
 
-* `handoff_views` in signoff/pending, an item of our own. Release 1.5's
+* `handoff_views` in signoff/pending, an item of our own. Release 1.6's
   read-back shows these misses, none traced: the instance view reads
-  `scan_en` in mode shift up to 1.601 ns below its netlist (1.107 ns in
-  release 1.4), the top's view lies 0.002 ns beyond the +0.010 ns bound on
-  one port path, `apb_pwdata[6]`, at the slow corner, and with the views
-  the hold paths at `wire18988/A` read up to 0.485 ns more slack than flat
-  timing at the typical corner and 0.343 ns at the fast corner, and 56 to
-  58 boundary paths at the fast corner read up to 0.012 ns beyond the
-  bound. Flat timing itself meets hold by 0.039 ns.
+  `scan_en` in mode shift up to 1.601 ns below its netlist, and with the
+  views the hold paths out of `u_inst0` at `wire18818/A` read up to
+  1.347 ns more slack than flat timing at the slow corner (0.485 ns at
+  `wire18988/A` in release 1.5), one at `place13676/A` 0.112 ns more, and
+  126 setup paths over the corners up to 0.021 ns beyond the bound. The
+  difference lies on the capture side, at the top. Flat timing itself
+  meets hold by 0.038 ns. The top's view now lies within the bounds on
+  every port path.
 * The instance meets setup at the slow corner by 0.049 ns, against
   0.093 ns in release 1.4 and 0.186 ns in release 1.2. The smaller
   clock-tree leaves of release 1.3 moved the clock (run record *Instance
-  area*). The worst path of release 1.5 ends at `u_map.coordinate[0][38]`,
-  away from the banks, and we have not traced what the new diodes moved.
+  area*). The worst path, the same since release 1.5, ends at
+  `u_map.coordinate[0][38]`, away from the banks, and we have not traced
+  what the diodes of release 1.5 moved.
 * Four mutants of the memory test survive. At the top,
   `u_mbist_cdc.u_testing_sync` without reset differs only in a read whose
   setup cycle holds the fall of `rst_n` after a `presetn`, which the
@@ -389,8 +435,9 @@ What is open:
 * In release 1.1 one delay cell per instance was left behind `rst_n`,
   whose removal checks reach every register of the instance (run record
   *Timing views*). Release 1.2 was not examined for it.
-* The instances' registers stand up to 0.068 ns from the top's mean after
-  routing, and no step corrects the offset on the routed database.
+* The instances' registers stand up to 0.035 ns from the top's mean after
+  routing (0.068 ns in release 1.5), and no step corrects the offset on
+  the routed database.
 * The top's IR analysis puts each instance's current into its pins where
   the analysis joins them, so its figures for one strap end are upper
   figures (integration notes, section Power).
@@ -399,25 +446,31 @@ What is open:
   leaves a list of object numbers in another order each run. No DEF,
   netlist or GDS of either level has shown it (run record *Repeatable
   builds*).
-* Neither build of release 1.5 is one checkout of one commit. Build A's
-  checkout moved from 9cf30b9 to 0a2283b, which changes the ECO stage, and
-  make reran that stage and those after it. Build B is the working tree's
-  build folder (section Release 1.5). Build B ran no sign-off run, and no
-  release run was made in this release.
-* The `clk` arrival span over the top's registers is 0.499 ns at the slow
-  corner, within our own goal of 0.5 ns by 0.001 ns (0.598 ns in release
-  1.4, 0.352 ns in release 1.3). The latest registers, `u_coef.cf_idx`,
-  sit 0.289 ns after the mean on a leaf of `u_coef.bus_clk` whose five
-  sinks lie up to 688 um from its buffer. No step corrects the leaf.
-* The top's worst current density is 65.3% of the limit in the workload
-  and 71.8% with the memory test's activity at the fast corner, at one
-  Metal1 piece of `VSS`, against 53.6% and 61.7% in release 1.4 and 49.1%
-  and 54.2% in release 1.3. We did not trace the cause of the rise.
-* Flat timing finds 0, 1 and 2 boundary paths in mode func at the slow,
+* Build B of release 1.6 is the working tree's build folder, whose top ran
+  from synthesis before the mend was committed (section Release 1.6). Its
+  stage inputs are those of build A, and its folder was not emptied first.
+* The `clk` arrival span over the top's registers is 0.412 ns at the slow
+  corner, within our own goal of 0.5 ns (0.499 ns in release 1.5, 0.598 ns
+  in release 1.4). No step of the flow holds it to the goal, and the
+  latest registers, `u_coef.cf_idx`, still sit on one leaf of
+  `u_coef.bus_clk`, 0.184 ns after the mean.
+* The top's worst current density is 56.4% of the limit in the workload
+  and 66.2% with the memory test's activity at the fast corner, each at
+  one Metal1 piece, against 65.3% and 71.8% in release 1.5 and 53.6% and
+  61.7% in release 1.4. It moves from one layout of the top to the next,
+  and we did not trace why.
+* Flat timing finds 2, 1 and 2 boundary paths in mode func at the slow,
   typical and fast corners, and 8, 8 and 9 in mode shift, that differ from
-  the top's timing with the views by more than 20 ps, and 9, 11 and 5
+  the top's timing with the views by more than 20 ps, and 9, 12 and 4
   paths in mode func that only flat timing reports (run record *Release
-  1.0*, section Release 1.5).
+  1.0*, section Release 1.6).
+* The path from the status holding register through `miss_seen` now also
+  reaches the four `clear_mask` flops of the APB slave, under the same
+  bound from `clk` to `pclk` as the path to the miss flags. Both rely on
+  `land` being low while the holding register changes, and the gates that
+  synthesis builds for that AND are not checked for glitches.
+* The top's synthesis gave 100 more cells for the mend of four mask bits,
+  and we did not trace how the mapping moved.
 * At a release run, `signoff` does not count the test-mode bench, an extra
   bench, towards coverage and mutants. The top's mutants caught there are
   27 of 30 in release 1.4, where 26 meet the bar.
@@ -427,8 +480,8 @@ What is open:
   a net in release 1.5, but no step of the flow makes sure that the router
   joins the tie below the pin's layer.
 * The antenna check of the GDS takes about 8 minutes for the instance and
-  20 minutes for the top on this machine. The top of release 1.4 was not
-  put through it.
+  20 to 30 minutes for the top on this machine. The top of release 1.4 was
+  not put through it.
 * Zero-delay simulation cannot show two flops settling apart, so no test
   shows the fault that one decision per transfer mends. The bench's case
   checks only that the answer of a COMMIT near the fall of `rst_n` agrees
